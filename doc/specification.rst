@@ -165,16 +165,17 @@ Bits       Field       Meaning
 [39]       broadcast   1: every lane executes the command (write only)
 [38:36]    lane        target lane, 0 to 7, when broadcast is 0
 [35:32]    table       table number, section 3.3
-[31:26]    reserved    ignored in requests, echoed in responses
+[31:26]    reserved    ignored in requests, zero in responses
 [25:16]    index       entry within the table
 [15:0]     tag         echoed unchanged in the response
 =========  ==========  =======================================================
 
 A write is exactly two beats, the header and the data. A read is exactly one
 beat. A response is exactly two beats: the header, with the request's fields
-and the status, then the data. The data beat carries the read data for a read,
-the written data for a write, and zero for a request that failed in the
-decoder.
+and the status, then the data. A request that failed in the decoder returns
+opcode 0x00 in its response, whatever opcode it carried. The data beat
+carries the read data for a read, the written data for a write, and zero for
+a request that failed in the decoder.
 
 The status codes follow.
 
@@ -227,7 +228,7 @@ reserved    8      request bits [55:48], carried for the echo
 ==========  =====  ==========================================================
 
 Op 0 is sent for a malformed packet, with its status set. The request's
-reserved bits [31:26] are not carried and read back as zero.
+reserved bits [31:26] are not carried.
 
 3.3 Tables
 ----------
