@@ -35,7 +35,7 @@ Lane partition             ``pcl_lane``, instances ``u_lane0`` to ``u_lane7``
 Clock port and SDC clock   ``clk``
 Modes                      ``func`` (833 ps) and ``shift`` (10 ns)
 Reset                      ``rst_n``, active low, synchronous to ``clk``
-Sizing parameter           ``PORT_BOUNDARIES``, 15 to 63, default 31
+Sizing parameter           ``PORT_BOUNDARIES``, 15 to 63, set to 41
 =========================  ==================================================
 
 2 Classification

@@ -11,7 +11,7 @@ package pcl_pkg;
   localparam int RESET_DEPTH      = 4;
 
   // Port boundaries per port field, 15 to 63
-  localparam int PORT_BOUNDARIES  = 31;
+  localparam int PORT_BOUNDARIES  = 41;
 
   // Scan
   localparam int LANE_SCAN_CHAINS = 24;
