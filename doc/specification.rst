@@ -401,6 +401,32 @@ and FF as a requirement on the neighbouring blocks, which must launch
 The kit's RAMs need 50 ps of hold at every corner. Each lane clocks its macros
 up to 40 ps before its flops and pads the rest at the macro inputs.
 
+6.1 Lane port budgets
+---------------------
+
+The lane is timed alone against the budgets below, which count from the mean
+clock arrival at the lane's port registers. The top's header and result
+registers stand in the spine next to each lane's spine edge, and the ring hops
+between neighbouring lanes across a channel of 8 um.
+
+==================  ==========  ==========  ==================================================
+Ports               Max (ps)    Min (ps)    Derivation
+==================  ==========  ==========  ==================================================
+hdr_* in            250         0           top register clock to output and spine wire
+res_* out           300         0           spine wire and the top register's setup
+rst_n in            400         0           reset register 2 at the spine's west end
+ring_* in and out   400         0           half of 808 ps for each side of a hop
+scan_* in and out   416         0           half a period
+==================  ==========  ==========  ==================================================
+
+The maximum budgets leave each side of a crossing about half of the 808 ps
+that remain after the setup uncertainty. The minimum of 0 ps follows from
+hold: the launching register's fast clock to output (about 15 ps) less the
+20 ps tap spread and the variation on the unshared H-tree branches leaves no
+early margin on the ring hops ``u_lane1`` to ``u_lane2`` and ``u_lane5`` to
+``u_lane6``, which meet only at the trunk. The lane therefore pads hold at its
+input registers against a zero input delay, and the top adds nothing.
+
 7 Floorplan
 ===========
 

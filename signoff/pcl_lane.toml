@@ -11,6 +11,59 @@ odb   = "build/pcl_lane/6_final.odb"
 gds   = "build/pcl_lane/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Port budgets of the lane, from the floorplan (specification, section 6.1)
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = "hdr_*"
+modes    = ["func"]
+input_ns = [0.0, 0.250]
+driver   = "BUFx4_ASAP7_75t_L"
+load_ff  = 10
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["func"]
+output_ns = [0.0, 0.300]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.400]
+driver   = "BUFx4_ASAP7_75t_L"
+load_ff  = 10
+
+[[timing.port]]
+name      = "ring_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 10
+
+[[timing.port]]
+name   = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,102 @@
+# ============================================================================
+# global_place.tcl : port buffers and timing-driven global placement
+# ============================================================================
+
+read_db $::env(TOP_BUILD)/2_5_scan.odb
+source flow/top/setup.tcl
+source flow/top/parasitics.tcl
+read_sdc $::env(TOP_SDC)
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Packet bus stages
+# ----------------------------------------------------------------------------
+
+# The flops of u_pbus_stage0, 1 and 2 are placed as arrays at 1/6, 1/2 and
+# 5/6 of the die width, four bits a row, in the bit order of the pins on
+# the west and east edges. They stay FIRM through global placement
+# and are legalised with the rest of the cells afterwards.
+set die [$block getDieArea]
+
+# Row orientation by height, and the spine between the two lane rows
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+  set site [$row getSite]
+}
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+
+set spine_y0 [$die yMin]
+set spine_y1 [$die yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+      set spine_y1 [expr {min($spine_y1, [$box yMin])}]
+    } else {
+      set spine_y0 [expr {max($spine_y0, [$box yMax])}]
+    }
+  }
+}
+set spine_rows [lsort -integer [lmap y [dict keys $row_orient] {
+  expr {$y >= $spine_y0 && $y + $row_height <= $spine_y1 ? $y : [continue]}
+}]]
+
+set stage_share {1 3 5}
+set columns     4
+set bus_flops   {}
+for {set stage 0} {$stage < 3} {incr stage} {
+  set flops [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_pbus_stage$stage\\..*\\\[(\\d+)\\\\?\\\]" [$inst getName] -> bit]} {
+      dict set flops $bit $inst
+    }
+  }
+  set count [dict size $flops]
+  if {$count == 0} {
+    utl::error FLW 20 "no flops found for u_pbus_stage$stage"
+  }
+
+  set array_rows [expr {($count + $columns - 1) / $columns}]
+  set first_row  [expr {([llength $spine_rows] - $array_rows) / 2}]
+  set flop_width [[[dict get $flops 0] getMaster] getWidth]
+  set pitch_x    [expr {$flop_width + 2 * $site_width}]
+  set center_x   [expr {[$die xMax] * [lindex $stage_share $stage] / 6}]
+  set x0         [expr {($center_x - $columns * $pitch_x / 2) / $site_width * $site_width}]
+
+  foreach bit [lsort -integer [dict keys $flops]] {
+    set inst [dict get $flops $bit]
+    set y    [lindex $spine_rows [expr {$first_row + $bit / $columns}]]
+    set x    [expr {$x0 + ($bit % $columns) * $pitch_x}]
+    $inst setLocation $x $y
+    $inst setOrient [dict get $row_orient $y]
+    $inst setPlacementStatus FIRM
+    lappend bus_flops $inst
+  }
+  utl::info FLW 21 "u_pbus_stage$stage: $count flops at x = [expr {double($x0) / 1000}] um"
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers and global placement
+# ----------------------------------------------------------------------------
+
+# Every switching port gets a buffer of its own next to the pin.
+buffer_ports -inputs -outputs
+
+global_placement \
+  -timing_driven \
+  -density        0.60 \
+  -pad_left       1 \
+  -pad_right      1
+
+# The arrays are released for legalisation around the taps.
+foreach inst $bus_flops {
+  $inst setPlacementStatus PLACED
+}
+
+estimate_parasitics -placement
+report_worst_slack -max
+write_db $build/3_1_global_place.odb

@@ -1,0 +1,13 @@
+# ============================================================================
+# image.tcl : picture of the placed top
+# ============================================================================
+
+source flow/common/kit.tcl
+read_db $::env(TOP_ODB)
+
+# Supply straps are hidden, so that lanes, cells and pins can be seen.
+save_image -width 3000 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
+  $::env(TOP_IMAGE)
