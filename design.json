@@ -36,13 +36,25 @@
     "top": "pcl_tb",
     "files": [
       "tb/pcl_model_pkg.sv",
+      "tb/pcl_bench_pkg.sv",
       "tb/pcl_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=staging",
+      "+test=bypass",
+      "+test=posted",
+      "+test=reset_edge",
+      "+test=pbus_reset",
+      "+test=reset_random +seed=7",
+      "+test=malformed",
+      "+test=backpressure",
+      "+test=write_order",
+      "+test=reset_posted",
+      "+test=reset_beats"
     ]
   },
   "spec": "doc/specification.rst",

@@ -36,6 +36,7 @@
       "rtl/pcl_cfg_encoder.sv",
       "rtl/pcl.sv",
       "tb/pcl_model_pkg.sv",
+      "tb/pcl_bench_pkg.sv",
       "tb/pcl_tb.sv"
     ],
     "inc": [],
@@ -43,7 +44,18 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=staging",
+      "+test=bypass",
+      "+test=posted",
+      "+test=reset_edge",
+      "+test=pbus_reset",
+      "+test=reset_random +seed=7",
+      "+test=malformed",
+      "+test=backpressure",
+      "+test=write_order",
+      "+test=reset_posted",
+      "+test=reset_beats"
     ]
   },
   "spec": "doc/specification.rst",
