@@ -16,7 +16,7 @@ LANE_PERIOD_PS ?= 833
 LANE_SDC       ?= constraints/pcl_lane.sdc
 LANE_SDC_ALL   := $(LANE_SDC) constraints/pcl_lane_common.sdc
 LANE_MODE_SDC  := constraints/pcl_lane.sdc constraints/pcl_lane_shift.sdc
-LANE_SETTINGS  ?= flow/lane/settings.tcl
+LANE_SETTINGS  := flow/lane/settings.tcl
 
 # The check can be pointed at other targets without rebuilding the lane
 LANE_CHECK_SETTINGS ?= $(LANE_SETTINGS)
@@ -34,7 +34,7 @@ YOSYS    := yosys -q
 
 COMMON_TCL := flow/common/kit.tcl flow/common/open.tcl flow/common/report.tcl
 
-LANE_ENV := LANE_BUILD=$(LANE_BUILD) LANE_SDC=$(LANE_SDC) LANE_SETTINGS=$(LANE_SETTINGS)
+LANE_ENV := LANE_BUILD=$(LANE_BUILD) LANE_SDC=$(LANE_SDC)
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-image \
         lane-check lane-sanity lane-early lane-ci lane-clean stamp-always
@@ -127,7 +127,10 @@ lane-global-place: $(LANE_BUILD)/3_1_global_place.odb
 lane-place: $(LANE_BUILD)/3_place.odb lane-image
 
 # Picture of the placed lane, drawn without a display
-$(LANE_IMAGE): $(LANE_BUILD)/3_place.odb flow/lane/image.tcl
+$(LANE_STAMPS)/image.sha: stamp-always
+	$(call lane_stamp,flow/lane/image.tcl flow/common/open.tcl)
+
+$(LANE_IMAGE): $(LANE_BUILD)/3_place.odb $(LANE_STAMPS)/image.sha
 	$(call lane_run,env $(LANE_ENV) LANE_IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lane/image.tcl,image)
 
 lane-image: $(LANE_IMAGE)

@@ -452,7 +452,27 @@ The spine's height comes from the bus, whose 576 wires need 49 um of M6 at
 7.1 Sizes from synthesis
 ------------------------
 
-This section is filled from the first synthesis.
+The first synthesis with 41 port boundaries (run lane-r5) gives 27,050 cells a
+lane, 7,238 of them flops, with 4,036 um2 of standard cells and 6,150 um2 of
+macros. The scan flop swap adds 528 um2, and repair and taps are taken as 8%
+more, so the lane core needs ((4,036 + 528) x 1.08 + 6,150) / 0.53 = 20,903 um2.
+At the proportions of the first estimate this gives the sizes below, which the
+placed lane measures at 53.0% utilization.
+
+=========================  ==========================  ====================
+Item                       From synthesis              Run
+=========================  ==========================  ====================
+Lane core                  193.536 x 108.000 um        lane-r5
+Lane outline               197.856 x 112.320 um        lane-r5
+Spine height               50.76 um                    top-r2
+Channels between lanes     8.208 um                    top-r2
+Die                        824.04 x 284.04 um (2.90)   top-r2
+=========================  ==========================  ====================
+
+The lane outline keeps a margin of 2.16 um around the core for the edge pins.
+The top's own logic synthesises to 8,664 cells with the lanes as black boxes
+(run top-r2), about half of the planned 16,000. Every function of sections 2
+to 5 is in it, so the planned size of the top is corrected to 9,000 cells.
 
 8 Layers, power and Vt
 ======================

@@ -25,7 +25,7 @@ foreach macro $macro_names {
   lappend macro_libs $lib_dir/$macro.lib
 }
 
-# Slow corner Liberty by flavour
+# Liberty of one flavour at one corner
 proc kit_liberty {flavour corner} {
   set files {}
   foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {

@@ -47,7 +47,10 @@ proc report_cell_counts {path title} {
   puts $out [format "%-24s %8d %12.1f" total $total_count $total_area]
   puts $out [format "%-24s %8d %11.1f%%" "SLVT cells" $slvt [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
   close $out
-  puts [read [set in [open $path]]][close $in]
+
+  set in [open $path]
+  puts [read $in]
+  close $in
 }
 
 # Standard cells, taps and macros over the core

@@ -28,10 +28,6 @@ proc um {value} {
   expr {double($value) / $::dbu}
 }
 
-proc layer_number {name} {
-  [$::tech findLayer $name] getRoutingLevel
-}
-
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
@@ -154,7 +150,7 @@ verdict [expr {![llength $misplaced]}] "pin edges and layers" \
 
 verdict [expr {$lane_max_layer eq "M5"}] "top routing layer setting" $lane_max_layer
 
-set top_level [layer_number $lane_max_layer]
+set top_level [[$tech findLayer $lane_max_layer] getRoutingLevel]
 set high_shapes 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {

@@ -40,6 +40,9 @@ puts $summary [format "%-20s %10.1f ps" "setup TNS" [sta::time_sta_ui [sta::tota
 puts $summary [format "%-20s %10.1f ps" "hold WNS" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $summary [format "%-20s %10.4f" "utilization" [lane_utilization]]
 close $summary
-puts [read [set in [open $reports/place_timing.txt]]][close $in]
+
+set in [open $reports/place_timing.txt]
+puts [read $in]
+close $in
 
 write_stage $build/3_place.odb

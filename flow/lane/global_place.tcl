@@ -24,8 +24,13 @@ place_pins -hor_layers $lane_ring_layer -ver_layers $lane_spine_layer \
 global_placement -timing_driven -routability_driven -density $lane_place_density
 
 # ----------------------------------------------------------------------------
-# Port buffers and electrical repair
+# Tie cells, port buffers and electrical repair
 # ----------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell of each kind, the high one on every macro
+# write mask. Each load gets its own tie next to it.
+repair_tie_fanout -separation 1 [join $tie_high /]
+repair_tie_fanout -separation 1 [join $tie_low /]
 
 estimate_parasitics -placement
 

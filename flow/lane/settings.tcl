@@ -10,7 +10,8 @@ set lane_utilization     0.53
 set lane_utilization_tol 0.01
 
 # Cell area gained from the synthesized netlist to the repaired placement,
-# apart from the scan swap, which is counted exactly from the flop masters
+# apart from the scan swap, which is counted exactly from the flop masters.
+# Run lane-r5 measured 1.080.
 set lane_area_growth     1.08
 
 # Width over height of the first estimate (184 x 102 um)
@@ -67,4 +68,3 @@ set lane_max_layer       M5
 
 set lane_place_density   0.62
 set lane_slvt_limit      0.28
-set lane_wns_goal_ps     -42

@@ -80,6 +80,16 @@ for {set stage 0} {$stage < 3} {incr stage} {
 }
 
 # ----------------------------------------------------------------------------
+# Pins after a first placement
+# ----------------------------------------------------------------------------
+
+# The floorplan's pins were placed before any cell. A placement without
+# them shows where each register wants its pin, and the pins are placed
+# again within their spans.
+global_placement -skip_io -density 0.60
+source flow/top/pin_plan.tcl
+
+# ----------------------------------------------------------------------------
 # Port buffers and global placement
 # ----------------------------------------------------------------------------
 
@@ -96,6 +106,34 @@ global_placement \
 foreach inst $bus_flops {
   $inst setPlacementStatus PLACED
 }
+
+# ----------------------------------------------------------------------------
+# Cells left over the lanes and channels
+# ----------------------------------------------------------------------------
+
+# Pulled by the north and south pins, about a tenth of the cells end global
+# placement over a lane or in a channel, where the legaliser would carry
+# them up to 100 um away. Each is moved straight into the nearest spine row
+# at its own x before repair, so that its nets are estimated where it will
+# stay.
+set first_row [lindex $spine_rows 0]
+set last_row  [lindex $spine_rows end]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set y   [$box yMin]
+  if {$y >= $first_row && $y <= $last_row} {
+    continue
+  }
+  set row [expr {$y < $first_row ? $first_row : $last_row}]
+  $inst setLocation [$box xMin] $row
+  $inst setOrient [dict get $row_orient $row]
+  incr moved
+}
+utl::info FLW 22 "$moved cells moved from over the lanes into the spine"
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -89,7 +89,7 @@ $(TOP_STAMPS)/2_1_floorplan.sha: flow/top/floorplan.tcl $(TOP_COMMON) $(TOP_BUIL
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_STAMPS)/2_1_floorplan.sha
 	$(call top_run,$(TOP_OPENROAD) flow/top/floorplan.tcl,2_1_floorplan)
 
-$(TOP_STAMPS)/2_2_pins.sha: flow/top/pins.tcl $(TOP_COMMON) $(TOP_BUILD)/2_1_floorplan.odb top-always
+$(TOP_STAMPS)/2_2_pins.sha: flow/top/pins.tcl flow/top/pin_plan.tcl $(TOP_COMMON) $(TOP_BUILD)/2_1_floorplan.odb top-always
 	$(call top_stamp)
 $(TOP_BUILD)/2_2_pins.odb: $(TOP_STAMPS)/2_2_pins.sha
 	$(call top_run,$(TOP_OPENROAD) flow/top/pins.tcl,2_2_pins)
@@ -117,7 +117,7 @@ top-floorplan: $(TOP_BUILD)/2_5_scan.odb
 
 TOP_PLACE_COMMON := $(TOP_COMMON) flow/top/parasitics.tcl $(TOP_SDC)
 
-$(TOP_STAMPS)/3_1_global_place.sha: flow/top/global_place.tcl $(TOP_PLACE_COMMON) $(TOP_BUILD)/2_5_scan.odb top-always
+$(TOP_STAMPS)/3_1_global_place.sha: flow/top/global_place.tcl flow/top/pin_plan.tcl $(TOP_PLACE_COMMON) $(TOP_BUILD)/2_5_scan.odb top-always
 	$(call top_stamp)
 $(TOP_BUILD)/3_1_global_place.odb: $(TOP_STAMPS)/3_1_global_place.sha
 	$(call top_run,$(TOP_OPENROAD) flow/top/global_place.tcl,3_1_global_place)
@@ -138,10 +138,14 @@ top-place: $(TOP_BUILD)/3_3_place.odb
 # Checks and hand-off
 # ----------------------------------------------------------------------------
 
-# Always run, since the verdict is the point.
-top-check: $(TOP_BUILD)/3_3_place.odb
-	$(call top_run,env TOP_ODB=$(TOP_BUILD)/3_3_place.odb $(TOP_OPENROAD) flow/top/check.tcl,top_check)
-	@grep -E '^(PASS|FAIL|check)' $(TOP_LOGS)/top_check.log
+# Always run, since the verdict is the point. TOP_CHECK_ODB may name
+# another database, for example one broken on purpose.
+TOP_CHECK_ODB ?= $(TOP_BUILD)/3_3_place.odb
+
+top-check: $(TOP_CHECK_ODB)
+	@mkdir -p $(TOP_LOGS)
+	@$(TOP_ENV) TOP_ODB=$(TOP_CHECK_ODB) $(TOP_OPENROAD) flow/top/check.tcl > $(TOP_LOGS)/top_check.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|check|Error)' $(TOP_LOGS)/top_check.log; exit $$status
 
 top-image: $(TOP_BUILD)/3_3_place.odb
 	$(call top_run,env TOP_ODB=$(TOP_BUILD)/3_3_place.odb TOP_IMAGE=runs/pcl_placed.png QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/top/image.tcl,top_image)

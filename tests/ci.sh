@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : checks run on every landing
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# One step: its name, then the command
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "=== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 40 "$log"
+  fi
+  tail -n 3 "$log" | sed 's/^/    /'
+}
+
+# Function
+step lock_design_bench_pcl      signoff run signoff/pcl.toml --only lock,design,bench --out build/ci/signoff_pcl
+step lock_design_bench_pcl_lane signoff run signoff/pcl_lane.toml --only lock,design,bench --out build/ci/signoff_pcl_lane
+
+# Lane flow through global placement
+step lane_place make lane-place
+step lane_check make lane-check
+
+# Early constraint checks at both levels
+step early_pcl_lane make lane-early
+step top_synth      make top-synth
+step early_pcl      make top-early
+
+echo "${passed} passed, ${failed} failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+  exit 1
+fi
