@@ -64,7 +64,8 @@
     "fakeregfile_64x64",
     "fakeregfile_128x64",
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "pcl_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -47,6 +47,15 @@ name  = "fakeram_256x64"
 model = ["models/macros/fakeram_256x64.v"]
 
 # ----------------------------------------------------------------------------
+# Hardened lane, eight copies
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "pcl_lane"
+lef  = "build/pcl_lane/pcl_lane.lef"
+lib  = { slow = "build/pcl_lane/pcl_lane_ss.lib" }
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

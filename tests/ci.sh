@@ -32,15 +32,17 @@ step() {
 # Function
 step lock_design_bench_pcl      signoff run signoff/pcl.toml --only lock,design,bench --out build/ci/signoff_pcl
 step lock_design_bench_pcl_lane signoff run signoff/pcl_lane.toml --only lock,design,bench --out build/ci/signoff_pcl_lane
+step mutants_pcl                signoff run signoff/pcl.toml --only mutants --out build/ci/mutants_pcl
+step mutants_pcl_lane           signoff run signoff/pcl_lane.toml --only mutants --out build/ci/mutants_pcl_lane
 
-# Lane flow through global placement
-step lane_place make lane-place
-step lane_check make lane-check
+# Lane latency proof
+step latency_proof bash -c 'cd formal && sby -f pcl_lane_latency.sby -d ../build/ci/latency_proof'
 
-# Early constraint checks at both levels
-step early_pcl_lane make lane-early
-step top_synth      make top-synth
-step early_pcl      make top-early
+# Lane flow through placement, its checks and its early sign-off run
+step lane_ci make lane-ci
+
+# Top synthesis and its early sign-off run against the lane's views
+step top_early make top-lane-views top-early
 
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
