@@ -73,21 +73,23 @@ module pcl_cfg_decoder #(
   // Checks on the first beat
   // ==========================================================================
 
+  logic address_ok;
+  assign beat_checks.address_ok = address_ok;
   always_comb begin
     unique case (beat_header.table_number)
       TABLE_SA_TREE,
-      TABLE_DA_TREE:   beat_checks.address_ok = beat_header.index[9:8] == 2'd0 &&
+      TABLE_DA_TREE:   address_ok = beat_header.index[9:8] == 2'd0 &&
                                                 beat_header.index[7:0] != 8'd0;
       TABLE_SP_BOUND,
-      TABLE_DP_BOUND:  beat_checks.address_ok = beat_header.index <= LAST_BOUNDARY;
+      TABLE_DP_BOUND:  address_ok = beat_header.index <= LAST_BOUNDARY;
       TABLE_SP_CLASS,
-      TABLE_DP_CLASS:  beat_checks.address_ok = beat_header.index <= LAST_INTERVAL;
+      TABLE_DP_CLASS:  address_ok = beat_header.index <= LAST_INTERVAL;
       TABLE_PROTO_MAP,
-      TABLE_TAG_MAP:   beat_checks.address_ok = beat_header.index[9:3] == 7'd0;
-      TABLE_AP:        beat_checks.address_ok = !beat_header.index[9];
-      TABLE_PP:        beat_checks.address_ok = beat_header.index[9:8] == 2'd0;
-      TABLE_FINAL:     beat_checks.address_ok = 1'b1;
-      default:         beat_checks.address_ok = 1'b0;
+      TABLE_TAG_MAP:   address_ok = beat_header.index[9:3] == 7'd0;
+      TABLE_AP:        address_ok = !beat_header.index[9];
+      TABLE_PP:        address_ok = beat_header.index[9:8] == 2'd0;
+      TABLE_FINAL:     address_ok = 1'b1;
+      default:         address_ok = 1'b0;
     endcase
   end
 

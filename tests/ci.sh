@@ -35,6 +35,9 @@ step lock_design_bench_pcl_lane signoff run signoff/pcl_lane.toml --only lock,de
 step mutants_pcl                signoff run signoff/pcl.toml --only mutants --out build/ci/mutants_pcl
 step mutants_pcl_lane           signoff run signoff/pcl_lane.toml --only mutants --out build/ci/mutants_pcl_lane
 
+# Four-state check of the control outputs after reset, on the RTL
+step xcheck_rtl bash tests/xcheck/run.sh rtl
+
 # Lane latency proof
 step latency_proof bash -c 'cd formal && sby -f pcl_lane_latency.sby -d ../build/ci/latency_proof'
 
@@ -43,6 +46,9 @@ step lane_ci make lane-ci
 
 # Top synthesis and its early sign-off run against the lane's views
 step top_early make top-lane-views top-early
+
+# Four-state check on the synthesised netlists of both levels
+step xcheck_netlist bash tests/xcheck/run.sh netlist
 
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
