@@ -104,6 +104,10 @@ block loses no response under back-pressure. When the ring is full, the
 decoder stops taking beats, so back-pressure on ``cfg_out`` reaches ``cfg_in``.
 Headers are never back-pressured.
 
+``res_rule`` and ``res_action`` of a lane change only in a cycle in which its
+``res_valid`` is high, and hold the last result between results. They are
+undefined from power-up until the lane's first result.
+
 A ring transfer between lanes follows the same rule. A lane holds the command
 at the head of its buffer, with ``ring_out_valid`` low, until it has executed
 it.
