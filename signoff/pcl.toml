@@ -53,7 +53,7 @@ model = ["models/macros/fakeram_256x64.v"]
 [[macro]]
 name = "pcl_lane"
 lef  = "build/pcl_lane/pcl_lane.lef"
-lib  = { slow = "build/pcl_lane/pcl_lane_ss.lib" }
+lib  = { slow = "build/pcl_lane/pcl_lane_ss.lib", typical = "build/pcl_lane/pcl_lane_tt.lib", fast = "build/pcl_lane/pcl_lane_ff.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
