@@ -12,13 +12,15 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]
 
 # scan_en is held low in functional operation. Shift and capture through the
-# scan inputs are timed in the shift mode of pcl_shift.sdc.
+# scan inputs are timed in the shift mode.
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Variation
 # ----------------------------------------------------------------------------
 
+# The top holds no kit macro, and the lanes have views at every corner, so
+# the 10% derate for typical-only views does not apply at this level.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

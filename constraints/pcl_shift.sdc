@@ -14,6 +14,8 @@ set_clock_uncertainty -hold  10 [get_clocks clk]
 # Variation
 # ----------------------------------------------------------------------------
 
+# The top holds no kit macro, and the lanes have views at every corner, so
+# the 10% derate for typical-only views does not apply at this level.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -272,8 +272,8 @@ the interval at and above it.
 written whole. A write with index[0] = 1 (upper half) goes to the lane's 64-bit
 staging register, which also records the table and word. A write with index[0]
 = 0 (lower half) writes {staged upper half, data} when the staging register
-holds the same table and word, and then empties it; otherwise it writes nothing
-and returns NOT_STAGED. A read returns the half that index[0] names, as stored
+holds the same table and word, and then empties it; otherwise it writes nothing,
+returns NOT_STAGED and leaves the staging register as it was. A read returns the half that index[0] names, as stored
 in the macro. The staging register is not visible to reads.
 
 3.4 Execution

@@ -79,8 +79,8 @@ package pcl_bench_pkg;
   // Bench
   // ==========================================================================
 
-  // The bench lives in a class so that Verilator builds its methods as
-  // functions; module tasks would be inlined into the test process.
+  // The bench is a class so that Verilator builds its methods as functions.
+  // Module tasks would be inlined into the test process, many times over.
   class pcl_bench;
 
     // ------------------------------------------------------------------------
@@ -173,17 +173,17 @@ package pcl_bench_pkg;
     // Monitor state
     // ========================================================================
 
-    lookup_t     lookups         [LANES][$];
-    record_t     records         [LANES][$];
-    record_t     uncertain       [LANES];
-    bit          uncertain_valid [LANES];
+    lookup_t     lookups          [LANES][$];
+    record_t     records          [LANES][$];
+    record_t     uncertain        [LANES];
+    bit          uncertain_valid  [LANES];
     logic [1:0]  uncertain_halves [LANES];
-    response_t   responses       [$];
-    bit          response_half   = 0;
-    logic [63:0] packet_beats    [$];
-    int          packet_id       = 0;
-    sent_write_t sent_writes     [int];
-    bit          single_inflight = 0;
+    response_t   responses        [$];
+    bit          response_half    = 0;
+    logic [63:0] packet_beats     [$];
+    int          packet_id        = 0;
+    sent_write_t sent_writes      [int];
+    bit          single_inflight  = 0;
 
     // reset phases
     int          phase         = PHASE_POWER;
@@ -230,27 +230,26 @@ package pcl_bench_pkg;
     logic [3:0]  sp_classes [$];
     logic [3:0]  dp_classes [$];
     logic [7:0]  ap_codes   [$];
-    bit          tables_ready = 0;
 
     function new(real period);
       period_ns = period;
       rng = new(64'd1);
       for (int lane = 0; lane < LANES; lane++) begin
-        model[lane]           = new();
-        header_mode[lane]     = HEADERS_OFF;
-        header_phase[lane]    = 0;
-        header_rate[lane]     = 0;
-        force_valid[lane]     = 0;
-        key_mode[lane]        = KEYS_RANDOM;
-        key_list_rate[lane]   = 0;
-        fixed_key[lane]       = '0;
-        source_run[lane]      = 0;
-        last_idle[lane]       = 0;
-        uncertain_valid[lane] = 0;
+        model[lane]            = new();
+        header_mode[lane]      = HEADERS_OFF;
+        header_phase[lane]     = 0;
+        header_rate[lane]      = 0;
+        force_valid[lane]      = 0;
+        key_mode[lane]         = KEYS_RANDOM;
+        key_list_rate[lane]    = 0;
+        fixed_key[lane]        = '0;
+        source_run[lane]       = 0;
+        last_idle[lane]        = 0;
+        uncertain_valid[lane]  = 0;
         uncertain_halves[lane] = '0;
-        uncertain[lane]       = '0;
-        monitor_run[lane]     = 0;
-        window_results[lane]  = 0;
+        uncertain[lane]        = '0;
+        monitor_run[lane]      = 0;
+        window_results[lane]   = 0;
       end
       for (int slot = 0; slot < 8; slot++) pbus_history[slot] = '0;
     endfunction
@@ -317,7 +316,7 @@ package pcl_bench_pkg;
       source_run[lane] = valid ? source_run[lane] + 1 : 0;
       if (!valid) last_idle[lane] = sample_edge;
       key = valid ? next_key(lane) : pcl_key_t'({rng.next(), rng.next()});
-      hdr_valid[lane]              = valid;
+      hdr_valid[lane]               = valid;
       hdr_src_addr[32 * lane +: 32] = key.src_addr;
       hdr_dst_addr[32 * lane +: 32] = key.dst_addr;
       hdr_src_port[16 * lane +: 16] = key.src_port;
@@ -415,8 +414,10 @@ package pcl_bench_pkg;
       if (matched && (newest.rule != rule || newest.action != action)) results_older++;
       if (count > must + 1 || sides > 1) results_open++;
       if (!matched)
-        fail($sformatf("lane %0d lookup taken at edge %0d key %h: result rule %03h action %0h, model rule %03h action %0h (%0d writes in flight)",
-                       lane, item.taken, item.key, rule, action, newest.rule, newest.action, count - must - 1));
+        fail({$sformatf("lane %0d lookup taken at edge %0d key %h: result rule %03h action %0h, ",
+                        lane, item.taken, item.key, rule, action),
+              $sformatf("model rule %03h action %0h (%0d writes in flight)",
+                        newest.rule, newest.action, count - must - 1)});
     endfunction
 
     function void check_results();
@@ -704,7 +705,7 @@ package pcl_bench_pkg;
       end
     endfunction
 
-    // Commands whose response has left are kept; the rest may or may not have
+    // Commands whose response has left are kept. The rest may or may not have
     // taken effect, and at most one such write per lane is left undecided.
     function void flush_for_reset();
       int open;
@@ -866,7 +867,8 @@ package pcl_bench_pkg;
       longint start;
       start = cycle;
       while (!quiet()) begin
-        if (cycle - start > limit) fail($sformatf("configuration traffic did not drain (%0d responses due)", responses.size()));
+        if (cycle - start > limit)
+          fail($sformatf("configuration traffic did not drain (%0d responses due)", responses.size()));
         tick();
       end
     endtask
@@ -968,7 +970,7 @@ package pcl_bench_pkg;
       return value;
     endfunction
 
-    function logic [63:0] tree_word(int node, logic [31:0] boundary);
+    function logic [63:0] tree_word(logic [31:0] boundary);
       logic [63:0] word;
       word        = rng.next();
       word[31:0]  = boundary;
@@ -1009,7 +1011,7 @@ package pcl_bench_pkg;
             default: boundary = 32'(rng.next());
           endcase
           if (entry >= 128) return {64'b0, leaf_word(table_id - SA_TREE, boundary)};
-          return {64'b0, tree_word(entry, boundary)};
+          return {64'b0, tree_word(boundary)};
         end
         SP_BOUND, DP_BOUND: begin
           port = model[lane].bound[(table_id - SP_BOUND) * 64 + entry];
@@ -1029,6 +1031,10 @@ package pcl_bench_pkg;
       for (int i = 0; i + 1 < count; i++) if (rng.chance(3)) values[i + 1] = values[i];
     endfunction
 
+    function void broadcast_entry(int table_id, int entry, logic [127:0] value);
+      void'(write_entry(table_id, entry, value, rng.below(LANES), 1));
+    endfunction
+
     // Writes every entry that a lookup can reach, macros first, so that the
     // posted writes are visible long before the trees are complete.
     task init_tables();
@@ -1040,22 +1046,22 @@ package pcl_bench_pkg;
 
       foreach (ap_codes[code])
         for (int half = 0; half < 2; half++)
-          void'(write_entry(FINAL, int'({ap_codes[code], 1'(half)}), rng.wide(), rng.below(LANES), 1));
+          broadcast_entry(FINAL, int'({ap_codes[code], 1'(half)}), rng.wide());
       foreach (sp_classes[source])
         foreach (dp_classes[destination])
-          void'(write_entry(PP, int'({sp_classes[source], dp_classes[destination]}), rng.wide(), rng.below(LANES), 1));
+          broadcast_entry(PP, int'({sp_classes[source], dp_classes[destination]}), rng.wide());
       foreach (sa_classes[source])
         foreach (da_high[group])
-          void'(write_entry(AP, int'({sa_classes[source], da_high[group]}), ap_value(), rng.below(LANES), 1));
+          broadcast_entry(AP, int'({sa_classes[source], da_high[group]}), ap_value());
       for (int field = 0; field < 2; field++)
         for (int word = 0; word < 8; word++)
-          void'(write_entry(PROTO_MAP + field, word, rng.wide(), rng.below(LANES), 1));
+          broadcast_entry(PROTO_MAP + field, word, rng.wide());
       for (int field = 0; field < 2; field++) begin
         sorted_values(PORT_BOUNDARIES, 16, values);
         for (int i = 0; i <= PORT_BOUNDARIES; i++)
-          void'(write_entry(SP_CLASS + field, i, {rng.next(), rng.next()[63:4], port_code(field)}, rng.below(LANES), 1));
+          broadcast_entry(SP_CLASS + field, i, {rng.next(), rng.next()[63:4], port_code(field)});
         for (int i = 0; i < PORT_BOUNDARIES; i++)
-          void'(write_entry(SP_BOUND + field, i, {rng.next(), rng.next()[63:16], values[i][15:0]}, rng.below(LANES), 1));
+          broadcast_entry(SP_BOUND + field, i, {rng.next(), rng.next()[63:16], values[i][15:0]});
       end
       for (int field = 0; field < 2; field++) begin
         sorted_values(255, 32, values);
@@ -1066,12 +1072,11 @@ package pcl_bench_pkg;
         for (int node = 1; node < 256; node++) begin
           level    = tree_level(node);
           position = ((2 * (node - (1 << (level - 1))) + 1) << (8 - level)) - 1;
-          if (node >= 128) void'(write_entry(SA_TREE + field, node, {64'b0, leaf_word(field, values[position])}, rng.below(LANES), 1));
-          else             void'(write_entry(SA_TREE + field, node, {64'b0, tree_word(node, values[position])}, rng.below(LANES), 1));
+          if (node >= 128) broadcast_entry(SA_TREE + field, node, {64'b0, leaf_word(field, values[position])});
+          else             broadcast_entry(SA_TREE + field, node, {64'b0, tree_word(values[position])});
         end
       end
       wait_settled(6000);
-      tables_ready = 1;
     endtask
 
     // One random command, a read of a defined entry or a write that keeps
@@ -1196,8 +1201,12 @@ package pcl_bench_pkg;
       pcl_trace_t trace;
       trace = model[lane].lookup(key);
       case (table_id)
-        AP:      if (trace.ap_word != 8'(entry) || trace.da_class[3:0] != 4'(slot)) fail("bench: key search for an AP entry");
-        FINAL:   if (trace.final_entry != 9'(entry) || trace.ppc[2:0] != 3'(slot)) fail("bench: key search for a final entry");
+        AP:
+          if (trace.ap_word != 8'(entry) || trace.da_class[3:0] != 4'(slot))
+            fail("bench: key search for an AP entry");
+        FINAL:
+          if (trace.final_entry != 9'(entry) || trace.ppc[2:0] != 3'(slot))
+            fail("bench: key search for a final entry");
         default: ;
       endcase
     endfunction
@@ -1261,7 +1270,7 @@ package pcl_bench_pkg;
       wait_quiet();
     endtask
 
-    // Reads the entries that a reset left undecided, then a sample of every lane.
+    // Reads back the entries that a reset left undecided.
     task settle_after_reset();
       for (int lane = 0; lane < LANES; lane++) begin
         if (!uncertain_valid[lane]) continue;
@@ -1327,6 +1336,7 @@ package pcl_bench_pkg;
 
     task staging_case(int table_id, int bank, int lane);
       int           word;
+      int           other;
       int           id;
       logic [127:0] value;
       pcl_key_t     key;
@@ -1356,10 +1366,30 @@ package pcl_bench_pkg;
       for (int neighbour = word - 1; neighbour <= word + 1; neighbour++) read_entry(table_id, neighbour, lane);
 
       // every entry distinct, read back
-      for (int slot = 0; slot < 16; slot++) value[8 * slot +: 8] = table_id == AP ? ap_codes[(slot + word) % 16] : 8'(rng.next());
-      if (table_id != AP) for (int slot = 0; slot < 8; slot++) value[16 * slot +: 16] = 16'((slot << 12) | rng.below(4096));
+      if (table_id == AP)
+        for (int slot = 0; slot < 16; slot++) value[8 * slot +: 8] = ap_codes[(slot + word) % 16];
+      else
+        for (int slot = 0; slot < 8; slot++) value[16 * slot +: 16] = 16'((slot << 12) | rng.below(4096));
       void'(write_entry(table_id, word, value, lane, 0));
       for (int neighbour = word - 1; neighbour <= word + 1; neighbour++) read_entry(table_id, neighbour, lane);
+      wait_quiet();
+
+      // a completed pair empties the staging register
+      id = send_write(table_id, 2 * word, rng.next(), lane, 0);
+      expect_status(id, STATUS_NOT_STAGED);
+      read_entry(table_id, word, lane);
+
+      // other commands between the halves, in every lane
+      value = table_id == AP ? ap_value() : rng.wide();
+      void'(send_write(table_id, 2 * word + 1, value[127:64], rng.below(LANES), 1));
+      void'(send_read(table_id == AP ? FINAL : AP, 2 * reachable_entry(table_id == AP ? FINAL : AP), lane));
+      void'(write_entry(SP_CLASS, rng.below(PORT_BOUNDARIES + 1), {60'b0, port_code(0)}, rng.below(LANES), 1));
+      void'(send_read(table_id, 2 * word + 1, (lane + 1) % LANES));
+      void'(write_entry(PP, reachable_entry(PP), rng.wide(), lane, 0));
+      void'(send_read(SA_TREE, rng.between(1, 255), (lane + 2) % LANES));
+      id = send_write(table_id, 2 * word, value[63:0], rng.below(LANES), 1);
+      expect_status(id, STATUS_OK);
+      for (int target = 0; target < LANES; target++) read_entry(table_id, word, target);
       wait_quiet();
 
       // staging replaced by another upper half
@@ -1374,6 +1404,17 @@ package pcl_bench_pkg;
       void'(send_write(table_id == AP ? FINAL : AP, 2 * (word % 256) + 1, rng.next(), lane, 0));
       id = send_write(table_id, 2 * word, rng.next(), lane, 0);
       expect_status(id, STATUS_NOT_STAGED);
+
+      // broadcast pair with one lane staged elsewhere
+      other = (lane + 1 + rng.below(LANES - 1)) % LANES;
+      value = table_id == AP ? ap_value() : rng.wide();
+      void'(send_write(table_id, 2 * word + 1, value[127:64], rng.below(LANES), 1));
+      void'(send_write(table_id, 2 * (word - 1) + 1, rng.next(), other, 0));
+      id = send_write(table_id, 2 * word, value[63:0], rng.below(LANES), 1);
+      expect_status(id, STATUS_NOT_STAGED);
+      for (int target = 0; target < LANES; target++) read_entry(table_id, word, target);
+      void'(write_entry(table_id, word - 1, table_id == AP ? ap_value() : rng.wide(), other, 0));
+      wait_quiet();
 
       // broadcast lower half over one staged lane
       value = table_id == AP ? ap_value() : rng.wide();
@@ -1432,15 +1473,33 @@ package pcl_bench_pkg;
       return node;
     endfunction
 
+    function bit node_key(int lane, int field, int node, output logic [31:0] key);
+      logic [31:0] candidate;
+      for (int step = 0; step < 255 * 3 + 2; step++) begin
+        if (step < 255 * 3) candidate = model[lane].tree[field * 256 + 1 + step / 3][31:0] + 32'(step % 3) - 32'd1;
+        else                candidate = step == 255 * 3 ? 32'h0000_0000 : 32'hFFFF_FFFF;
+        if (path_node(lane, field, candidate, tree_level(node)) == node) begin
+          key = candidate;
+          return 1;
+        end
+      end
+      key = '0;
+      return 0;
+    endfunction
+
     // Every lane looks up one key at line rate, so its level-6, level-7 and
     // level-8 nodes are read in every busy cycle. Writes go to exactly those
     // nodes, and a write that turns a compare is undone by the next one so
-    // that the key keeps returning to the same nodes.
+    // that the key keeps returning to the same nodes. A second phase writes
+    // the nodes whose address differs in one bit from the node being read,
+    // so that a bypass on a wrong address match shows.
     task run_bypass();
       int          restore_node  [LANES];
       int          restore_field [LANES];
       logic [63:0] restore_word  [LANES];
+      int          base_node     [6];
       int          field;
+      int          level;
       int          node;
       logic [31:0] key;
       logic [31:0] boundary;
@@ -1490,11 +1549,41 @@ package pcl_bench_pkg;
             1:       boundary = taken ? key - 32'(rng.below(4)) : key + 32'(rng.between(1, 4));
             default: ;
           endcase
-          word = node >= 128 ? leaf_word(field, boundary) : tree_word(node, boundary);
+          word = node >= 128 ? leaf_word(field, boundary) : tree_word(boundary);
           if (rng.chance(15)) void'(send_read(SA_TREE + field, node, lane));
           void'(send_write(SA_TREE + field, node, word, lane, 0));
         end
         tick();
+      end
+
+      // the lookups read a node while its neighbours in every address bit
+      // are written, from both sides of each bit
+      for (int round = 0; round < 12; round++) begin
+        field = round % 2;
+        level = 6 + (round / 2) % 3;
+        if (round < 6) node = (1 << (level - 1)) + rng.below(1 << (level - 1));
+        else           node = base_node[round - 6] ^ ((1 << (level - 1)) - 1);
+        base_node[round % 6] = node;
+        wait_settled();
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (node_key(lane, field, node, key)) begin
+            if (field == 0) fixed_key[lane].src_addr = key;
+            else            fixed_key[lane].dst_addr = key;
+          end
+          // the other tree reads the written address, which must not bypass
+          if (node_key(lane, 1 - field, node ^ 1, key)) begin
+            if (field == 0) fixed_key[lane].dst_addr = key;
+            else            fixed_key[lane].src_addr = key;
+          end
+        end
+
+        // the new keys reach every level before the writes execute
+        tick(LOOKUP_LATENCY);
+        for (int bit_index = 0; bit_index < level - 1; bit_index++) begin
+          boundary = 32'(rng.next());
+          word     = level == 8 ? leaf_word(field, boundary) : tree_word(boundary);
+          void'(send_write(SA_TREE + field, node ^ (1 << bit_index), word, rng.below(LANES), 1));
+        end
       end
       stop_headers();
       read_back(16);
@@ -1523,20 +1612,21 @@ package pcl_bench_pkg;
       int     id;
       int     lane;
       int     table_id;
-      int     kinds [6];
+      int     first;
+      int     kinds [7];
       longint baseline;
       longint other_worst;
       longint latency;
-      kinds = '{SA_TREE, SA_TREE, DA_TREE, SP_CLASS, PP, AP};
+      kinds = '{SA_TREE, DA_TREE, SP_CLASS, TAG_MAP, PP, AP, FINAL};
       init_tables();
       busy = rng.below(LANES);
 
       // baseline on idle lanes
       baseline = 0;
-      for (int kind = 0; kind < 12; kind++) begin
+      for (int kind = 0; kind < 14; kind++) begin
         lane     = (busy + 1 + rng.below(LANES - 1)) % LANES;
-        table_id = kind % 6 == 1 ? DA_TREE : kinds[kind % 6];
-        command_on(table_id, kind < 6, lane, id);
+        table_id = kinds[kind % 7];
+        command_on(table_id, kind < 7, lane, id);
         wait_response(id);
         if (response_latency[id] > baseline) baseline = response_latency[id];
       end
@@ -1552,10 +1642,11 @@ package pcl_bench_pkg;
         command_on(PP, 1, busy, id);
         wait_response(id);
         if (response_latency[id] > baseline + 4)
-          fail($sformatf("posted write on busy lane %0d took %0d cycles, idle lanes %0d", busy, response_latency[id], baseline));
+          fail($sformatf("posted write on busy lane %0d took %0d cycles, idle lanes %0d",
+                         busy, response_latency[id], baseline));
         for (int command = 0; command < 8; command++) begin
           lane     = (busy + 1 + rng.below(LANES - 1)) % LANES;
-          table_id = kinds[rng.below(6)];
+          table_id = kinds[rng.below(7)];
           command_on(table_id, rng.chance(60), lane, id);
           wait_response(id);
           latency = response_latency[id];
@@ -1581,12 +1672,13 @@ package pcl_bench_pkg;
       $display("FIGURE busy_lane_rf_read_cycles %0d", response_latency[id]);
       if (response_latency[id] > baseline + POSTED_WAIT)
         fail($sformatf("register-file read on the busy lane took %0d cycles", response_latency[id]));
+      wait_settled();
       after_idle(busy, 30);
-      command_on(FINAL, 1, busy, id);
+      command_on(FINAL, 1, busy, first);
       command_on(AP, 1, busy, id);
       command_on(SP_BOUND, 0, busy, id);
       wait_response(id);
-      $display("FIGURE busy_lane_write_chain_cycles %0d", cycle - response_taken[id - 3]);
+      $display("FIGURE busy_lane_write_chain_cycles %0d", cycle - response_taken[first]);
       stop_headers();
       read_back(16);
     endtask
@@ -1609,7 +1701,8 @@ package pcl_bench_pkg;
       // cycle D-1
       for (int lane = 0; lane < LANES; lane++) force_valid[lane] = header_early;
       if (beat_early) begin
-        if (write_packet) id = send_write(SP_CLASS, rng.below(PORT_BOUNDARIES + 1), {60'b0, port_code(0)}, rng.below(LANES), 0);
+        if (write_packet)
+          id = send_write(SP_CLASS, rng.below(PORT_BOUNDARIES + 1), {60'b0, port_code(0)}, rng.below(LANES), 0);
         else              id = send_read(SA_TREE, rng.between(1, 255), rng.below(LANES));
       end
       tick(1);
@@ -1735,10 +1828,10 @@ package pcl_bench_pkg;
     endfunction
 
     task run_malformed();
-      logic [7:0] opcodes [6];
-      int         first;
-      int         last;
-      int         lane;
+      logic [7:0]  opcodes [6];
+      int          first;
+      int          last;
+      int          lane;
       logic [63:0] header;
       opcodes = '{8'h00, 8'h03, 8'h04, 8'h81, 8'hFF, 8'h10};
       cfg_gap = 20;
@@ -1798,10 +1891,12 @@ package pcl_bench_pkg;
       malformed(header_for(OPCODE_READ, 1, 7, PP, 256), 1, STATUS_BAD_ADDRESS);
       malformed(header_for(OPCODE_READ, 1, 2, AP, 3), 2, STATUS_BAD_LENGTH);
 
-      // lower half alone
-      for (int table_id = AP; table_id <= FINAL; table_id += 2) begin
-        header = header_for(OPCODE_WRITE, 0, rng.below(LANES), table_id, 0);
-        malformed(header, 2, STATUS_NOT_STAGED);
+      // lower half alone, in every lane
+      for (int target = 0; target < LANES; target++) begin
+        for (int table_id = AP; table_id <= FINAL; table_id += 2) begin
+          header = header_for(OPCODE_WRITE, 0, target, table_id, 2 * (rng.below(2) * table_last(table_id) / 2));
+          malformed(header, 2, STATUS_NOT_STAGED);
+        end
       end
       wait_quiet();
 
@@ -1823,10 +1918,24 @@ package pcl_bench_pkg;
     // ========================================================================
 
     task run_backpressure();
-      for (int table_id = 0; table_id < TABLES; table_id++)
-        for (int count = 0; count < 4; count++) begin
-          void'(write_entry(table_id, reachable_entry_any(table_id), rng.wide(), 0, 1));
+      logic [63:0] value;
+      int          first;
+
+      // every flop entry holds a word and its complement
+      for (int table_id = SA_TREE; table_id <= TAG_MAP; table_id++) begin
+        first = table_id <= DA_TREE ? 1 : 0;
+        for (int entry = first; entry < (table_id <= DA_TREE ? 32 : table_entries(table_id)); entry++) begin
+          value = rng.next();
+          for (int pass = 0; pass < 2; pass++) begin
+            void'(write_entry(table_id, entry, {64'b0, pass == 0 ? value : ~value}, rng.below(LANES), 1));
+            void'(send_read(table_id, entry, (entry + 4 * pass + table_id) % LANES));
+          end
+          while (beats.size() > 8) tick();
         end
+      end
+      for (int table_id = 0; table_id < TABLES; table_id++)
+        for (int count = 0; count < 4; count++)
+          void'(write_entry(table_id, reachable_entry_any(table_id), rng.wide(), 0, 1));
       wait_quiet();
       ready_mode      = READY_STRETCH;
       stretch_low_max = 300;
@@ -1863,7 +1972,8 @@ package pcl_bench_pkg;
       entry    = reachable_entry_any(table_id);
       lane     = rng.below(LANES);
       if (rng.chance(45)) begin
-        for (int tries = 0; tries < 8 && !model[lane].is_set(table_id, entry); tries++) entry = reachable_entry_any(table_id);
+        for (int tries = 0; tries < 8 && !model[lane].is_set(table_id, entry); tries++)
+          entry = reachable_entry_any(table_id);
         index = wide_table(table_id) ? 2 * entry + rng.below(2) : entry;
         if (model[lane].is_set(table_id, entry)) void'(send_read(table_id, index, lane));
       end else begin
@@ -1914,13 +2024,15 @@ package pcl_bench_pkg;
       // two codes whose final entries differ from the old result and each other
       stale_code = ap_codes[rng.below(16)];
       new_code   = ap_codes[rng.below(16)];
-      for (int tries = 0; tries < 64 && (stale_code == old_code || new_code == old_code || new_code == stale_code); tries++) begin
+      for (int tries = 0; tries < 64 && (stale_code == old_code || new_code == old_code || new_code == stale_code);
+           tries++) begin
         stale_code = ap_codes[rng.below(16)];
         new_code   = ap_codes[rng.below(16)];
       end
       for (int code = 0; code < 2; code++) begin
         final_value = model[lane].final_word[{code == 0 ? stale_code : new_code, trace.ppc[3]}];
-        final_value[16 * int'(trace.ppc[2:0]) +: 16] = {trace.action, trace.rule} ^ 16'(code + 1) ^ 16'(rng.below(256) << 4);
+        final_value[16 * int'(trace.ppc[2:0]) +: 16] = {trace.action, trace.rule} ^ 16'(code + 1) ^
+                                                       16'(rng.below(256) << 4);
         void'(write_entry(FINAL, int'({code == 0 ? stale_code : new_code, trace.ppc[3]}), final_value, lane, 0));
       end
       value = model[lane].ap[ap_word];
@@ -2055,8 +2167,22 @@ package pcl_bench_pkg;
         void'(write_entry(PROTO_MAP, entry, rng.wide(), 0, 1));
         void'(write_entry(SA_TREE, entry + 1, rng.wide(), 0, 1));
         void'(write_entry(AP, entry, rng.wide(), 0, 1));
+        if (entry < 4) void'(write_entry(FINAL, entry, rng.wide(), 0, 1));
       end
       wait_quiet();
+
+      // a reset empties the staging register
+      for (int round = 0; round < 2; round++) begin
+        id = send_write(round == 0 ? AP : FINAL, 2 * (round + 2) + 1, rng.next(), rng.below(LANES), 1);
+        wait_response(id);
+        tick(rng.below(4));
+        reset_block(RESET_MINIMUM);
+        tick(RESET_DEPTH - 1);
+        id = send_write(round == 0 ? AP : FINAL, 2 * (round + 2), rng.next(), rng.below(LANES), 1);
+        expect_status(id, STATUS_NOT_STAGED);
+        for (int target = 0; target < LANES; target++) read_entry(round == 0 ? AP : FINAL, round + 2, target);
+        wait_quiet();
+      end
 
       // reset after the first beat of a write
       for (int round = 0; round < 3; round++) begin
@@ -2121,18 +2247,18 @@ package pcl_bench_pkg;
       rng = new(64'(seed) * 64'd1_000_003 + 64'(test_name.len()));
       power_up();
       case (test_name)
-        "workload":     begin watchdog = 12000; run_workload();     end
-        "staging":      begin watchdog = 9000;  run_staging();      end
-        "bypass":       begin watchdog = 8000;  run_bypass();       end
-        "posted":       begin watchdog = 9000;  run_posted();       end
-        "reset_edge":   begin watchdog = 8000;  run_reset_edge();   end
-        "pbus_reset":   begin watchdog = 4000;  run_pbus_reset();   end
-        "reset_random": begin watchdog = 9000;  run_reset_random(); end
-        "malformed":    begin watchdog = 6000;  run_malformed();    end
-        "backpressure": begin watchdog = 8000;  run_backpressure(); end
-        "write_order":  begin watchdog = 9000;  run_write_order();  end
-        "reset_posted": begin watchdog = 9000;  run_reset_posted(); end
-        "reset_beats":  begin watchdog = 6000;  run_reset_beats();  end
+        "workload":     run_workload();
+        "staging":      run_staging();
+        "bypass":       run_bypass();
+        "posted":       run_posted();
+        "reset_edge":   run_reset_edge();
+        "pbus_reset":   run_pbus_reset();
+        "reset_random": run_reset_random();
+        "malformed":    run_malformed();
+        "backpressure": run_backpressure();
+        "write_order":  run_write_order();
+        "reset_posted": run_reset_posted();
+        "reset_beats":  run_reset_beats();
         default:        fail($sformatf("unknown test '%s'", test_name));
       endcase
       finish_run();

@@ -137,7 +137,7 @@ package pcl_model_pkg;
     return $clog2(node + 1);
   endfunction
 
-  // Bits kept by an entry; the rest reads as zero.
+  // Bits kept by an entry, the rest reading as zero
   function automatic logic [127:0] entry_mask(int table_id, int entry);
     case (table_id)
       SA_TREE, DA_TREE: begin
@@ -212,7 +212,7 @@ package pcl_model_pkg;
     return header;
   endfunction
 
-  // Decoder checks, first failure wins.
+  // decoder checks, first failure reported
   function automatic int decode_status(logic [63:0] header, int beats);
     logic [7:0] opcode;
     int         table_id;
@@ -511,7 +511,7 @@ package pcl_model_pkg;
       logic [127:0] ap_value;
       logic [63:0]  pp_value;
       logic [127:0] final_value;
-      logic [15:0]  final_entry;
+      logic [15:0]  selected;
       complete          = 1;
       trace.sa_class    = address_class(0, key.src_addr, complete);
       trace.da_class    = address_class(1, key.dst_addr, complete);
@@ -534,9 +534,9 @@ package pcl_model_pkg;
       trace.final_entry = {trace.apc, trace.ppc[3]};
       if (!final_set[trace.final_entry]) complete = 0;
       final_value    = final_word[trace.final_entry];
-      final_entry    = final_value[16 * int'(trace.ppc[2:0]) +: 16];
-      trace.rule     = final_entry[11:0];
-      trace.action   = final_entry[15:12];
+      selected       = final_value[16 * int'(trace.ppc[2:0]) +: 16];
+      trace.rule     = selected[11:0];
+      trace.action   = selected[15:12];
       trace.complete = complete;
       return trace;
     endfunction

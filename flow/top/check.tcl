@@ -22,6 +22,7 @@ set aspect_max      3.2
 set bus_track_use   0.75
 set stage_share     {1 3 5}
 set stage_tolerance 0.05
+set slvt_max        0.28
 set lane_chains     24
 set lane_count      8
 
@@ -292,6 +293,15 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   }
 }
 
+# Configuration decoder and encoder at the west end, in the first column
+set west_column [[dict get $lanes 0] getBBox]
+foreach unit {u_cfg_in_buffer u_cfg_decoder u_cfg_encoder} {
+  set flops [flops_of "$unit.*"]
+  lassign [centroid $flops] x
+  verdict [expr {[llength $flops] > 0 && $x <= [$west_column xMax] && [in_spine $flops] == 0}] $unit \
+    "[llength $flops] flops, centroid x [um $x] um, west column ends at [um [$west_column xMax]]"
+}
+
 # Every flop a scan master
 set plain 0
 set scan  0
@@ -304,6 +314,31 @@ foreach inst [$block getInsts] {
   }
 }
 verdict [expr {$plain == 0 && $scan > 0}] scan_flops "$scan scan flops, $plain plain"
+
+# SLVT only from timing repair, within its share of the standard cells
+set cells 0
+set slvt  0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+}
+set share [expr {double($slvt) / max(1, $cells)}]
+verdict [expr {$share <= $slvt_max}] slvt "$slvt of $cells cells, [format %.1f [expr {100 * $share}]]%, at most [format %.0f [expr {100 * $slvt_max}]]%"
+
+# ----------------------------------------------------------------------------
+# Supply
+# ----------------------------------------------------------------------------
+
+# Every shape of both nets, lane pins included, must connect to the M9 pins.
+foreach net {VDD VSS} {
+  set connected [expr {![catch {check_power_grid -net $net} message]}]
+  verdict $connected supply_$net [expr {$connected ? "connected" : $message}]
+}
 
 # ----------------------------------------------------------------------------
 # Result

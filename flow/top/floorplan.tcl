@@ -185,28 +185,23 @@ foreach inst [$block getInsts] {
 set row_halo 1.08
 cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
 
-# The lanes as placed, after place_macro has put their pins on track.
-set spine_y0 [[$block getDieArea] yMin]
-set spine_y1 [[$block getDieArea] yMax]
 set upper_boxes {}
 set lower_boxes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "pcl_lane"} {
+  if {[$inst getMaster] ne $lane_master} {
     continue
   }
   set box [$inst getBBox]
   set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   if {[$inst getOrient] eq "MX"} {
     lappend upper_boxes $corners
-    set spine_y1 [expr {min($spine_y1, [$box yMin])}]
   } else {
     lappend lower_boxes $corners
-    set spine_y0 [expr {max($spine_y0, [$box yMax])}]
   }
 }
 
-# Soft blockages keep global placement out of the channels between lanes,
-# while repair buffers for the crossings may still land there.
+# Soft blockages mark the channels between lanes for the placer, while
+# repair buffers for the crossings may still be legalised there.
 foreach boxes [list $upper_boxes $lower_boxes] {
   set boxes [lsort -integer -index 0 $boxes]
   for {set column 0} {$column < [llength $boxes] - 1} {incr column} {

@@ -11,16 +11,12 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Packet bus stages
+# Spine rows
 # ----------------------------------------------------------------------------
 
-# The flops of u_pbus_stage0, 1 and 2 are placed as arrays at 1/6, 1/2 and
-# 5/6 of the die width, four bits a row, in the bit order of the pins on
-# the west and east edges. They stay FIRM through global placement
-# and are legalised with the rest of the cells afterwards.
 set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
 
-# Row orientation by height, and the spine between the two lane rows
 set row_orient [dict create]
 foreach row [$block getRows] {
   dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
@@ -45,13 +41,22 @@ set spine_rows [lsort -integer [lmap y [dict keys $row_orient] {
   expr {$y >= $spine_y0 && $y + $row_height <= $spine_y1 ? $y : [continue]}
 }]]
 
+# ----------------------------------------------------------------------------
+# Packet bus stages
+# ----------------------------------------------------------------------------
+
+# The flops of u_pbus_stage0, 1 and 2 are placed as arrays at 1/6, 1/2 and
+# 5/6 of the die width, four bits a row, in the bit order of the pins on
+# the west and east edges. They stay FIRM through global placement and are
+# legalised with the rest of the cells afterwards.
 set stage_share {1 3 5}
 set columns     4
 set bus_flops   {}
 for {set stage 0} {$stage < 3} {incr stage} {
-  set flops [dict create]
+  set pattern [format {^u_pbus_stage%d\..*\[(\d+)\\?\]} $stage]
+  set flops   [dict create]
   foreach inst [$block getInsts] {
-    if {[regexp "^u_pbus_stage$stage\\..*\\\[(\\d+)\\\\?\\\]" [$inst getName] -> bit]} {
+    if {[regexp $pattern [$inst getName] -> bit]} {
       dict set flops $bit $inst
     }
   }
@@ -76,7 +81,7 @@ for {set stage 0} {$stage < 3} {incr stage} {
     $inst setPlacementStatus FIRM
     lappend bus_flops $inst
   }
-  utl::info FLW 21 "u_pbus_stage$stage: $count flops at x = [expr {double($x0) / 1000}] um"
+  utl::info FLW 21 "u_pbus_stage$stage: $count flops from x = [expr {double($x0) / $dbu}] um"
 }
 
 # ----------------------------------------------------------------------------
@@ -94,7 +99,9 @@ source flow/top/pin_plan.tcl
 # ----------------------------------------------------------------------------
 
 # Every switching port gets a buffer of its own next to the pin.
-buffer_ports -inputs -outputs
+with_scan_enable_free {
+  buffer_ports -inputs -outputs
+}
 
 global_placement \
   -timing_driven \
@@ -116,19 +123,19 @@ foreach inst $bus_flops {
 # them up to 100 um away. Each is moved straight into the nearest spine row
 # at its own x before repair, so that its nets are estimated where it will
 # stay.
-set first_row [lindex $spine_rows 0]
-set last_row  [lindex $spine_rows end]
-set moved 0
+set bottom_row [lindex $spine_rows 0]
+set top_row    [lindex $spine_rows end]
+set moved      0
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
   set y   [$box yMin]
-  if {$y >= $first_row && $y <= $last_row} {
+  if {$y >= $bottom_row && $y <= $top_row} {
     continue
   }
-  set row [expr {$y < $first_row ? $first_row : $last_row}]
+  set row [expr {$y < $bottom_row ? $bottom_row : $top_row}]
   $inst setLocation [$box xMin] $row
   $inst setOrient [dict get $row_orient $row]
   incr moved

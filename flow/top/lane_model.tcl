@@ -1,5 +1,5 @@
 # ============================================================================
-# lane_model.tcl : slow-corner Liberty view of the hardened lane
+# lane_model.tcl : Liberty view of the hardened lane at one corner
 # ============================================================================
 
 source flow/common/kit.tcl
@@ -9,12 +9,14 @@ source $kit_dir/liberty_suppressions.tcl
 read_db $::env(LANE_ODB)
 
 # ----------------------------------------------------------------------------
-# Slow corner only
+# One corner
 # ----------------------------------------------------------------------------
 
 # One corner per session. With several loaded, every view takes the slow
-# clock-to-output.
-foreach lib [concat $liberty_lvt_ss $liberty_slvt_ss $macro_libs] {
+# clock-to-output. The kit's macros have a typical view only, which serves
+# every corner.
+set corner $::env(LANE_CORNER)
+foreach lib [concat [kit_liberty LVT $corner] [kit_liberty SLVT $corner] $macro_libs] {
   read_liberty $lib
 }
 
@@ -30,7 +32,7 @@ source $::env(LANE_SDC)
 source $kit_dir/setRC.tcl
 estimate_parasitics -placement
 
-write_timing_model -library_name pcl_lane_ss -cell_name pcl_lane $::env(LANE_LIB)
+write_timing_model -library_name pcl_lane_[string tolower $corner] -cell_name pcl_lane $::env(LANE_LIB)
 
 # ----------------------------------------------------------------------------
 # Bus groups

@@ -17,10 +17,9 @@ proc um {value} {
 set spine_y0 [$die yMin]
 set spine_y1 [$die yMax]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "pcl_lane"} {
+  if {![[$inst getMaster] isBlock] || ![regexp {u_lane(\d+)$} [$inst getName] -> index]} {
     continue
   }
-  regexp {u_lane(\d+)$} [$inst getName] -> index
   set box [$inst getBBox]
   dict set column_x0 $index [$box xMin]
   dict set column_x1 $index [$box xMax]
@@ -43,7 +42,7 @@ foreach port [get_ports *] {
 }
 proc lane_of {name} {
   if {![regexp {^(\w+)\[(\d+)\]$} $name -> base bit]} {
-    return [expr {[string match hdr_* $name] || [string match res_* $name] ? 0 : -1}]
+    return -1
   }
   if {$base in {scan_in scan_out}} {
     set lane [expr {$bit / $::lane_chains}]
@@ -65,8 +64,11 @@ foreach port [get_ports *] {
 set east_pins [concat $east_pins [dict get $lane_pins -1]]
 
 # ----------------------------------------------------------------------------
-# North edge
+# North and south edges
 # ----------------------------------------------------------------------------
+
+# Pins keep 1 um clear of the ends of their span.
+set inset $dbu
 
 # The clock enters at the center of the north edge, where the H-tree starts.
 set center_x [expr {([$die xMin] + [$die xMax]) / 2}]
@@ -74,11 +76,11 @@ place_pin -pin_name clk -layer M7 -location [list [um $center_x] [um [$die yMax]
   -pin_size {0.032 0.5} -force_to_die_boundary
 
 # Headers of both lanes of a column, and the scan pins of its upper lane,
-# sit above that column.
+# sit above that column. Results and the lower lane's scan pins sit below.
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set column_lane [expr {$lane < 4 ? $lane : 7 - $lane}]
-  set x0 [um [expr {[dict get $column_x0 $column_lane] + 1000}]]
-  set x1 [um [expr {[dict get $column_x1 $column_lane] - 1000}]]
+  set x0 [um [expr {[dict get $column_x0 $column_lane] + $inset}]]
+  set x1 [um [expr {[dict get $column_x1 $column_lane] - $inset}]]
   set north {}
   set south {}
   foreach name [dict get $lane_pins $lane] {
@@ -113,15 +115,15 @@ proc place_bus {bus edge_x y0 y1} {
   }
 }
 
-set bus_y0 [expr {$spine_y0 + 1000}]
-set bus_y1 [expr {$spine_y1 - 1000}]
+set bus_y0 [expr {$spine_y0 + $inset}]
+set bus_y1 [expr {$spine_y1 - $inset}]
 place_bus pbus_in  [$die xMin] $bus_y0 $bus_y1
 place_bus pbus_out [$die xMax] $bus_y0 $bus_y1
 
 # Configuration, reset and scan enable on the west edge, and the top's own
 # scan chains on the east edge, share the spine with the bus.
-set y0 [um [expr {$spine_y0 + 500}]]
-set y1 [um [expr {$spine_y1 - 500}]]
+set y0 [um [expr {$spine_y0 + $inset}]]
+set y1 [um [expr {$spine_y1 - $inset}]]
 set west_rest [lsearch -all -inline -not -glob $west_pins pbus_in*]
 set east_rest [lsearch -all -inline -not -glob $east_pins pbus_out*]
 set_io_pin_constraint -pin_names $west_rest -region left:$y0-$y1

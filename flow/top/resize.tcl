@@ -9,7 +9,9 @@ read_sdc $::env(TOP_SDC)
 set_dont_use $dont_use_cells
 
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+with_scan_enable_free {
+  repair_design -slew_margin 20 -cap_margin 20
+}
 repair_tie_fanout -separation 1 [join $tie_high /]
 repair_tie_fanout -separation 1 [join $tie_low /]
 

@@ -4,7 +4,7 @@
 
 source flow/common/kit.tcl
 
-set platform $::env(PLATFORM_DIR)
+set platform $kit_dir
 set build    $::env(TOP_BUILD)
 
 set_thread_count 4
@@ -30,3 +30,17 @@ foreach lib [concat $liberty_lvt_ss $liberty_slvt_ss] {
   read_liberty $lib
 }
 read_liberty $::env(LANE_LIB)
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# The functional SDC holds scan_en at 0, and the resizer then leaves its
+# net alone, although it reaches every SE pin and switches in shift. Port
+# buffering and electrical repair run with it freed, and timing repair
+# with it held again, as sign-off times the functional mode.
+proc with_scan_enable_free {body} {
+  unset_case_analysis [get_ports scan_en]
+  uplevel 1 $body
+  set_case_analysis 0 [get_ports scan_en]
+}

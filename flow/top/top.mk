@@ -3,10 +3,8 @@
 # ============================================================================
 
 TOP_BUILD       ?= build/pcl
-TOP_PLATFORM    ?= $(FLOW_HOME)/platforms/asap7
 TOP_PERIOD_PS   ?= 833
 TOP_SDC         ?= constraints/pcl.sdc
-TOP_SHIFT_SDC   ?= constraints/pcl_shift.sdc
 TOP_RTL         ?= rtl/pcl_pkg.sv $(filter-out rtl/pcl_pkg.sv rtl/pcl_clock_gate.sv,$(sort $(wildcard rtl/*.sv))) \
                    flow/synth_clock_gate.sv
 
@@ -15,13 +13,15 @@ TOP_LANE_ODB    ?= $(TOP_LANE_BUILD)/3_place.odb
 TOP_LANE_SDC    ?= constraints/pcl_lane.sdc
 TOP_LANE_LEF    ?= $(TOP_LANE_BUILD)/pcl_lane.lef
 TOP_LANE_LIB    ?= $(TOP_LANE_BUILD)/pcl_lane_ss.lib
+TOP_LANE_LIB_TT ?= $(TOP_LANE_BUILD)/pcl_lane_tt.lib
+TOP_LANE_LIB_FF ?= $(TOP_LANE_BUILD)/pcl_lane_ff.lib
 
 TOP_OPENROAD    ?= openroad -no_init -no_splash -exit
 TOP_YOSYS       ?= yosys -q
 TOP_STAMPS      := $(TOP_BUILD)/stamps
 TOP_LOGS        := $(TOP_BUILD)/logs
 
-TOP_ENV = PLATFORM_DIR=$(TOP_PLATFORM) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
+TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
           LANE_LEF=$(TOP_LANE_LEF) LANE_LIB=$(TOP_LANE_LIB) \
           CLOCK_PERIOD_PS=$(TOP_PERIOD_PS) TOP_RTL="$(TOP_RTL)"
 
@@ -59,7 +59,7 @@ $(TOP_STAMPS)/synth.sha: flow/top/synth.tcl flow/common/kit.tcl $(TOP_RTL) top-a
 
 $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth.sha
 	$(call top_run,$(TOP_YOSYS) -c flow/top/synth.tcl,1_synth)
-	@grep -E '^ +[0-9]+ .*(cells|DFF|SDF|BUF|TIE|pcl_lane)' $(TOP_BUILD)/reports/synth_stat.txt
+	@grep -E '^ +[0-9]+ .*(cells|DFF.*|pcl_lane)$$' $(TOP_BUILD)/reports/synth_stat.txt | awk '!seen[$$0]++'
 
 top-synth: $(TOP_BUILD)/1_synth.v
 
@@ -69,14 +69,20 @@ top-synth: $(TOP_BUILD)/1_synth.v
 
 $(TOP_STAMPS)/lane_views.sha: flow/top/lane_abstract.tcl flow/top/lane_model.tcl flow/common/kit.tcl \
                               $(TOP_LANE_ODB) $(TOP_LANE_SDC) top-always
-	$(call top_stamp,$(TOP_LANE_LEF) $(TOP_LANE_LIB))
+	$(call top_stamp,$(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_LANE_LIB_TT) $(TOP_LANE_LIB_FF))
 
-# Abstract and timing view come from separate sessions, one corner each.
-$(TOP_LANE_LEF) $(TOP_LANE_LIB) &: $(TOP_STAMPS)/lane_views.sha
+# Abstract and timing views come from separate sessions, one corner each.
+# The top's flow times at SS, and sign-off reads all three.
+TOP_LANE_MODEL = env LANE_ODB=$(TOP_LANE_ODB) LANE_SDC=$(TOP_LANE_SDC) LANE_CORNER=$(1) LANE_LIB=$(2) \
+                 $(TOP_OPENROAD) flow/top/lane_model.tcl
+
+$(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_LANE_LIB_TT) $(TOP_LANE_LIB_FF) &: $(TOP_STAMPS)/lane_views.sha
 	$(call top_run,env LANE_ODB=$(TOP_LANE_ODB) $(TOP_OPENROAD) flow/top/lane_abstract.tcl,lane_abstract)
-	$(call top_run,env LANE_ODB=$(TOP_LANE_ODB) LANE_SDC=$(TOP_LANE_SDC) $(TOP_OPENROAD) flow/top/lane_model.tcl,lane_model)
+	$(call top_run,$(call TOP_LANE_MODEL,SS,$(TOP_LANE_LIB)),lane_model_ss)
+	$(call top_run,$(call TOP_LANE_MODEL,TT,$(TOP_LANE_LIB_TT)),lane_model_tt)
+	$(call top_run,$(call TOP_LANE_MODEL,FF,$(TOP_LANE_LIB_FF)),lane_model_ff)
 
-top-lane-views: $(TOP_LANE_LEF) $(TOP_LANE_LIB)
+top-lane-views: $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_LANE_LIB_TT) $(TOP_LANE_LIB_FF)
 
 # ----------------------------------------------------------------------------
 # Floorplan, pins, taps, supply and scan swap
@@ -104,7 +110,7 @@ $(TOP_STAMPS)/2_4_pdn.sha: flow/top/pdn.tcl $(TOP_COMMON) $(TOP_BUILD)/2_3_tapce
 $(TOP_BUILD)/2_4_pdn.odb: $(TOP_STAMPS)/2_4_pdn.sha
 	$(call top_run,$(TOP_OPENROAD) flow/top/pdn.tcl,2_4_pdn)
 
-$(TOP_STAMPS)/2_5_scan.sha: flow/top/scan_swap.tcl $(TOP_COMMON) $(TOP_BUILD)/2_4_pdn.odb top-always
+$(TOP_STAMPS)/2_5_scan.sha: flow/top/scan_swap.tcl flow/common/scan_swap.tcl $(TOP_COMMON) $(TOP_BUILD)/2_4_pdn.odb top-always
 	$(call top_stamp)
 $(TOP_BUILD)/2_5_scan.odb: $(TOP_STAMPS)/2_5_scan.sha
 	$(call top_run,$(TOP_OPENROAD) flow/top/scan_swap.tcl,2_5_scan)
@@ -115,7 +121,7 @@ top-floorplan: $(TOP_BUILD)/2_5_scan.odb
 # Placement
 # ----------------------------------------------------------------------------
 
-TOP_PLACE_COMMON := $(TOP_COMMON) flow/top/parasitics.tcl $(TOP_SDC)
+TOP_PLACE_COMMON := $(TOP_COMMON) flow/top/parasitics.tcl flow/common/report.tcl $(TOP_SDC)
 
 $(TOP_STAMPS)/3_1_global_place.sha: flow/top/global_place.tcl flow/top/pin_plan.tcl $(TOP_PLACE_COMMON) $(TOP_BUILD)/2_5_scan.odb top-always
 	$(call top_stamp)
@@ -131,6 +137,7 @@ $(TOP_STAMPS)/3_3_place.sha: flow/top/detail_place.tcl $(TOP_PLACE_COMMON) $(TOP
 	$(call top_stamp)
 $(TOP_BUILD)/3_3_place.odb: $(TOP_STAMPS)/3_3_place.sha
 	$(call top_run,$(TOP_OPENROAD) flow/top/detail_place.tcl,3_3_place)
+	@grep -E 'worst|tns' $(TOP_BUILD)/reports/3_3_timing.txt
 
 top-place: $(TOP_BUILD)/3_3_place.odb
 
@@ -151,4 +158,5 @@ top-image: $(TOP_BUILD)/3_3_place.odb
 	$(call top_run,env TOP_ODB=$(TOP_BUILD)/3_3_place.odb TOP_IMAGE=runs/pcl_placed.png QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/top/image.tcl,top_image)
 
 top-early: $(TOP_BUILD)/1_synth.v
+	@test -f signoff/pcl.toml || { echo "signoff/pcl.toml is missing"; exit 1; }
 	signoff run signoff/pcl.toml --early $(TOP_BUILD)/1_synth.v --out build/signoff_early/pcl
