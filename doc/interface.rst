@@ -106,7 +106,7 @@ Headers are never back-pressured.
 
 ``res_rule`` and ``res_action`` of a lane change only in a cycle in which its
 ``res_valid`` is high, and hold the last result between results. They are
-undefined from power-up until the lane's first result.
+undefined from power-up or from a reset until the lane's next result.
 
 A ring transfer between lanes follows the same rule. A lane holds the command
 at the head of its buffer, with ``ring_out_valid`` low, until it has executed

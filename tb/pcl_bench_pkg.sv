@@ -33,7 +33,6 @@ package pcl_bench_pkg;
   typedef struct packed {
     int          id;
     logic [63:0] header;
-    logic [63:0] header_mask;
     logic [63:0] data;
     logic        resolve;
     int          lane;
@@ -214,6 +213,9 @@ package pcl_bench_pkg;
     longint      window_start   = NEVER;
     longint      window_end     = NEVER;
     longint      window_results [LANES];
+    bit          result_shown   [LANES];
+    logic [11:0] shown_rule     [LANES];
+    logic [3:0]  shown_action   [LANES];
     longint      ready_low_seen = 0;
     longint      commands_taken = 0;
     longint      responses_seen = 0;
@@ -250,6 +252,9 @@ package pcl_bench_pkg;
         uncertain[lane]        = '0;
         monitor_run[lane]      = 0;
         window_results[lane]   = 0;
+        result_shown[lane]     = 0;
+        shown_rule[lane]       = '0;
+        shown_action[lane]     = '0;
       end
       for (int slot = 0; slot < 8; slot++) pbus_history[slot] = '0;
     endfunction
@@ -432,6 +437,16 @@ package pcl_bench_pkg;
           due = lookups[lane][0].taken + LOOKUP_LATENCY == cycle;
         end
         valid = res_valid[lane];
+
+        // result data hold between results; a reset leaves them undefined
+        // until the lane's next result
+        if (phase != PHASE_RUN) result_shown[lane] = 0;
+        if (result_shown[lane] && valid !== 1'b1 &&
+            (res_rule[12 * lane +: 12] !== shown_rule[lane] || res_action[4 * lane +: 4] !== shown_action[lane]))
+          fail($sformatf("lane %0d: res_rule %03h res_action %0h changed from %03h %0h with res_valid %b (%0s)",
+                         lane, res_rule[12 * lane +: 12], res_action[4 * lane +: 4],
+                         shown_rule[lane], shown_action[lane], valid, phase_name()));
+
         if (powered) begin
           // The reset chain is D deep, so results already in the last stages
           // may still leave during the first D edges of a reset.
@@ -445,6 +460,9 @@ package pcl_bench_pkg;
             fail($sformatf("lane %0d: res_valid is %b", lane, valid));
           if (due && valid === 1'b1) begin
             check_lookup(lane, lookups[lane][0], res_rule[12 * lane +: 12], res_action[4 * lane +: 4]);
+            result_shown[lane] = 1;
+            shown_rule[lane]   = res_rule[12 * lane +: 12];
+            shown_action[lane] = res_action[4 * lane +: 4];
             latency = int'(cycle - lookups[lane][0].taken);
             if (latency < latency_min) latency_min = latency;
             if (latency > latency_max) latency_max = latency;
@@ -521,8 +539,6 @@ package pcl_bench_pkg;
               uncertain[target].entry == entry_of(table_id, index))
             fail("bench: write to an entry whose last write is undecided after reset");
           written = model[target].write_index(table_id, index, packet_beats[1]);
-          if (written.status == STATUS_UNDECIDED)
-            fail("bench: lower half sent while the staging register is undecided");
           if (written.status == STATUS_NOT_STAGED) lane_status = STATUS_NOT_STAGED;
           if (written.changes) begin
             record.id         = packet_id;
@@ -550,8 +566,7 @@ package pcl_bench_pkg;
         response.data = '0;
       end
 
-      response.header      = response_header(header, status);
-      response.header_mask = response_mask(status);
+      response.header = response_header(header, status);
       response_status[packet_id] = status;
       responses.push_back(response);
     endfunction
@@ -615,9 +630,8 @@ package pcl_bench_pkg;
       expected = responses[0];
       if (!response_half) begin
         if (last !== 1'b0) fail($sformatf("response %0d: header beat has cfg_out_last %b", expected.id, last));
-        if ((data & expected.header_mask) !== (expected.header & expected.header_mask))
-          fail($sformatf("response %0d: header %h, expected %h (mask %h)",
-                         expected.id, data, expected.header, expected.header_mask));
+        if (data !== expected.header)
+          fail($sformatf("response %0d: header %h, expected %h", expected.id, data, expected.header));
         response_half = 1;
         mark_visible(expected);
         response_latency[expected.id] = cycle - expected.taken;
@@ -688,6 +702,16 @@ package pcl_bench_pkg;
     // ========================================================================
     // Reset and packet bus
     // ========================================================================
+
+    function string phase_name();
+      case (phase)
+        PHASE_RUN:   return $sformatf("%0d edges after release", cycle - reset_release);
+        PHASE_ENTER: return $sformatf("reset edge %0d", enter_step + 1);
+        PHASE_HELD:  return low_count > 0 ? $sformatf("reset edge %0d", enter_step + 1)
+                                          : $sformatf("%0d edges after release", cycle - reset_release);
+        default:     return "power-up";
+      endcase
+    endfunction
 
     function void update_phase();
       if (rst_n === 1'b0) begin
@@ -1379,6 +1403,28 @@ package pcl_bench_pkg;
       expect_status(id, STATUS_NOT_STAGED);
       read_entry(table_id, word, lane);
 
+      // refused lower halves keep the staged upper half
+      value = table_id == AP ? ap_value() : rng.wide();
+      void'(send_write(table_id, 2 * word + 1, value[127:64], lane, 0));
+      id = send_write(table_id, 2 * (word + 1), rng.next(), lane, 0);
+      expect_status(id, STATUS_NOT_STAGED);
+      id = send_write(table_id == AP ? FINAL : AP, 2 * (word % 256), rng.next(), lane, 0);
+      expect_status(id, STATUS_NOT_STAGED);
+      void'(send_write(table_id, 2 * (word - 1), rng.next(), lane, 0));
+      read_entry(table_id, word, lane);
+      id = send_write(table_id, 2 * word, value[63:0], lane, 0);
+      expect_status(id, STATUS_OK);
+      for (int neighbour = word - 1; neighbour <= word + 1; neighbour++) read_entry(table_id, neighbour, lane);
+
+      // a second lower half straight after the pair
+      value = table_id == AP ? ap_value() : rng.wide();
+      void'(send_write(table_id, 2 * word + 1, value[127:64], lane, 0));
+      void'(send_write(table_id, 2 * word, value[63:0], lane, 0));
+      id = send_write(table_id, 2 * word, rng.next(), lane, 0);
+      read_entry(table_id, word, lane);
+      expect_status(id, STATUS_NOT_STAGED);
+      wait_quiet();
+
       // other commands between the halves, in every lane
       value = table_id == AP ? ap_value() : rng.wide();
       void'(send_write(table_id, 2 * word + 1, value[127:64], rng.below(LANES), 1));
@@ -1498,6 +1544,11 @@ package pcl_bench_pkg;
       int          restore_field [LANES];
       logic [63:0] restore_word  [LANES];
       int          base_node     [6];
+      int          rewrites      [LANES];
+      bit          above;
+      int          other;
+      int          start;
+      int          candidate;
       int          field;
       int          level;
       int          node;
@@ -1584,6 +1635,46 @@ package pcl_bench_pkg;
           word     = level == 8 ? leaf_word(field, boundary) : tree_word(boundary);
           void'(send_write(SA_TREE + field, node ^ (1 << bit_index), word, rng.below(LANES), 1));
         end
+      end
+
+      // Each path node is rewritten right behind a read of another node of
+      // its level whose boundary lies on the other side of the key, so the
+      // write waits in the lane's buffer behind the read. Three rewrites in
+      // four keep the boundary on its side of the key and leave the result
+      // as it was, so a bypass that delivers the read word, or any other
+      // word that turns the compare, shows. Headers run at 88% so that the
+      // reads find idle slots quickly.
+      wait_settled();
+      for (int lane = 0; lane < LANES; lane++) begin
+        header_mode[lane] = HEADERS_RANDOM;
+        header_rate[lane] = 88;
+        rewrites[lane]    = lane;
+      end
+      tick(LOOKUP_LATENCY);
+      repeat (3600) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (beats.size() >= 12 || !lane_settled(lane)) continue;
+          field = rewrites[lane] % 2;
+          level = 6 + (rewrites[lane] / 2) % 3;
+          key   = field == 0 ? fixed_key[lane].src_addr : fixed_key[lane].dst_addr;
+          node  = path_node(lane, field, key, level);
+          above = key < model[lane].tree[field * 256 + node][31:0];
+          if (rewrites[lane] % 4 == 3) above = !above;
+          if (key == 32'hFFFF_FFFF) above = 0;
+          if (above) boundary = key + 32'd1 + 32'(rng.next() % (64'hFFFF_FFFF - 64'(key)));
+          else       boundary = 32'(rng.next() % (64'(key) + 64'd1));
+          word = level == 8 ? leaf_word(field, boundary) : tree_word(boundary);
+          other = node;
+          start = rng.below(1 << (level - 1));
+          for (int step = 0; step < (1 << (level - 1)) && other == node; step++) begin
+            candidate = (1 << (level - 1)) + (start + step) % (1 << (level - 1));
+            if ((key >= model[lane].tree[field * 256 + candidate][31:0]) != (key >= boundary)) other = candidate;
+          end
+          void'(send_read(SA_TREE + field, other, lane));
+          void'(send_write(SA_TREE + field, node, word, lane, 0));
+          rewrites[lane]++;
+        end
+        tick();
       end
       stop_headers();
       read_back(16);
@@ -1679,8 +1770,85 @@ package pcl_bench_pkg;
       command_on(SP_BOUND, 0, busy, id);
       wait_response(id);
       $display("FIGURE busy_lane_write_chain_cycles %0d", cycle - response_taken[first]);
-      stop_headers();
+      flop_rewrite();
       read_back(16);
+    endtask
+
+    // ========================================================================
+    // Flop tables rewritten behind back-to-back commands
+    // ========================================================================
+
+    function int port_interval(int lane, int field, logic [15:0] key);
+      int node;
+      int position;
+      node = 1;
+      for (int level = 1; level <= PORT_LEVELS; level++) begin
+        position = ((2 * (node - (1 << (level - 1))) + 1) << (PORT_LEVELS - level)) - 1;
+        node     = 2 * node + int'(position < PORT_BOUNDARIES && key >= model[lane].bound[field * 64 + position]);
+      end
+      return node - (1 << PORT_LEVELS);
+    endfunction
+
+    function bit interval_key(int lane, int field, int interval, inout logic [15:0] key);
+      logic [15:0] candidate;
+      for (int step = 0; step < 3 * PORT_BOUNDARIES + 2; step++) begin
+        if (step < 3 * PORT_BOUNDARIES) candidate = model[lane].bound[field * 64 + step / 3] + 16'(step % 3) - 16'd1;
+        else                            candidate = step == 3 * PORT_BOUNDARIES ? 16'h0000 : 16'hFFFF;
+        if (port_interval(lane, field, candidate) == interval) begin
+          key = candidate;
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Every flop entry is written by broadcast with a one-beat read right
+    // behind it, so that another command follows each write closely in
+    // every lane. Boundaries keep their values, so the lookups after it
+    // reach every port interval of both fields.
+    task flop_rewrite();
+      logic [127:0] value;
+      int           first;
+      int           last;
+      int           gap;
+      int           reached;
+      pcl_key_t     key;
+      stop_headers();
+      wait_settled();
+      gap     = cfg_gap;
+      cfg_gap = 0;
+      for (int table_id = SA_TREE; table_id <= TAG_MAP; table_id++) begin
+        first = table_id <= DA_TREE ? 1 : 0;
+        last  = table_id <= DA_TREE ? 31 : table_entries(table_id) - 1;
+        for (int entry = first; entry <= last; entry++) begin
+          value = random_value(table_id, entry, 0);
+          if (table_id <= DA_TREE) value[31:0] = model[0].tree[(table_id - SA_TREE) * 256 + entry][31:0];
+          if (table_id == SP_BOUND || table_id == DP_BOUND) value[15:0] = model[0].bound[(table_id - SP_BOUND) * 64 + entry];
+          broadcast_entry(table_id, entry, value);
+          void'(send_read(PROTO_MAP, rng.below(8), rng.below(LANES)));
+          while (beats.size() > 8) tick();
+        end
+      end
+      wait_settled();
+      cfg_gap = gap;
+
+      reached = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        key_list[lane].delete();
+        for (int interval = 0; interval <= PORT_BOUNDARIES; interval++) begin
+          key = random_key(lane);
+          reached += int'(interval_key(lane, 0, interval, key.src_port));
+          reached += int'(interval_key(lane, 1, interval, key.dst_port));
+          key_list[lane].push_back(key);
+        end
+        header_mode[lane]   = HEADERS_LINE;
+        header_phase[lane]  = rng.below(IDLE_WINDOW);
+        key_mode[lane]      = KEYS_LIST;
+        key_list_rate[lane] = 100;
+      end
+      $display("INFO port intervals reached by lookups: %0d of %0d", reached, 2 * LANES * (PORT_BOUNDARIES + 1));
+      tick(6 * (PORT_BOUNDARIES + 1));
+      stop_headers();
     endtask
 
     // ========================================================================
@@ -2167,7 +2335,7 @@ package pcl_bench_pkg;
         void'(write_entry(PROTO_MAP, entry, rng.wide(), 0, 1));
         void'(write_entry(SA_TREE, entry + 1, rng.wide(), 0, 1));
         void'(write_entry(AP, entry, rng.wide(), 0, 1));
-        if (entry < 4) void'(write_entry(FINAL, entry, rng.wide(), 0, 1));
+        void'(write_entry(FINAL, entry, rng.wide(), 0, 1));
       end
       wait_quiet();
 
@@ -2183,6 +2351,20 @@ package pcl_bench_pkg;
         for (int target = 0; target < LANES; target++) read_entry(round == 0 ? AP : FINAL, round + 2, target);
         wait_quiet();
       end
+
+      // a refused lower half, then reset, then the staged word's lower half
+      lane = rng.below(LANES);
+      void'(send_write(FINAL, 2 * 5 + 1, rng.next(), lane, 0));
+      id = send_write(FINAL, 2 * 6, rng.next(), lane, 0);
+      expect_status(id, STATUS_NOT_STAGED);
+      reset_block(RESET_MINIMUM);
+      tick(RESET_DEPTH - 1);
+      id = send_write(FINAL, 2 * 5, rng.next(), lane, 0);
+      expect_status(id, STATUS_NOT_STAGED);
+      read_entry(FINAL, 5, lane);
+      void'(write_entry(FINAL, 5, rng.wide(), lane, 0));
+      read_entry(FINAL, 5, lane);
+      wait_quiet();
 
       // reset after the first beat of a write
       for (int round = 0; round < 3; round++) begin

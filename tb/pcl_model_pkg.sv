@@ -31,7 +31,6 @@ package pcl_model_pkg;
   localparam int STATUS_BAD_ADDRESS   = 3;
   localparam int STATUS_BAD_BROADCAST = 4;
   localparam int STATUS_NOT_STAGED    = 5;
-  localparam int STATUS_UNDECIDED     = -1;
 
   // tables
   localparam int SA_TREE   = 0;
@@ -46,11 +45,6 @@ package pcl_model_pkg;
   localparam int PP        = 9;
   localparam int FINAL     = 10;
   localparam int TABLES    = 11;
-
-  // staging register
-  localparam int STAGING_EMPTY   = 0;
-  localparam int STAGING_HELD    = 1;
-  localparam int STAGING_UNKNOWN = 2;
 
   // ==========================================================================
   // Types
@@ -228,19 +222,14 @@ package pcl_model_pkg;
     return STATUS_OK;
   endfunction
 
-  // The ring does not carry the opcode of a malformed packet, so that byte is
-  // left out of the comparison for decoder failures.
+  // A packet refused by the decoder answers with opcode 0x00.
   function automatic logic [63:0] response_header(logic [63:0] request, int status);
     logic [63:0] header;
     header        = request;
     header[47:40] = 8'(status);
     header[31:26] = 6'b0;
+    if (status >= STATUS_BAD_OPCODE && status <= STATUS_BAD_BROADCAST) header[63:56] = 8'h00;
     return header;
-  endfunction
-
-  function automatic logic [63:0] response_mask(int status);
-    if (status >= STATUS_BAD_OPCODE && status <= STATUS_BAD_BROADCAST) return {8'h00, 56'hFF_FFFF_FFFF_FFFF};
-    return {64{1'b1}};
   endfunction
 
   // ==========================================================================
@@ -301,7 +290,7 @@ package pcl_model_pkg;
     logic [127:0] final_word [512];
     bit           final_set  [512];
 
-    int           staging_state;
+    bit           staging_valid;
     int           staging_table;
     int           staging_word;
     logic [63:0]  staging_data;
@@ -321,7 +310,7 @@ package pcl_model_pkg;
       foreach (ap[i])         ap[i]         = '0;
       foreach (pp[i])         pp[i]         = '0;
       foreach (final_word[i]) final_word[i] = '0;
-      staging_state = STAGING_EMPTY;
+      staging_valid = 0;
       staging_table = 0;
       staging_word  = 0;
       staging_data  = '0;
@@ -422,28 +411,21 @@ package pcl_model_pkg;
 
       // upper half only loads the staging register
       if (wide_table(table_id) && index[0]) begin
-        staging_state = STAGING_HELD;
+        staging_valid = 1;
         staging_table = table_id;
         staging_word  = entry;
         staging_data  = data;
         return result;
       end
 
-      // lower half needs its staged upper half
+      // lower half needs its staged upper half, and a refused one keeps it
       if (wide_table(table_id)) begin
-        if (staging_state == STAGING_HELD && staging_table == table_id && staging_word == entry) begin
-          result.new_value = {staging_data, data};
-          staging_state    = STAGING_EMPTY;
-        end else if (staging_state == STAGING_UNKNOWN) begin
-          result.status = STATUS_UNDECIDED;
-          return result;
-        end else begin
-          // Whether a refused lower half empties the register is left open,
-          // so the next lower half cannot be predicted until an upper half.
-          if (staging_state == STAGING_HELD) staging_state = STAGING_UNKNOWN;
+        if (!(staging_valid && staging_table == table_id && staging_word == entry)) begin
           result.status = STATUS_NOT_STAGED;
           return result;
         end
+        result.new_value = {staging_data, data};
+        staging_valid    = 0;
       end else begin
         result.new_value = {64'b0, data} & entry_mask(table_id, entry);
       end
@@ -454,7 +436,7 @@ package pcl_model_pkg;
     endfunction
 
     function void reset_staging();
-      staging_state = STAGING_EMPTY;
+      staging_valid = 0;
     endfunction
 
     // ------------------------------------------------------------------------
