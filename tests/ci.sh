@@ -34,6 +34,7 @@ step lock_design_bench_pcl      signoff run signoff/pcl.toml --only lock,design,
 step lock_design_bench_pcl_lane signoff run signoff/pcl_lane.toml --only lock,design,bench --out build/ci/signoff_pcl_lane
 step mutants_pcl                signoff run signoff/pcl.toml --only mutants --out build/ci/mutants_pcl
 step mutants_pcl_lane           signoff run signoff/pcl_lane.toml --only mutants --out build/ci/mutants_pcl_lane
+step coverage_pcl               signoff run signoff/pcl.toml --only coverage --out build/ci/coverage_pcl
 
 # Four-state check of the control outputs after reset, on the RTL
 step xcheck_rtl bash tests/xcheck/run.sh rtl
