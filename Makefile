@@ -37,7 +37,8 @@ COMMON_TCL := flow/common/kit.tcl flow/common/open.tcl flow/common/report.tcl
 LANE_ENV := LANE_BUILD=$(LANE_BUILD) LANE_SDC=$(LANE_SDC)
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-image \
-        lane-check lane-sanity lane-early lane-ci lane-clean stamp-always
+        lane-check lane-sanity lane-early lane-ci lane-clean stamp-always \
+        lane-cts lane-global-route lane-route lane-gds lane-views lane-signoff
 
 stamp-always:
 
@@ -136,6 +137,113 @@ $(LANE_IMAGE): $(LANE_BUILD)/3_place.odb $(LANE_STAMPS)/image.sha
 lane-image: $(LANE_IMAGE)
 
 # ----------------------------------------------------------------------------
+# Scan stitching, clock tree and repair
+# ----------------------------------------------------------------------------
+
+LANE_BACK_END := flow/lane/settings.tcl flow/lane/settings_back_end.tcl flow/common/session.tcl \
+                 $(COMMON_TCL) $(LANE_SDC_ALL)
+
+$(LANE_STAMPS)/4_1_scan_stitch.sha: stamp-always
+	$(call lane_stamp,flow/lane/scan_stitch.tcl flow/common/scan_stitch.tcl rtl/pcl_pkg.sv $(LANE_BACK_END))
+
+$(LANE_BUILD)/4_1_scan_stitch.odb: $(LANE_BUILD)/3_place.odb $(LANE_STAMPS)/4_1_scan_stitch.sha
+	$(call lane_run,$(LANE_ENV) $(OPENROAD) flow/lane/scan_stitch.tcl,4_1_scan_stitch)
+
+$(LANE_STAMPS)/4_2_cts.sha: stamp-always
+	$(call lane_stamp,flow/lane/cts.tcl $(LANE_BACK_END))
+
+$(LANE_BUILD)/4_2_cts.odb: $(LANE_BUILD)/4_1_scan_stitch.odb $(LANE_STAMPS)/4_2_cts.sha
+	$(call lane_run,$(LANE_ENV) $(OPENROAD) flow/lane/cts.tcl,4_2_cts)
+
+$(LANE_STAMPS)/4_3_cts_repair.sha: stamp-always
+	$(call lane_stamp,flow/lane/cts_repair.tcl $(LANE_BACK_END))
+
+$(LANE_BUILD)/4_3_cts_repair.odb: $(LANE_BUILD)/4_2_cts.odb $(LANE_STAMPS)/4_3_cts_repair.sha
+	$(call lane_run,$(LANE_ENV) $(OPENROAD) flow/lane/cts_repair.tcl,4_3_cts_repair)
+
+lane-cts: $(LANE_BUILD)/4_3_cts_repair.odb
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+LANE_CONGESTION_IMAGE ?= runs/pcl_lane_congestion.png
+LANE_ROUTED_IMAGE     ?= runs/pcl_lane_routed.png
+
+$(LANE_STAMPS)/5_1_global_route.sha: stamp-always
+	$(call lane_stamp,flow/lane/global_route.tcl flow/common/gui_batch.tcl $(LANE_BACK_END))
+
+# The congestion map is drawn in the same session, from the router's grid
+$(LANE_BUILD)/5_1_global_route.odb: $(LANE_BUILD)/4_3_cts_repair.odb $(LANE_STAMPS)/5_1_global_route.sha
+	$(call lane_run,$(LANE_ENV) LANE_CONGESTION_IMAGE=$(abspath $(LANE_CONGESTION_IMAGE)) QT_QPA_PLATFORM=offscreen \
+	  GUI_SCRIPT=flow/lane/global_route.tcl openroad -gui -no_init -no_splash flow/common/gui_batch.tcl,5_1_global_route)
+
+$(LANE_STAMPS)/5_2_detail_route.sha: stamp-always
+	$(call lane_stamp,flow/lane/detail_route.tcl $(LANE_BACK_END))
+
+$(LANE_BUILD)/5_2_detail_route.odb: $(LANE_BUILD)/5_1_global_route.odb $(LANE_STAMPS)/5_2_detail_route.sha
+	$(call lane_run,$(LANE_ENV) $(OPENROAD) flow/lane/detail_route.tcl,5_2_detail_route)
+
+$(LANE_STAMPS)/6_final.sha: stamp-always
+	$(call lane_stamp,flow/lane/fill.tcl $(LANE_BACK_END))
+
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_2_detail_route.odb $(LANE_STAMPS)/6_final.sha
+	$(call lane_run,$(LANE_ENV) $(OPENROAD) flow/lane/fill.tcl,6_final)
+
+$(LANE_STAMPS)/routed_image.sha: stamp-always
+	$(call lane_stamp,flow/lane/routed_image.tcl flow/common/open.tcl)
+
+$(LANE_ROUTED_IMAGE): $(LANE_BUILD)/6_final.odb $(LANE_STAMPS)/routed_image.sha
+	$(call lane_run,env $(LANE_ENV) LANE_IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lane/routed_image.tcl,routed_image)
+
+lane-global-route: $(LANE_BUILD)/5_1_global_route.odb
+
+lane-route: $(LANE_BUILD)/6_final.odb $(LANE_ROUTED_IMAGE)
+
+# ----------------------------------------------------------------------------
+# GDS and views
+# ----------------------------------------------------------------------------
+
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+LANE_GDS := $(LANE_BUILD)/pcl_lane.gds
+LANE_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(foreach macro,fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128 fakeram_256x64,$(KIT_DIR)/lef/$(macro).lef)
+LANE_CELL_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(LANE_STAMPS)/gds.sha: stamp-always
+	$(call lane_stamp,flow/common/stream_gds.py)
+
+# The kit ships no layout for its fake macros, so they stay black boxes
+$(LANE_GDS): $(LANE_BUILD)/6_final.odb $(LANE_STAMPS)/gds.sha
+	$(call lane_run,klayout -b -r flow/common/stream_gds.py \
+	  -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt -rd in_def=$(LANE_BUILD)/6_final.def \
+	  -rd design_name=pcl_lane -rd out_file=$@.partial \
+	  -rd lef_files="$(LANE_LEFS)" -rd gds_files="$(LANE_CELL_GDS)" -rd allow_empty='fake.*',gds)
+	@mv $@.partial $@
+
+lane-gds: $(LANE_GDS)
+
+# The views keep the names that the top reads. They are made here from the
+# routed lane, in one session each, and stamped as a set.
+$(LANE_STAMPS)/views.sha: stamp-always
+	$(call lane_stamp,flow/lane/abstract.tcl flow/lane/timing_model.tcl flow/common/liberty_buses.tcl \
+	  flow/common/open.tcl flow/common/kit.tcl $(LANE_SDC_ALL))
+
+$(LANE_STAMPS)/views.done: $(LANE_BUILD)/6_final.odb $(LANE_STAMPS)/views.sha
+	$(call lane_run,$(LANE_ENV) $(OPENROAD) flow/lane/abstract.tcl,abstract)
+	$(call lane_run,$(LANE_ENV) LANE_CORNER=ss $(OPENROAD) flow/lane/timing_model.tcl,timing_model_ss)
+	$(call lane_run,$(LANE_ENV) LANE_CORNER=tt $(OPENROAD) flow/lane/timing_model.tcl,timing_model_tt)
+	$(call lane_run,$(LANE_ENV) LANE_CORNER=ff $(OPENROAD) flow/lane/timing_model.tcl,timing_model_ff)
+	@touch $@
+
+lane-views: $(LANE_STAMPS)/views.done $(LANE_GDS)
+
+# Full sign-off, run on its own
+lane-signoff: $(LANE_BUILD)/6_final.odb $(LANE_GDS)
+	signoff run signoff/pcl_lane.toml --out build/signoff/pcl_lane
+
+# ----------------------------------------------------------------------------
 # Checks and hand-off
 # ----------------------------------------------------------------------------
 
@@ -156,6 +264,7 @@ lane-early: $(LANE_BUILD)/3_place.odb
 lane-ci: lane-sanity lane-check lane-early
 
 lane-clean:
-	rm -rf $(LANE_BUILD)/*.odb $(LANE_BUILD)/*.v $(LANE_STAMPS) $(LANE_LOGS) $(LANE_BUILD)/reports
+	rm -rf $(LANE_BUILD)/*.odb $(LANE_BUILD)/*.v $(LANE_BUILD)/*.def $(LANE_BUILD)/*.gds $(LANE_STAMPS) \
+	  $(LANE_LOGS) $(LANE_BUILD)/reports
 
 -include flow/top/top.mk

@@ -21,12 +21,24 @@ lane-r2   pcl_lane  detailed placement   -22.7       -          -           -   
 lane-r3   pcl_lane  detailed placement   +10.9       0          +9.3        -           -      -             lane_place.rst
 lane-r4   pcl_lane  detailed placement   +10.9       0          +9.3        -           -      -             lane_place.rst
 lane-r5   pcl_lane  detailed placement   +10.9       0          +9.3        -           -      11,079.8      lane_place.rst, lane_floorplan.rst
+lane-r6   pcl_lane  clock tree, repair   -           -          -           -           -      -             lane_back_end.rst
+lane-r7   pcl_lane  global route         +11.2       0          +2.4 FF     20,768      -      11,665.7      lane_back_end.rst
+lane-r8   pcl_lane  global route         +10.6       0          +1.1 FF     74          -      -             lane_back_end.rst
+lane-r9   pcl_lane  global route         +11.5       0          +1.8 FF     -           -      11,624.3      lane_back_end.rst
+lane-r10  pcl_lane  detailed route       -687.7      -154,489   -177.5      96          97     11,624.3      lane_back_end.rst
 top-r1    pcl       detailed placement   +0.6        0          -           -           -      -             top_place.rst
 top-r2    pcl       detailed placement   +43.8       0          -           -           -      -             top_place.rst
 top-r3    pcl       detailed placement   +42.0       0          -           -           -      -             top_place.rst
 top-r4    pcl       detailed placement   +68.0       0          -           -           -      -             top_place.rst
 top-r5    pcl       detailed placement   +34.5       0          -           -           -      180,134.6     top_place.rst
+top-r6    pcl       clock tree           -8.6        -27.9      +1.3        -           -      180,285.6     top_back_end.rst
+top-r7    pcl       detailed route       -5.1        -5.1       -35.0       0           0      180,325.6     top_back_end.rst
 ========  ========  ===================  ==========  =========  ==========  ==========  =====  ============  ===========================
 
 Lane-r1 and lane-r2 used 31 port boundaries, and every later lane run uses
-41 (lane_sizing.rst). The top runs read the lane views written from lane-r5.
+41 (lane_sizing.rst). The top is placed on the abstract of the placed lane,
+from lane-r5 up to top-r6 and from lane-r8 in top-r7. From top-r6 on, the
+lane is timed by views written from the lane's database after its clock tree
+(``build/pcl_lane/4_3_cts_repair.odb`` as it stood at the run). The figures of
+top-r7 are sign-off's on the routed top. Its DRC column counts the router's
+markers, and the KLayout deck's markers are in top_back_end.rst.

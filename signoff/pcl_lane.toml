@@ -8,7 +8,7 @@ design  = "designs/pcl_lane.json"
 [files]
 synth = "build/pcl_lane/1_synth.v"
 odb   = "build/pcl_lane/6_final.odb"
-gds   = "build/pcl_lane/6_final.gds"
+gds   = "build/pcl_lane/pcl_lane.gds"
 
 # ----------------------------------------------------------------------------
 # Port budgets of the lane, from the floorplan (specification, section 6.1)

@@ -154,7 +154,7 @@ foreach pattern {u_final_bank0* u_final_bank1* u_ap_ram* u_pp_ram*} name {bank0 
 
 foreach field {src dst} {
   set y $core_ly
-  foreach level {8 7 6} {
+  foreach level {8 7} {
     set pattern u_${field}_addr*u_level${level}*
     set inst $lane_macro($pattern)
     if {$field eq "src"} {
@@ -166,6 +166,19 @@ foreach field {src dst} {
     set y [expr {$y + [snap_up [macro_height $inst] $row_grid]}]
   }
 }
+
+# Level 6 stands at the south edge beside its stack, across a channel that
+# holds its compare logic. Its back faces the neighbouring bank or table,
+# with the two halos overlapping so that no sliver row is left. A stack of
+# all three levels left only 26 um of the core's height for every wire
+# that crosses the center, and global routing overflowed there (run
+# lane-r7).
+set src_level6 $lane_macro(u_src_addr*u_level6*)
+set dst_level6 $lane_macro(u_dst_addr*u_level6*)
+set x_src6 [expr {$core_lx + [snap_up [expr {$x(bank1) + [macro_width $bank1] + $lane_macro_halo - $core_lx}] $site_grid]}]
+set x_dst6 [expr {$core_lx + [snap_down [expr {$x(pp_ram) - $lane_macro_halo - [macro_width $dst_level6] - $core_lx}] $site_grid]}]
+place_lane_macro $src_level6 $x_src6 $core_ly $orientation(u_src_addr*u_level6*)
+place_lane_macro $dst_level6 $x_dst6 $core_ly $orientation(u_dst_addr*u_level6*)
 
 # Halo boxes, which the placers honour and the rows are cut to
 set halo [expr {round($lane_macro_halo * $dbu)}]

@@ -27,9 +27,17 @@ foreach lib [concat [kit_liberty LVT $corner] [kit_liberty SLVT $corner] $macro_
 # write_timing_model adds the clock port's driving cell to every arc. The
 # lane's SDC leaves that driver out when this flag is set.
 set ::lane_timing_model 1
+if {[info exists ::env(LANE_TREE)] && $::env(LANE_TREE)} {
+  set ::clock_tree_built 1
+}
 source $::env(LANE_SDC)
 
+# A lane with its clock tree gives arcs that carry its insertion. Its tree
+# is estimated on M5, as the lane's own flow does.
 source $kit_dir/setRC.tcl
+if {[info exists ::clock_tree_built]} {
+  set_wire_rc -clock -layer M5
+}
 estimate_parasitics -placement
 
 write_timing_model -library_name pcl_lane_[string tolower $corner] -cell_name pcl_lane $::env(LANE_LIB)

@@ -25,7 +25,8 @@ TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
           LANE_LEF=$(TOP_LANE_LEF) LANE_LIB=$(TOP_LANE_LIB) \
           CLOCK_PERIOD_PS=$(TOP_PERIOD_PS) TOP_RTL="$(TOP_RTL)"
 
-.PHONY: top-synth top-lane-views top-floorplan top-place top-check top-image top-early top-always
+.PHONY: top-synth top-lane-views top-floorplan top-place top-check top-image top-early top-always \
+        top-cts top-global-route top-route top-gds top-clock-report flat-timing top-signoff
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -67,20 +68,28 @@ top-synth: $(TOP_BUILD)/1_synth.v
 # Lane views
 # ----------------------------------------------------------------------------
 
+# The lane's database is hashed in the recipe rather than named as a
+# prerequisite, so that make never starts the lane's own stages from here.
 $(TOP_STAMPS)/lane_views.sha: flow/top/lane_abstract.tcl flow/top/lane_model.tcl flow/common/kit.tcl \
-                              $(TOP_LANE_ODB) $(TOP_LANE_SDC) top-always
-	$(call top_stamp,$(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_LANE_LIB_TT) $(TOP_LANE_LIB_FF))
+                              $(TOP_LANE_SDC) top-always
+	$(call top_stamp,$(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_LANE_LIB_TT) $(TOP_LANE_LIB_FF) $(shell sha256sum $(TOP_LANE_ODB)))
 
 # Abstract and timing views come from separate sessions, one corner each.
 # The top's flow times at SS, and sign-off reads all three.
 TOP_LANE_MODEL = env LANE_ODB=$(TOP_LANE_ODB) LANE_SDC=$(TOP_LANE_SDC) LANE_CORNER=$(1) LANE_LIB=$(2) \
                  $(TOP_OPENROAD) flow/top/lane_model.tcl
 
+# Once the lane flow has written its views from the routed lane, they are
+# used as they are and never written again from the placed lane.
+TOP_ROUTED_VIEWS := $(wildcard $(TOP_LANE_BUILD)/stamps/views.done)
+
+ifeq ($(TOP_ROUTED_VIEWS),)
 $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_LANE_LIB_TT) $(TOP_LANE_LIB_FF) &: $(TOP_STAMPS)/lane_views.sha
 	$(call top_run,env LANE_ODB=$(TOP_LANE_ODB) $(TOP_OPENROAD) flow/top/lane_abstract.tcl,lane_abstract)
 	$(call top_run,$(call TOP_LANE_MODEL,SS,$(TOP_LANE_LIB)),lane_model_ss)
 	$(call top_run,$(call TOP_LANE_MODEL,TT,$(TOP_LANE_LIB_TT)),lane_model_tt)
 	$(call top_run,$(call TOP_LANE_MODEL,FF,$(TOP_LANE_LIB_FF)),lane_model_ff)
+endif
 
 top-lane-views: $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_LANE_LIB_TT) $(TOP_LANE_LIB_FF)
 
@@ -157,6 +166,172 @@ top-check: $(TOP_CHECK_ODB)
 top-image: $(TOP_BUILD)/3_3_place.odb
 	$(call top_run,env TOP_ODB=$(TOP_BUILD)/3_3_place.odb TOP_IMAGE=runs/pcl_placed.png QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/top/image.tcl,top_image)
 
-top-early: $(TOP_BUILD)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Lane views with the lane's clock tree
+# ----------------------------------------------------------------------------
+
+# Arcs of a view with the lane's tree carry its insertion, which the top's
+# spine delay lines are matched to. The routed views are used once they
+# exist, else views written here from the lane after its tree.
+TOP_LANE_TREE_ODB    ?= $(TOP_LANE_BUILD)/4_3_cts_repair.odb
+TOP_LANE_TREE        := $(TOP_BUILD)/lane_tree
+TOP_LANE_CLOCK_REPORT ?= $(TOP_LANE_BUILD)/reports/cts_clock_corners.txt
+
+ifeq ($(TOP_ROUTED_VIEWS),)
+TOP_BACK_LIB_SS := $(TOP_LANE_TREE)/pcl_lane_ss.lib
+TOP_BACK_LIB_TT := $(TOP_LANE_TREE)/pcl_lane_tt.lib
+TOP_BACK_LIB_FF := $(TOP_LANE_TREE)/pcl_lane_ff.lib
+
+$(TOP_STAMPS)/lane_tree.sha: flow/top/lane_model.tcl flow/common/kit.tcl $(TOP_LANE_SDC) top-always
+	$(call top_stamp,$(shell sha256sum $(TOP_LANE_TREE_ODB)))
+
+TOP_LANE_TREE_MODEL = env LANE_ODB=$(TOP_LANE_TREE_ODB) LANE_SDC=$(TOP_LANE_SDC) LANE_TREE=1 LANE_CORNER=$(1) \
+                      LANE_LIB=$(2) $(TOP_OPENROAD) flow/top/lane_model.tcl
+
+$(TOP_BACK_LIB_SS) $(TOP_BACK_LIB_TT) $(TOP_BACK_LIB_FF) &: $(TOP_STAMPS)/lane_tree.sha
+	@mkdir -p $(TOP_LANE_TREE)
+	$(call top_run,$(call TOP_LANE_TREE_MODEL,SS,$(TOP_BACK_LIB_SS)),lane_tree_ss)
+	$(call top_run,$(call TOP_LANE_TREE_MODEL,TT,$(TOP_BACK_LIB_TT)),lane_tree_tt)
+	$(call top_run,$(call TOP_LANE_TREE_MODEL,FF,$(TOP_BACK_LIB_FF)),lane_tree_ff)
+else
+TOP_BACK_LIB_SS := $(TOP_LANE_LIB)
+TOP_BACK_LIB_TT := $(TOP_LANE_LIB_TT)
+TOP_BACK_LIB_FF := $(TOP_LANE_LIB_FF)
+endif
+
+TOP_BACK_ENV = $(TOP_ENV) LANE_LIB=$(TOP_BACK_LIB_SS) LANE_LIB_SS=$(TOP_BACK_LIB_SS) LANE_LIB_FF=$(TOP_BACK_LIB_FF) \
+               LANE_CLOCK_REPORT=$(TOP_LANE_CLOCK_REPORT)
+
+# Back-end stage run with its log, the tail shown on failure
+define top_back_run
+	@mkdir -p $(TOP_LOGS) $(TOP_BUILD)/reports
+	@echo "$(1) -> $(TOP_LOGS)/$(2).log"
+	@start=$$(date +%s); \
+	$(TOP_BACK_ENV) $(1) > $(TOP_LOGS)/$(2).log 2>&1 || { tail -30 $(TOP_LOGS)/$(2).log; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(TOP_LOGS)/wall_times.txt
+endef
+
+# ----------------------------------------------------------------------------
+# Scan stitching, H-tree and repair
+# ----------------------------------------------------------------------------
+
+TOP_BACK_COMMON := flow/top/setup.tcl flow/top/corners.tcl flow/top/parasitics.tcl flow/top/clock.tcl \
+                   flow/common/kit.tcl flow/common/report.tcl $(TOP_SDC) $(TOP_BACK_LIB_SS) $(TOP_BACK_LIB_FF)
+
+$(TOP_STAMPS)/4_1_scan_stitch.sha: flow/top/scan_stitch.tcl rtl/pcl_pkg.sv $(TOP_BACK_COMMON) $(TOP_BUILD)/3_3_place.odb top-always
+	$(call top_stamp)
+$(TOP_BUILD)/4_1_scan_stitch.odb: $(TOP_STAMPS)/4_1_scan_stitch.sha
+	$(call top_back_run,$(TOP_OPENROAD) flow/top/scan_stitch.tcl,4_1_scan_stitch)
+
+$(TOP_STAMPS)/4_2_htree.sha: flow/top/htree.tcl $(TOP_LANE_CLOCK_REPORT) $(TOP_BACK_COMMON) $(TOP_BUILD)/4_1_scan_stitch.odb top-always
+	$(call top_stamp)
+$(TOP_BUILD)/4_2_htree.odb: $(TOP_STAMPS)/4_2_htree.sha
+	$(call top_back_run,$(TOP_OPENROAD) flow/top/htree.tcl,4_2_htree)
+
+$(TOP_STAMPS)/4_3_cts_repair.sha: flow/top/cts_repair.tcl $(TOP_BACK_COMMON) $(TOP_BUILD)/4_2_htree.odb top-always
+	$(call top_stamp)
+$(TOP_BUILD)/4_3_cts_repair.odb: $(TOP_STAMPS)/4_3_cts_repair.sha
+	$(call top_back_run,$(TOP_OPENROAD) flow/top/cts_repair.tcl,4_3_cts_repair)
+	@grep -A2 'slack after repair' $(TOP_LOGS)/4_3_cts_repair.log
+
+top-cts: $(TOP_BUILD)/4_3_cts_repair.odb
+
+# ----------------------------------------------------------------------------
+# Clock measurement
+# ----------------------------------------------------------------------------
+
+# Always run, one session a corner, on the routed top once it exists.
+# It builds nothing, and each script fails on a miss.
+TOP_CLOCK_ODB ?= $(firstword $(wildcard $(TOP_BUILD)/6_final.odb) $(TOP_BUILD)/4_3_cts_repair.odb)
+
+top-clock-report:
+	@mkdir -p $(TOP_LOGS)
+	@status=0; \
+	for corner in ss ff; do \
+	  $(TOP_BACK_ENV) TOP_ODB=$(TOP_CLOCK_ODB) CLOCK_CORNER=$$corner $(TOP_OPENROAD) tests/clock/clock_report.tcl \
+	    > $(TOP_LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|MISS|clock)' $(TOP_LOGS)/clock_report_$$corner.log; \
+	done; \
+	$(TOP_BACK_ENV) python3 tests/clock/tap_table.py $(TOP_BUILD)/reports/taps_ss.txt $(TOP_BUILD)/reports/taps_ff.txt \
+	  runs/tap_arrivals.rst || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Routing, fill and GDS
+# ----------------------------------------------------------------------------
+
+TOP_CONGESTION_IMAGE ?= runs/pcl_congestion.png
+TOP_ROUTED_IMAGE     ?= runs/pcl_routed.png
+
+$(TOP_STAMPS)/5_1_global_route.sha: flow/top/global_route.tcl $(TOP_BACK_COMMON) $(TOP_BUILD)/4_3_cts_repair.odb top-always
+	$(call top_stamp)
+$(TOP_BUILD)/5_1_global_route.odb: $(TOP_STAMPS)/5_1_global_route.sha
+	$(call top_back_run,env TOP_CONGESTION_IMAGE=$(TOP_CONGESTION_IMAGE) QT_QPA_PLATFORM=offscreen \
+	  $(TOP_OPENROAD) flow/top/global_route.tcl,5_1_global_route)
+
+$(TOP_STAMPS)/5_2_detail_route.sha: flow/top/detail_route.tcl $(TOP_BACK_COMMON) $(TOP_BUILD)/5_1_global_route.odb top-always
+	$(call top_stamp)
+$(TOP_BUILD)/5_2_detail_route.odb: $(TOP_STAMPS)/5_2_detail_route.sha
+	$(call top_back_run,$(TOP_OPENROAD) flow/top/detail_route.tcl,5_2_detail_route)
+
+$(TOP_STAMPS)/6_final.sha: flow/top/fill.tcl $(TOP_BACK_COMMON) $(TOP_BUILD)/5_2_detail_route.odb top-always
+	$(call top_stamp)
+$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/6_final.sha
+	$(call top_back_run,$(TOP_OPENROAD) flow/top/fill.tcl,6_final)
+
+$(TOP_ROUTED_IMAGE): $(TOP_BUILD)/6_final.odb flow/top/routed_image.tcl
+	$(call top_back_run,env TOP_ODB=$< TOP_IMAGE=$@ QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/top/routed_image.tcl,routed_image)
+
+top-global-route: $(TOP_BUILD)/5_1_global_route.odb
+top-route: $(TOP_BUILD)/6_final.odb $(TOP_ROUTED_IMAGE)
+
+TOP_KIT       := $(FLOW_HOME)/platforms/asap7
+TOP_GDS       := $(TOP_BUILD)/6_final.gds
+TOP_LANE_GDS  := $(TOP_LANE_BUILD)/pcl_lane.gds
+TOP_GDS_LEFS  := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(TOP_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(TOP_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(abspath $(TOP_LANE_LEF))
+TOP_CELL_GDS  := $(TOP_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The lane's layout is merged once the lane flow has streamed it. Until
+# then the lane stays a black box, which the stream reports.
+TOP_GDS_LANE  := $(wildcard $(TOP_LANE_GDS))
+TOP_GDS_EMPTY := $(if $(TOP_GDS_LANE),fake.*,fake.*|pcl_lane)
+
+$(TOP_STAMPS)/gds.sha: flow/common/stream_gds.py $(TOP_BUILD)/6_final.odb top-always
+	$(call top_stamp,$(TOP_GDS_EMPTY) $(TOP_GDS_LEFS) $(if $(TOP_GDS_LANE),$(shell sha256sum $(TOP_GDS_LANE))))
+$(TOP_GDS): $(TOP_STAMPS)/gds.sha
+	$(call top_back_run,klayout -b -r flow/common/stream_gds.py \
+	  -rd tech_file=$(TOP_KIT)/KLayout/asap7.lyt -rd in_def=$(TOP_BUILD)/6_final.def \
+	  -rd design_name=pcl -rd out_file=$(TOP_BUILD)/6_final.partial.gds \
+	  -rd lef_files="$(TOP_GDS_LEFS)" -rd gds_files="$(TOP_CELL_GDS) $(abspath $(TOP_GDS_LANE))" \
+	  -rd allow_empty='$(TOP_GDS_EMPTY)',gds)
+	@mv $(TOP_BUILD)/6_final.partial.gds $@
+
+top-gds: $(TOP_GDS)
+
+# ----------------------------------------------------------------------------
+# Flat timing and sign-off
+# ----------------------------------------------------------------------------
+
+# Always run, one sta session a mode and corner. It builds nothing and
+# fails on any missing netlist or SPEF.
+flat-timing:
+	@mkdir -p $(TOP_LOGS)
+	@status=0; \
+	for run in func:ss func:ff shift:ss shift:ff; do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(TOP_BUILD) FLAT_LANE=$(TOP_LANE_BUILD) \
+	    sta -no_init -no_splash -exit tests/flat/flat_sta.tcl > $(TOP_LOGS)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|flat)' $(TOP_LOGS)/flat_$${mode}_$$corner.log; \
+	done; \
+	exit $$status
+
+top-signoff: $(TOP_BUILD)/6_final.odb $(TOP_GDS)
+	signoff run signoff/pcl.toml --out build/signoff/pcl
+
+# The early run reads the lane views with the lane's clock tree, as the
+# full run does.
+top-early: $(TOP_BUILD)/1_synth.v $(TOP_BACK_LIB_SS) $(TOP_BACK_LIB_TT) $(TOP_BACK_LIB_FF)
 	@test -f signoff/pcl.toml || { echo "signoff/pcl.toml is missing"; exit 1; }
 	signoff run signoff/pcl.toml --early $(TOP_BUILD)/1_synth.v --out build/signoff_early/pcl

@@ -1,0 +1,62 @@
+# ============================================================================
+# settings_back_end.tcl : lane targets from scan stitching to views
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set lane_scan_chain_limit         400
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# One buffer size on M4 and M5, estimated as M5
+set lane_clock_buffer             BUFx12_ASAP7_75t_L
+set lane_clock_layer              M5
+set lane_clock_min_layer          M4
+set lane_clock_cluster_size       36
+set lane_clock_cluster_diameter   60
+
+# The macros are clocked early by this much (ps), so that the rest of their
+# 50 ps hold is padded at their inputs. The specification allows up to 40 ps.
+# From its feeding net to the macro pins, a macro's own buffer and wire
+# took 58 to 88 ps in runs lane-r7 and lane-r8.
+set lane_macro_clock_offset       25
+set lane_macro_clock_window       12
+set lane_macro_clock_buffer       BUFx12_ASAP7_75t_L
+set lane_macro_clock_buffer_delay 75
+set lane_macro_clock_reach        50
+set lane_macro_clock_tolerance    8
+set lane_macro_clock_passes       6
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Margins in ps, on top of the 10 ps hold uncertainty. Chain links from QN
+# to SI within one clock leaf have 10 to 17 ps of hold slack at FF, and a
+# hold margin of 10 padded 4,234 of them (9.4% of the cell area, run
+# lane-r6). The scan enable's delay chain keeps the larger margin.
+set lane_setup_margin             10
+set lane_hold_margin              4
+set lane_enable_hold_margin       10
+set lane_hold_share_limit         0.08
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+set lane_route_threads            8
+set lane_route_iterations         30
+set lane_fill_cells               {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Global route capacity kept back for the detailed router. With 0.40 on
+# M2 the router was still overflowing after 30 extra rounds (run lane-r8).
+set lane_route_adjustment {
+  M2 0.25
+  M3 0.25
+  M4 0.25
+  M5 0.25
+}

@@ -1,0 +1,95 @@
+# ============================================================================
+# flat_sta.tcl : flat timing of the top and its lanes
+# ============================================================================
+
+# One mode and one corner a session, as sign-off times them. Setup is
+# judged at SS, hold at SS and FF.
+set mode   $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set top    $::env(FLAT_TOP)
+set lane   $::env(FLAT_LANE)
+
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+source flow/common/kit.tcl
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set top_netlist  $top/pcl_final.v
+set top_spef     $top/6_final.spef
+set lane_netlist $lane/pcl_lane_final.v
+set lane_spef    [lindex [lsort [glob -nocomplain $lane/*$corner*.spef $lane/6_final.spef]] 0]
+set missing {}
+foreach {item path} [list "top netlist" $top_netlist "top SPEF" $top_spef \
+                          "lane netlist" $lane_netlist "lane SPEF" $lane_spef] {
+  if {$path eq "" || ![file exists $path]} {
+    lappend missing "$item ($path)"
+  }
+}
+if {[llength $missing]} {
+  puts "FAIL flat $mode $corner: missing [join $missing {, }]"
+  exit 1
+}
+
+set kit_corner [string toupper $corner]
+foreach lib [concat [kit_liberty LVT $kit_corner] [kit_liberty SLVT $kit_corner] $macro_libs] {
+  read_liberty $lib
+}
+read_verilog $lane_netlist
+read_verilog $top_netlist
+link_design pcl
+
+read_spef $top_spef
+set lanes [lsort [lmap cell [get_cells u_lane*] {get_full_name $cell}]]
+foreach instance $lanes {
+  read_spef -path $instance $lane_spef
+}
+puts "flat $mode $corner: [llength [get_cells -hierarchical *]] cells, lanes [llength $lanes], $top_spef, $lane_spef"
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+if {$mode eq "func"} {
+  source constraints/pcl.sdc
+} else {
+  source constraints/pcl_shift.sdc
+}
+
+# The lanes' macros have a typical view only, so they carry the 10% derate
+# of the lane's own constraints here too.
+foreach macro $macro_names {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+  set_timing_derate -cell_delay -late  1.10 [get_lib_cells */$macro]
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+set reports $top/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \
+  > $reports/flat_${mode}_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
+  > $reports/flat_${mode}_${corner}_hold.rpt
+
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_tns  [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+puts [format "flat %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+
+set failures 0
+if {$corner eq "ss"} {
+  set passed [expr {$setup_wns >= 0}]
+  puts "[expr {$passed ? "PASS" : "FAIL"}] flat $mode $corner setup: WNS [format %.1f $setup_wns] ps"
+  incr failures [expr {!$passed}]
+}
+set passed [expr {$hold_wns >= 0}]
+puts "[expr {$passed ? "PASS" : "FAIL"}] flat $mode $corner hold: WNS [format %.1f $hold_wns] ps"
+incr failures [expr {!$passed}]
+exit [expr {$failures ? 1 : 0}]
