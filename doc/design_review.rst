@@ -65,8 +65,9 @@ DR11 to DR14 from a second review of the plan and the requirements.
      - high
      - In ``shift``, ``scan_en`` is a timed input without case analysis. In
        ``func`` it is held at 0.
-     - ``signoff run --early`` on both levels in both modes (CI); the shift
-       mode at SS and FF and the scan shift simulation are not run yet
+     - ``signoff run --early`` on both levels in both modes (CI); the top's
+       sign-off run top-r7 in shift mode at SS, TT and FF; the scan shift
+       simulation ``tests/scan`` through all 204 chains
    * - DR6
      - Resetting the bus stages loses packet-buffer words, because
        ``pbus_in`` has no ready.
@@ -80,29 +81,31 @@ DR11 to DR14 from a second review of the plan and the requirements.
      - A delay line at the head of each spine tree, matched to the lane's
        insertion, and a skew budget split into tap spread, level, top against
        lanes and SRAM offset.
-     - not run yet: the clock tree is built in the first full pass
+     - ``make top-clock-report`` on top-r7: the top's flops arrive 1.2 ps
+       before the lanes' at SS and 5.5 ps at FF
    * - DR8
      - A 32 um spine has 500 M6 tracks for the 576 bus wires.
      - high
      - A spine of 50 um, so the lanes are 184 x 102 um and the die about
        768 x 262 um.
-     - top floorplan check ``make top-check``; the M6 usage in the spine is
-       read at global routing, not run yet
+     - ``make top-check``; top-r7 global route with no overflow, at most 7
+       M6 nets at any sixth of the spine against 793 tracks
    * - DR9
      - One current feed point per bump leaves the top's 2.0% drop share
        exceeded.
      - medium
      - 16 um bump pads on a 50 um grid per rail, feeding the M9 straps under
        them.
-     - not run yet: ``signoff run`` ir at both levels
+     - top-r7 sign-off ir: 1.02% at the top with the bumps of the
+       configuration; the lane's run and the hot spot are not run yet
    * - DR10
      - In each pair of 256-word macros at a lane end, the outer macro's pins
        face the inner macro's blocked back.
      - medium
      - Facing pairs with a channel of at least 10 um between them, and a soft
        blockage over the channel's mouth.
-     - lane floorplan check ``make lane-check``; lane global routing is not
-       run yet
+     - ``make lane-check``; lane global route lane-r10 still overflows (96),
+       in the band above the register-file stacks rather than at the end pairs
    * - DR11
      - A posted address-pair write is overtaken by a later level-8 write to
        the same lane, so lookups use a new class with its old crossproduct
@@ -120,8 +123,8 @@ DR11 to DR14 from a second review of the plan and the requirements.
      - Port delays count from the mean clock arrival at the port registers.
        The constraints use each corner's measured insertion, and the
        specification gives it to chip integration.
-     - ``signoff run --early`` on both levels (CI); the arrival table is
-       written in the first full pass
+     - ``signoff run --early`` on both levels (CI); the tap arrivals of
+       top-r6 in runs/tap_arrivals.rst
    * - DR13
      - A reset between a posted write's response and its RAM write discards
        the write, although software holds a success response.
