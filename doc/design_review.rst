@@ -124,7 +124,7 @@ DR11 to DR14 from a second review of the plan and the requirements.
        The constraints use each corner's measured insertion, and the
        specification gives it to chip integration.
      - ``signoff run --early`` on both levels (CI); the tap arrivals of
-       top-r6 in the tap-arrival table of the run records
+       top-r7 in the tap-arrival table of the run records
    * - DR13
      - A reset between a posted write's response and its RAM write discards
        the write, although software holds a success response.
