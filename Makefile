@@ -176,7 +176,9 @@ $(LANE_STAMPS)/5_1_global_route.sha: stamp-always
 # The congestion map is drawn in the same session, from the router's grid
 $(LANE_BUILD)/5_1_global_route.odb: $(LANE_BUILD)/4_3_cts_repair.odb $(LANE_STAMPS)/5_1_global_route.sha
 	$(call lane_run,$(LANE_ENV) LANE_CONGESTION_IMAGE=$(abspath $(LANE_CONGESTION_IMAGE)) QT_QPA_PLATFORM=offscreen \
-	  GUI_SCRIPT=flow/lane/global_route.tcl openroad -gui -no_init -no_splash flow/common/gui_batch.tcl,5_1_global_route)
+	  GUI_SCRIPT=flow/lane/global_route.tcl GUI_STATUS=$(LANE_LOGS)/5_1_global_route.ok \
+	  openroad -gui -no_init -no_splash flow/common/gui_batch.tcl,5_1_global_route)
+	@test -f $(LANE_LOGS)/5_1_global_route.ok || { tail -20 $(LANE_LOGS)/5_1_global_route.log; rm -f $@; exit 1; }
 
 $(LANE_STAMPS)/5_2_detail_route.sha: stamp-always
 	$(call lane_stamp,flow/lane/detail_route.tcl $(LANE_BACK_END))
@@ -184,11 +186,26 @@ $(LANE_STAMPS)/5_2_detail_route.sha: stamp-always
 $(LANE_BUILD)/5_2_detail_route.odb: $(LANE_BUILD)/5_1_global_route.odb $(LANE_STAMPS)/5_2_detail_route.sha
 	$(call lane_run,$(LANE_ENV) $(OPENROAD) flow/lane/detail_route.tcl,5_2_detail_route)
 
-$(LANE_STAMPS)/6_final.sha: stamp-always
+$(LANE_STAMPS)/5_3_fill.sha: stamp-always
 	$(call lane_stamp,flow/lane/fill.tcl $(LANE_BACK_END))
 
-$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_2_detail_route.odb $(LANE_STAMPS)/6_final.sha
-	$(call lane_run,$(LANE_ENV) $(OPENROAD) flow/lane/fill.tcl,6_final)
+$(LANE_BUILD)/5_3_fill.odb: $(LANE_BUILD)/5_2_detail_route.odb $(LANE_STAMPS)/5_3_fill.sha
+	$(call lane_run,$(LANE_ENV) $(OPENROAD) flow/lane/fill.tcl,5_3_fill)
+
+# Repair on the extracted layout, written as a patch of the filled lane,
+# which the last stage routes, fills and extracts again
+$(LANE_STAMPS)/5_4_eco.sha: stamp-always
+	$(call lane_stamp,flow/lane/eco.tcl $(LANE_BACK_END))
+
+$(LANE_BUILD)/5_4_eco_patch.tcl: $(LANE_BUILD)/5_3_fill.odb $(LANE_STAMPS)/5_4_eco.sha
+	$(call lane_run,$(LANE_ENV) $(OPENROAD) flow/lane/eco.tcl,5_4_eco)
+	@grep -A2 -E '^slack (routed|repaired)' $(LANE_LOGS)/5_4_eco.log
+
+$(LANE_STAMPS)/6_final.sha: stamp-always
+	$(call lane_stamp,flow/lane/eco_route.tcl $(LANE_BACK_END))
+
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_4_eco_patch.tcl $(LANE_STAMPS)/6_final.sha
+	$(call lane_run,$(LANE_ENV) $(OPENROAD) flow/lane/eco_route.tcl,6_final)
 
 $(LANE_STAMPS)/routed_image.sha: stamp-always
 	$(call lane_stamp,flow/lane/routed_image.tcl flow/common/open.tcl)
@@ -225,7 +242,8 @@ $(LANE_GDS): $(LANE_BUILD)/6_final.odb $(LANE_STAMPS)/gds.sha
 lane-gds: $(LANE_GDS)
 
 # The views keep the names that the top reads. They are made here from the
-# routed lane, in one session each, and stamped as a set.
+# routed lane, in one session each, and stamped as a set. The final netlist
+# and the SPEF come from the last routing stage, the SDC is the lane's own.
 $(LANE_STAMPS)/views.sha: stamp-always
 	$(call lane_stamp,flow/lane/abstract.tcl flow/lane/timing_model.tcl flow/common/liberty_buses.tcl \
 	  flow/common/open.tcl flow/common/kit.tcl $(LANE_SDC_ALL))
@@ -235,6 +253,7 @@ $(LANE_STAMPS)/views.done: $(LANE_BUILD)/6_final.odb $(LANE_STAMPS)/views.sha
 	$(call lane_run,$(LANE_ENV) LANE_CORNER=ss $(OPENROAD) flow/lane/timing_model.tcl,timing_model_ss)
 	$(call lane_run,$(LANE_ENV) LANE_CORNER=tt $(OPENROAD) flow/lane/timing_model.tcl,timing_model_tt)
 	$(call lane_run,$(LANE_ENV) LANE_CORNER=ff $(OPENROAD) flow/lane/timing_model.tcl,timing_model_ff)
+	@cp $(LANE_SDC) $(LANE_BUILD)/pcl_lane.sdc
 	@touch $@
 
 lane-views: $(LANE_STAMPS)/views.done $(LANE_GDS)

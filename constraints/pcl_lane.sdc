@@ -25,9 +25,12 @@ source constraints/pcl_lane_common.sdc
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Header registers of the top stand in the spine beside the lane's spine edge
+# Header registers of the top stand in the spine beside the lane's spine edge.
+# They hang on another branch under the same column node, about 250 ps deep
+# at SS on each side, so OCV and the top's own skew let header data arrive up
+# to 50 ps before the lane's mean clock. The lane pads that hold itself.
 set_input_delay {*}$outside -max 250 [get_ports hdr_*]
-set_input_delay {*}$outside -min 0   [get_ports hdr_*]
+set_input_delay {*}$outside -min -50 [get_ports hdr_*]
 
 # Result registers of the top stand in the spine and need their own setup
 set_output_delay {*}$outside -max 300 [get_ports res_*]

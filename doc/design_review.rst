@@ -14,7 +14,8 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding below has a failing case, a fix and the test or run that
 covers it. Rows DR1 to DR10 come from the first review of the plan, and rows
-DR11 to DR14 from a second review of the plan and the requirements.
+DR11 to DR14 from a second review of the plan and the requirements, and rows
+DR15 and DR16 from the first routed runs of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -104,8 +105,8 @@ DR11 to DR14 from a second review of the plan and the requirements.
      - medium
      - Facing pairs with a channel of at least 10 um between them, and a soft
        blockage over the channel's mouth.
-     - ``make lane-check``; lane global route lane-r10 still overflows (96),
-       in the band above the register-file stacks rather than at the end pairs
+     - ``make lane-check``; lane global route without overflow from lane-r11
+       on, after the center stacks were lowered (DR15)
    * - DR11
      - A posted address-pair write is overtaken by a later level-8 write to
        the same lane, so lookups use a new class with its old crossproduct
@@ -139,3 +140,27 @@ DR11 to DR14 from a second review of the plan and the requirements.
      - A reset aborts partial packets in both directions. The source restarts
        at a first beat and the receiver drops a partial response.
      - bench run ``test=reset_beats``
+   * - DR15
+     - The lane's register-file stacks on the center line block M1 to M4 over
+       most of the core's height, M5 runs north-south and the lane has no
+       layer above it, so every wire that crosses the lane shares the band
+       above them. The configuration read data of the west half crosses to
+       the ring buffer in the east, and the final banks' read data travels
+       about 180 um in the cycle of the read.
+     - high
+     - Level 8 of each field alone on the center line, level 7 on top of
+       level 6 beside the neighbouring bank or table. Read data merged on
+       each side of the lane, and the macros' read data registered at each
+       end before it crosses.
+     - lane global route with no overflow (lane-r11 to lane-r16, run
+       records)
+   * - DR16
+     - The top's header registers and the lane's input registers hang on
+       different branches under one column node, so OCV on both branches
+       lets header data arrive before the lane's mean clock, and a zero
+       minimum input delay leaves hold short at the top (-35.0 ps at FF in
+       top-r7).
+     - medium
+     - The lane pads hold at its header inputs against -50 ps (specification,
+       section 6.1).
+     - top sign-off hold on the ``hdr_*`` inputs, and flat timing

@@ -295,6 +295,9 @@ AP, PP, final      posted into the lane's pending register;    at the first cycl
                    at that macro's stage
 =================  ==========================================  =================================================
 
+A macro's read data is registered at its end of the lane before it returns
+to the command, two edges after the macro takes the read address.
+
 Each lane has one pending register, which holds one macro write (macro,
 address, 128-bit word). A command for a lane waits at the head of that lane's
 ring buffer while the pending register is full, unless it is an upper-half
@@ -412,7 +415,7 @@ between neighbouring lanes across a channel of 8 um.
 ==================  ==========  ==========  ==================================================
 Ports               Max (ps)    Min (ps)    Derivation
 ==================  ==========  ==========  ==================================================
-hdr_* in            250         0           top register clock to output and spine wire
+hdr_* in            250         -50         top register clock to output and spine wire
 res_* out           300         0           spine wire and the top register's setup
 rst_n in            400         0           reset register 2 at the spine's west end
 ring_* in and out   400         0           half of 808 ps for each side of a hop
@@ -426,6 +429,13 @@ hold: the launching register's fast clock to output (about 15 ps) less the
 early margin on the ring hops ``u_lane1`` to ``u_lane2`` and ``u_lane5`` to
 ``u_lane6``, which meet only at the trunk. The lane therefore pads hold at its
 input registers against a zero input delay, and the top adds nothing.
+
+The header inputs are padded against -50 ps. The top's header registers and
+the lane's input registers hang under the same column node of the H-tree on
+branches of about 250 ps each at SS, so 5% variation on both branches and the
+spread of the top's own registers let header data arrive up to 50 ps before
+the lane's mean clock. Run top-r7, timed with a zero minimum, missed hold by
+29.7 ps at SS and 35.0 ps at FF on these inputs.
 
 7 Floorplan
 ===========

@@ -95,8 +95,22 @@ module pcl_lane_addr (
     if (level == 1) begin : g_root
       assign boundary  = candidate[0];
       assign level_key = key;
-    end else begin : g_select
-      assign boundary  = candidate[path[level-1][level-2:0]];
+    end else if (level == 2) begin : g_pair
+      assign boundary  = candidate[path[1][0]];
+      assign level_key = key_stage[2];
+    end else begin : g_children
+      // Both children of the node taken one level up are registered a cycle
+      // early, so that only a 2:1 select stands before the compare. The
+      // full select missed setup at global route (run lane-r15).
+      logic [31:0] low_child;
+      logic [31:0] high_child;
+
+      always_ff @(posedge clk) begin
+        low_child  <= candidate[{path[level-2][level-3:0], 1'b0}];
+        high_child <= candidate[{path[level-2][level-3:0], 1'b1}];
+      end
+
+      assign boundary  = path[level-1][0] ? high_child : low_child;
       assign level_key = key_stage[level];
     end
 

@@ -98,6 +98,7 @@ module pcl_lane_ring
     EXEC_RF_CAPTURE,
     EXEC_RF_RETURN,
     EXEC_MACRO_WAIT,
+    EXEC_MACRO_CAPTURE,
     EXEC_MACRO_RETURN
   } exec_state_t;
 
@@ -315,8 +316,12 @@ module pcl_lane_ring
 
       EXEC_MACRO_WAIT: begin
         if (macro_issue) begin
-          state_next = EXEC_MACRO_RETURN;
+          state_next = EXEC_MACRO_CAPTURE;
         end
+      end
+
+      EXEC_MACRO_CAPTURE: begin
+        state_next = EXEC_MACRO_RETURN;
       end
 
       EXEC_MACRO_RETURN: begin
@@ -395,52 +400,69 @@ module pcl_lane_ring
   // Read data
   // ==========================================================================
 
-  logic [63:0] flop_result;
-  logic [63:0] rf_result;
-  logic [63:0] macro_result;
+  // Each side of the lane merges its own sources, so that only two words
+  // cross the center, where the register files leave the least room for
+  // east-west wiring. The picks are one-hot.
+  logic [7:0]  flop_pick;
+  logic [5:0]  rf_pick;
+  logic        macro_return;
   logic [63:0] ap_half;
   logic [63:0] final0_half;
   logic [63:0] final1_half;
+  logic [63:0] west_macro_word;
+  logic [63:0] east_macro_word;
+  logic [63:0] west_result;
+  logic [63:0] east_result;
   logic [63:0] read_result;
 
   always_comb begin
-    case (head.table_number)
-      TABLE_SA_TREE:   flop_result = {32'b0, src_node_word};
-      TABLE_DA_TREE:   flop_result = {32'b0, dst_node_word};
-      TABLE_SP_BOUND:  flop_result = {48'b0, src_bound_word};
-      TABLE_DP_BOUND:  flop_result = {48'b0, dst_bound_word};
-      TABLE_SP_CLASS:  flop_result = {60'b0, src_class_word};
-      TABLE_DP_CLASS:  flop_result = {60'b0, dst_class_word};
-      TABLE_PROTO_MAP: flop_result = proto_map_word;
-      TABLE_TAG_MAP:   flop_result = tag_map_word;
-      default:         flop_result = 64'b0;
-    endcase
+    flop_pick = 8'b0;
+    if (state == EXEC_FLOP_RETURN && head.table_number <= TABLE_TAG_MAP) begin
+      flop_pick[head.table_number[2:0]] = 1'b1;
+    end
   end
 
-  assign rf_result = ({64{rf_target[0]}} & {18'b0, src_level6_word}) |
-                     ({64{rf_target[1]}} & src_level7_word) |
-                     ({64{rf_target[2]}} & src_level8_word) |
-                     ({64{rf_target[3]}} & {18'b0, dst_level6_word}) |
-                     ({64{rf_target[4]}} & dst_level7_word) |
-                     ({64{rf_target[5]}} & dst_level8_word);
+  assign rf_pick      = (state == EXEC_RF_RETURN) ? rf_target : 6'b0;
+  assign macro_return = state == EXEC_MACRO_RETURN;
 
   // A 128-bit macro returns the half that index[0] names
   assign ap_half     = head.index[0] ? ap_read_data[127:64] : ap_read_data[63:0];
   assign final0_half = head.index[0] ? final0_read_data[127:64] : final0_read_data[63:0];
   assign final1_half = head.index[0] ? final1_read_data[127:64] : final1_read_data[63:0];
 
-  assign macro_result = ({64{macro_target[0]}} & ap_half) |
-                        ({64{macro_target[1]}} & pp_read_data) |
-                        ({64{macro_target[2]}} & final0_half) |
-                        ({64{macro_target[3]}} & final1_half);
-
-  always_comb begin
-    case (state)
-      EXEC_FLOP_RETURN: read_result = flop_result;
-      EXEC_RF_RETURN:   read_result = rf_result;
-      default:          read_result = macro_result;
-    endcase
+  // Macro read data is registered at each end of the lane before it
+  // crosses to the ring buffer, because the final banks stand about 180 um
+  // from the ring output and their read took most of the cycle alone.
+  always_ff @(posedge clk) begin
+    if (state == EXEC_MACRO_CAPTURE) begin
+      west_macro_word <= ({64{macro_target[2]}} & final0_half) |
+                         ({64{macro_target[3]}} & final1_half);
+      east_macro_word <= ({64{macro_target[0]}} & ap_half) |
+                         ({64{macro_target[1]}} & pp_read_data);
+    end
   end
+
+  // Source field, protocol map and final banks
+  assign west_result = ({64{flop_pick[TABLE_SA_TREE[2:0]]}}   & {32'b0, src_node_word}) |
+                       ({64{flop_pick[TABLE_SP_BOUND[2:0]]}}  & {48'b0, src_bound_word}) |
+                       ({64{flop_pick[TABLE_SP_CLASS[2:0]]}}  & {60'b0, src_class_word}) |
+                       ({64{flop_pick[TABLE_PROTO_MAP[2:0]]}} & proto_map_word) |
+                       ({64{rf_pick[0]}}                      & {18'b0, src_level6_word}) |
+                       ({64{rf_pick[1]}}                      & src_level7_word) |
+                       ({64{rf_pick[2]}}                      & src_level8_word) |
+                       ({64{macro_return}}                    & west_macro_word);
+
+  // Destination field, tag map and crossproduct tables
+  assign east_result = ({64{flop_pick[TABLE_DA_TREE[2:0]]}}   & {32'b0, dst_node_word}) |
+                       ({64{flop_pick[TABLE_DP_BOUND[2:0]]}}  & {48'b0, dst_bound_word}) |
+                       ({64{flop_pick[TABLE_DP_CLASS[2:0]]}}  & {60'b0, dst_class_word}) |
+                       ({64{flop_pick[TABLE_TAG_MAP[2:0]]}}   & tag_map_word) |
+                       ({64{rf_pick[3]}}                      & {18'b0, dst_level6_word}) |
+                       ({64{rf_pick[4]}}                      & dst_level7_word) |
+                       ({64{rf_pick[5]}}                      & dst_level8_word) |
+                       ({64{macro_return}}                    & east_macro_word);
+
+  assign read_result = west_result | east_result;
 
   // ==========================================================================
   // Entry registers

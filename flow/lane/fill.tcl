@@ -1,5 +1,5 @@
 # ============================================================================
-# fill.tcl : lane filler cells and the final database
+# fill.tcl : lane filler cells and parasitics of the routed lane
 # ============================================================================
 
 source flow/common/open.tcl
@@ -16,22 +16,9 @@ filler_placement [concat $lane_fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75
 global_connect
 check_placement -verbose
 
-# Rows left without a cell are counted, because sign-off wants every row filled
-set block [ord::get_db_block]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set placed 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set placed [expr {$placed + [$master getWidth]}]
-  }
-}
-set row_length 0
-foreach row [$block getRows] {
-  set row_length [expr {$row_length + [[$row getBBox] dx]}]
-}
-puts [format "row sites filled: %.4f" [expr {double($placed) / $row_length}]]
+write_stage $build/5_3_fill.odb
 
-write_stage $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/pcl_lane_final.v
+# Parasitics for the repair after routing, extracted after the database is
+# written, because extraction drops the router's patches
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/5_3_fill.spef

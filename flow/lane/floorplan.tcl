@@ -152,33 +152,35 @@ foreach pattern {u_final_bank0* u_final_bank1* u_ap_ram* u_pp_ram*} name {bank0 
   place_lane_macro $lane_macro($pattern) $x($name) $core_ly $orientation($pattern)
 }
 
-foreach field {src dst} {
-  set y $core_ly
-  foreach level {8 7} {
-    set pattern u_${field}_addr*u_level${level}*
-    set inst $lane_macro($pattern)
-    if {$field eq "src"} {
-      set x_level [expr {$core_lx + [snap_down [expr {$center - $core_lx - [macro_width $inst]}] $site_grid]}]
-    } else {
-      set x_level $center
-    }
-    place_lane_macro $inst $x_level $y $orientation($pattern)
-    set y [expr {$y + [snap_up [macro_height $inst] $row_grid]}]
-  }
-}
+# Level 8 of each field stands alone on the center line, the two back to
+# back, with the source field facing west and the destination field facing
+# east. With level 7 on top of level 8 the stacks reached 64.7 um of the
+# core's 108 um, and every wire crossing the center shared the 43 um above
+# them, where global routing kept 96 gcells of overflow (run lane-r10).
+set src_level8 $lane_macro(u_src_addr*u_level8*)
+set dst_level8 $lane_macro(u_dst_addr*u_level8*)
+set x_src8 [expr {$core_lx + [snap_down [expr {$center - $core_lx - [macro_width $src_level8]}] $site_grid]}]
+place_lane_macro $src_level8 $x_src8 $core_ly $orientation(u_src_addr*u_level8*)
+place_lane_macro $dst_level8 $center $core_ly $orientation(u_dst_addr*u_level8*)
 
-# Level 6 stands at the south edge beside its stack, across a channel that
-# holds its compare logic. Its back faces the neighbouring bank or table,
-# with the two halos overlapping so that no sliver row is left. A stack of
-# all three levels left only 26 um of the core's height for every wire
-# that crosses the center, and global routing overflowed there (run
-# lane-r7).
-set src_level6 $lane_macro(u_src_addr*u_level6*)
-set dst_level6 $lane_macro(u_dst_addr*u_level6*)
-set x_src6 [expr {$core_lx + [snap_up [expr {$x(bank1) + [macro_width $bank1] + $lane_macro_halo - $core_lx}] $site_grid]}]
-set x_dst6 [expr {$core_lx + [snap_down [expr {$x(pp_ram) - $lane_macro_halo - [macro_width $dst_level6] - $core_lx}] $site_grid]}]
-place_lane_macro $src_level6 $x_src6 $core_ly $orientation(u_src_addr*u_level6*)
-place_lane_macro $dst_level6 $x_dst6 $core_ly $orientation(u_dst_addr*u_level6*)
+# Levels 6 and 7 stand at the south edge beside the neighbouring bank or
+# table, level 7 on top of level 6, across a channel from level 8 that holds
+# the compare logic. Their backs face the bank or table, with the halos
+# overlapping so that no sliver row is left.
+foreach field {src dst} {
+  set level6 $lane_macro(u_${field}_addr*u_level6*)
+  set level7 $lane_macro(u_${field}_addr*u_level7*)
+  set y7 [expr {$core_ly + [snap_up [expr {[macro_height $level6] + 2 * $lane_macro_halo}] $row_grid]}]
+  if {$field eq "src"} {
+    set x6 [expr {$core_lx + [snap_up [expr {$x(bank1) + [macro_width $bank1] + $lane_macro_halo - $core_lx}] $site_grid]}]
+    set x7 $x6
+  } else {
+    set x6 [expr {$core_lx + [snap_down [expr {$x(pp_ram) - $lane_macro_halo - [macro_width $level6] - $core_lx}] $site_grid]}]
+    set x7 [expr {$core_lx + [snap_down [expr {$x(pp_ram) - $lane_macro_halo - [macro_width $level7] - $core_lx}] $site_grid]}]
+  }
+  place_lane_macro $level6 $x6 $core_ly $orientation(u_${field}_addr*u_level6*)
+  place_lane_macro $level7 $x7 $y7 $orientation(u_${field}_addr*u_level7*)
+}
 
 # Halo boxes, which the placers honour and the rows are cut to
 set halo [expr {round($lane_macro_halo * $dbu)}]

@@ -4,6 +4,7 @@
 
 source flow/common/open.tcl
 source flow/common/session.tcl
+source flow/common/report.tcl
 source flow/lane/settings.tcl
 source flow/lane/settings_back_end.tcl
 
@@ -32,9 +33,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# The router ends with a few tens of overflowing gcells in the band above
-# the register-file stacks (run lane-r9), which the detailed router
-# resolves, so congestion is allowed here and counted below
+# Congestion is allowed here and counted below, so that a run with overflow
+# still leaves its map. The router writes the report only when overflow
+# remains, so an old one is removed first.
+file delete -force $reports/congestion.rpt $reports/global_route_overflow.txt
 global_route \
   -congestion_iterations $lane_route_iterations \
   -congestion_report_file $reports/congestion.rpt \
@@ -42,6 +44,10 @@ global_route \
   -verbose
 
 proc report_overflow {path} {
+  if {![file exists $path]} {
+    puts "global route overflow: 0 (no congestion report written)"
+    return 0
+  }
   set handle [open $path]
   set text [read $handle]
   close $handle
@@ -52,12 +58,69 @@ proc report_overflow {path} {
   puts "global route overflow: $total"
   return $total
 }
+puts "first route:"
 report_overflow $reports/congestion.rpt
 
 estimate_parasitics -global_routing
 report_corner_slacks "at global route"
 
+# ----------------------------------------------------------------------------
+# Repair on the routed estimate
+# ----------------------------------------------------------------------------
+
+# The placement estimate puts every signal on M2 at its own RC, and left
+# drivers that were sized for it. On the global route, weak drivers of the
+# long read-data and select nets across the lane missed setup by up to
+# 375 ps (run lane-r11), so design and timing are repaired again here,
+# and the moved cells' nets are routed again.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_corner_slacks "after design repair at global route"
+
+repair_timing -setup -setup_margin $lane_setup_margin -repair_tns 100 -max_utilization 75
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_corner_slacks "after setup repair at global route"
+
+# Shift paths are padded too, as in the repair after the tree
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $lane_hold_margin -setup_margin $lane_setup_margin \
+  -max_buffer_percent 25 -max_utilization 75
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# The incremental routes leave overflow where repair added cells (GRT-0116
+# after setup repair, run lane-r15), so the whole lane is routed again
+# once the cells stand still. Detailed routing starts only from no overflow.
+file delete -force $reports/congestion.rpt
+global_route \
+  -congestion_iterations $lane_route_iterations \
+  -congestion_report_file $reports/congestion.rpt \
+  -allow_congestion \
+  -verbose
+set overflow [report_overflow $reports/congestion.rpt]
+set handle [open $reports/global_route_overflow.txt w]
+puts $handle $overflow
+close $handle
+
+estimate_parasitics -global_routing
+report_corner_slacks "after repair at global route"
+
+global_connect
 check_placement -verbose
+report_hold_share $reports/hold_buffers_route.txt
+report_cell_counts $reports/cells_route.txt "lane after repair at global route"
+report_checks -path_delay max -scenes ss -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/route_setup_ss.txt
+report_checks -path_delay min -scenes ff -group_path_count 20 -format full_clock_expanded \
+  -digits 1 > $reports/route_hold_ff.txt
 
 # ----------------------------------------------------------------------------
 # Congestion map

@@ -42,10 +42,10 @@ set lane_macro_orient {
   u_pp_ram*            fakeram_256x64       MY
   u_ap_ram*            fakeram_256x128      R0
   u_src_addr*u_level6* fakeregfile_32x46    MY
-  u_src_addr*u_level7* fakeregfile_64x64    R0
+  u_src_addr*u_level7* fakeregfile_64x64    MY
   u_src_addr*u_level8* fakeregfile_128x64   R0
   u_dst_addr*u_level6* fakeregfile_32x46    R0
-  u_dst_addr*u_level7* fakeregfile_64x64    MY
+  u_dst_addr*u_level7* fakeregfile_64x64    R0
   u_dst_addr*u_level8* fakeregfile_128x64   MY
 }
 

@@ -16,8 +16,10 @@ set lane_scan_chain_limit         400
 set lane_clock_buffer             BUFx12_ASAP7_75t_L
 set lane_clock_layer              M5
 set lane_clock_min_layer          M4
-set lane_clock_cluster_size       36
-set lane_clock_cluster_diameter   60
+# Leaf clusters of 36 sinks over 60 um left up to 57 ps of wire from a leaf
+# buffer to its flops at FF (run lane-r14), most of the flops' spread
+set lane_clock_cluster_size       20
+set lane_clock_cluster_diameter   25
 
 # The macros are clocked early by this much (ps), so that the rest of their
 # 50 ps hold is padded at their inputs. The specification allows up to 40 ps.

@@ -1,0 +1,189 @@
+# ============================================================================
+# eco.tcl : lane setup and hold repair on extracted parasitics
+# ============================================================================
+
+source flow/common/open.tcl
+source flow/common/session.tcl
+source flow/common/report.tcl
+source flow/lane/settings.tcl
+source flow/lane/settings_back_end.tcl
+
+set build $::env(LANE_BUILD)
+set reports $build/reports
+set ::clock_tree_built 1
+read_corner_liberty {ss ff}
+read_db $build/5_3_fill.odb
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Unrouted copy with extracted parasitics
+# ----------------------------------------------------------------------------
+
+# The resizer hands every net it changes on a routed database to the global
+# router, so the repair runs on this session's copy without wires, and its
+# edits are written as a patch that flow/lane/eco_route.tcl applies to the
+# routed database.
+remove_fillers
+grt::clear_route_guides
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+# Nets that the repair makes or changes are estimated from placement, with
+# the clock on M5 as in the tree's stages
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer $lane_clock_layer
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/5_3_fill.spef
+}
+
+# The SDC takes its reference register from the arrivals that it sees, so it
+# is read once the wires are annotated
+read_sdc $::env(LANE_SDC)
+apply_dont_use 1
+set_routing_layers -signal $lane_min_layer-$lane_max_layer -clock $lane_clock_min_layer-$lane_max_layer
+report_corner_slacks "routed, before the ECO"
+report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $reports/eco_before_setup_ss.txt
+report_checks -path_delay min -scenes ff -group_path_count 20 -format end > $reports/eco_before_hold_ff.txt
+
+# ----------------------------------------------------------------------------
+# Cells and nets before the repair
+# ----------------------------------------------------------------------------
+
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+  list [lsort $pins] [lsort [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Margins in ps on top of the uncertainty
+set setup_margin 5
+set hold_margin  4
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 75
+
+# Shift paths are padded too, as in the earlier repairs
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+  -max_buffer_percent 10 -max_utilization 75
+set_case_analysis 0 [get_ports scan_en]
+
+report_corner_slacks "repaired, before routing"
+report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $reports/eco_setup_ss.txt
+report_checks -path_delay max -scenes ss -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap} -digits 1 >> $reports/eco_setup_ss.txt
+report_checks -path_delay min -scenes ff -group_path_count 20 -format end > $reports/eco_hold_ff.txt
+
+# ----------------------------------------------------------------------------
+# Legalise the new and resized cells only
+# ----------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+set patch [open $build/5_4_eco_patch.tcl.partial w]
+puts $patch "# ECO patch of 5_3_fill.odb, written by flow/lane/eco.tcl"
+
+set unroute [dict create]
+set counts [dict create new 0 resized 0 moved 0 removed 0 nets 0]
+
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $nets_before [$net getName]]} {
+    puts $patch [list eco_new_net [$net getName]]
+  }
+}
+foreach inst [$block getInsts] {
+  set name  [$inst getName]
+  set state [cell_state $inst]
+  if {![dict exists $cells_before $name]} {
+    puts $patch [list eco_cell $name {*}$state]
+    dict incr counts new
+    continue
+  }
+  set was [dict get $cells_before $name]
+  if {$was eq $state} {
+    continue
+  }
+  if {[lindex $was 0] ne [lindex $state 0]} {
+    puts $patch [list eco_swap $name [lindex $state 0]]
+    dict incr counts resized
+  }
+  if {[lrange $was 1 end] ne [lrange $state 1 end]} {
+    puts $patch [list eco_move $name {*}[lrange $state 1 end]]
+    dict incr counts moved
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set unroute [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} continue
+  set pins [net_pins $net]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    puts $patch [list eco_connect $name {*}$pins]
+    dict set unroute $name 1
+    dict incr counts nets
+  }
+}
+dict for {name pins} $nets_before {
+  if {[$block findNet $name] eq "NULL"} {
+    dict set unroute $name 0
+  }
+}
+dict for {name was} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    puts $patch [list eco_remove_cell $name]
+    dict incr counts removed
+  }
+}
+dict for {name kept} $unroute {
+  puts $patch [list [expr {$kept ? "eco_unroute" : "eco_remove_net"}] $name]
+}
+close $patch
+file rename -force $build/5_4_eco_patch.tcl.partial $build/5_4_eco_patch.tcl
+
+puts "ECO patch: [dict get $counts new] new cells, [dict get $counts resized] resized,\
+  [dict get $counts moved] moved, [dict get $counts removed] removed, [dict get $counts nets] nets rewired,\
+  [dict size $unroute] nets to route again"
+report_hold_share $reports/hold_buffers_eco.txt
+report_cell_counts $reports/cells_eco.txt "lane after the ECO repair"

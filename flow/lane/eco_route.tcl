@@ -1,0 +1,149 @@
+# ============================================================================
+# eco_route.tcl : ECO patch routed into the filled lane
+# ============================================================================
+
+source flow/common/open.tcl
+source flow/lane/settings.tcl
+source flow/lane/settings_back_end.tcl
+
+set build $::env(LANE_BUILD)
+set reports $build/reports
+read_kit_liberty
+read_db $build/5_3_fill.odb
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Patch commands
+# ----------------------------------------------------------------------------
+
+proc eco_new_net {name} {
+  odb::dbNet_create $::block $name
+}
+
+proc eco_cell {name master x y orient} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc eco_swap {name master} {
+  [$::block findInst $name] swapMaster [$::db findMaster $master]
+}
+
+proc eco_move {name x y orient} {
+  set inst [$::block findInst $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+}
+
+proc eco_connect {name pins ports} {
+  set net [$::block findNet $name]
+  foreach pin $pins {
+    lassign $pin inst_name term_name
+    set iterm [[$::block findInst $inst_name] findITerm $term_name]
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  foreach port $ports {
+    set bterm [$::block findBTerm $port]
+    if {[$bterm getNet] ne $net} {
+      $bterm disconnect
+      $bterm connect $net
+    }
+  }
+}
+
+proc eco_remove_cell {name} {
+  odb::dbInst_destroy [$::block findInst $name]
+}
+
+proc eco_remove_net {name} {
+  set net [$::block findNet $name]
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
+
+proc eco_unroute {name} {
+  set net [$::block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Apply and route
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $lane_min_layer-$lane_max_layer -clock $lane_clock_min_layer-$lane_max_layer
+foreach {layer adjustment} $lane_route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Fillers go first, since the repair was legalised without them. The global
+# router follows the patch's edits, so only the changed nets get new guides.
+remove_fillers
+global_route -start_incremental
+source $build/5_4_eco_patch.tcl
+global_connect
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Nets left with a violation by the first detailed route are routed again
+# too. In lane-r16 two shorts on one register file's write data stayed
+# through every round of that route.
+set handle [open $reports/detail_route_drc.rpt]
+set violations [read $handle]
+close $handle
+set rerouted 0
+foreach {- name} [regexp -all -inline {net:(\S+)} $violations] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "nets with violations routed again: $rerouted"
+
+proc route {} {
+  detailed_route -output_drc $::reports/eco_route_drc.rpt -verbose 1
+}
+
+# The router can stop on a pin without access on a net that the patch did
+# not touch (DRT-1231). Every signal net is then routed again on its guides.
+set_thread_count $lane_route_threads
+if {[catch route message]} {
+  puts "ECO route stopped ($message), routing every signal net again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  route
+}
+set_thread_count 4
+
+# ----------------------------------------------------------------------------
+# Fill and write
+# ----------------------------------------------------------------------------
+
+filler_placement [concat $lane_fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL]
+global_connect
+check_placement -verbose
+
+write_stage $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/pcl_lane_final.v
+
+# Parasitics of the routed lane for flat timing at the top, extracted after
+# the database is written, because extraction drops the router's patches
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
