@@ -235,9 +235,9 @@ $(LANE_STAMPS)/gds.sha: stamp-always
 $(LANE_GDS): $(LANE_BUILD)/6_final.odb $(LANE_STAMPS)/gds.sha
 	$(call lane_run,klayout -b -r flow/common/stream_gds.py \
 	  -rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt -rd in_def=$(LANE_BUILD)/6_final.def \
-	  -rd design_name=pcl_lane -rd out_file=$@.partial \
+	  -rd design_name=pcl_lane -rd out_file=$(LANE_BUILD)/pcl_lane.partial.gds \
 	  -rd lef_files="$(LANE_LEFS)" -rd gds_files="$(LANE_CELL_GDS)" -rd allow_empty='fake.*',gds)
-	@mv $@.partial $@
+	@mv $(LANE_BUILD)/pcl_lane.partial.gds $@
 
 lane-gds: $(LANE_GDS)
 

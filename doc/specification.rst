@@ -462,21 +462,24 @@ The spine's height comes from the bus, whose 576 wires need 49 um of M6 at
 7.1 Sizes from synthesis
 ------------------------
 
-The first synthesis with 41 port boundaries (run lane-r5) gives 27,050 cells a
-lane, 7,238 of them flops, with 4,036 um2 of standard cells and 6,150 um2 of
-macros. The scan flop swap adds 528 um2, and repair and taps are taken as 8%
-more, so the lane core needs ((4,036 + 528) x 1.08 + 6,150) / 0.53 = 20,903 um2.
+The synthesis of the frozen RTL (run lane-r16) gives 28,052 cells a lane, 7,751
+of them flops, with 4,229.5 um2 of standard cells and 6,149.9 um2 of macros.
+The scan flop swap adds 565.0 um2, and repair and taps are taken as 8% more, so
+the lane core needs ((4,229.5 + 565.0) x 1.08 + 6,149.9) / 0.53 = 21,374 um2.
 At the proportions of the first estimate this gives the sizes below, which the
-placed lane measures at 53.0% utilization.
+placed lane measures at 52.85% utilization. The first synthesis (run lane-r5,
+27,050 cells) gave a core of 193.536 x 108.000 um. The registers added for
+routing and timing (section 3.4 and the lane's address levels) widened it by
+4.32 um.
 
 =========================  ==========================  ====================
 Item                       From synthesis              Run
 =========================  ==========================  ====================
-Lane core                  193.536 x 108.000 um        lane-r5
-Lane outline               197.856 x 112.320 um        lane-r5
+Lane core                  197.856 x 108.000 um        lane-r16
+Lane outline               202.176 x 112.320 um        lane-r16
 Spine height               50.76 um                    top-r2
 Channels between lanes     8.208 um                    top-r2
-Die                        824.04 x 284.04 um (2.90)   top-r2
+Die                        DIE_FIGURE
 =========================  ==========================  ====================
 
 The lane outline keeps a margin of 2.16 um around the core for the edge pins.

@@ -177,3 +177,32 @@ Base flavour                        LVT, SLVT only from repair_timing
 SLVT limit                          28% of the standard cells
 Taps                                TAPCELL_ASAP7_75t_L, 25 um, also end caps
 ==================================  ==========================================
+
+4 Floorplan from run lane-r16
+=============================
+
+The register-file stacks of sections 1 and 3 blocked the lane's east-west
+wiring (runs/lane_route.rst). From run lane-r11 on, level 8 of each field
+stands alone on the center line, the two back to back, and level 7 stands on
+top of level 6 beside the neighbouring bank or table, facing level 8 across
+the channel that holds the compare logic. The outline of lane-r16 follows
+from its synthesis (specification, section 7.1), and its macros stand as
+below (lower-left corner of each box).
+
+==================================  ====================  ======  ====================
+Instance                            Master                Orient  Lower left (um)
+==================================  ====================  ======  ====================
+u_final_bank0.g_256x128.u_macro     fakeram_256x128       MY      2.160, 2.160
+u_final_bank1.g_256x128.u_macro     fakeram_256x128       R0      38.016, 2.160
+u_src_addr.u_level6...u_macro       fakeregfile_32x46     MY      57.024, 2.160
+u_src_addr.u_level7...u_macro       fakeregfile_64x64     MY      57.024, 23.760
+u_src_addr.u_level8...u_macro       fakeregfile_128x64    R0      92.448, 2.160
+u_dst_addr.u_level8...u_macro       fakeregfile_128x64    MY      101.088, 2.160
+u_dst_addr.u_level7...u_macro       fakeregfile_64x64     R0      136.512, 23.760
+u_dst_addr.u_level6...u_macro       fakeregfile_32x46     R0      138.672, 2.160
+u_pp_ram.g_256x64.u_macro           fakeram_256x64        MY      147.312, 2.160
+u_ap_ram.g_256x128.u_macro          fakeram_256x128       R0      183.168, 2.160
+==================================  ====================  ======  ====================
+
+The placed lane of lane-r16 fills 52.85% of its core, and ``make
+lane-check`` passes on it.

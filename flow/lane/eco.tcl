@@ -78,32 +78,28 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------------
 
-# Margins in ps on top of the uncertainty
+# Only threshold flavours are swapped here. Their cells share one layout,
+# so every wire stays. Hold buffers and resized cells placed into the routed
+# lane left about 100 violations that the router did not clear in 20 rounds
+# (run lane-r16).
 set setup_margin 5
-set hold_margin  4
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 75
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint \
+  -repair_tns 100 -max_utilization 75
 
-# Shift paths are padded too, as in the earlier repairs
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
-  -max_buffer_percent 10 -max_utilization 75
-set_case_analysis 0 [get_ports scan_en]
-
-report_corner_slacks "repaired, before routing"
+report_corner_slacks "repaired"
 report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $reports/eco_setup_ss.txt
 report_checks -path_delay max -scenes ss -group_path_count 3 -format full_clock_expanded \
   -fields {slew cap} -digits 1 >> $reports/eco_setup_ss.txt
 report_checks -path_delay min -scenes ff -group_path_count 20 -format end > $reports/eco_hold_ff.txt
 
 # ----------------------------------------------------------------------------
-# Legalise the new and resized cells only
+# Legalise the new cells only
 # ----------------------------------------------------------------------------
 
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

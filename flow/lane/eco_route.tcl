@@ -85,6 +85,35 @@ foreach {layer adjustment} $lane_route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# A patch of flavour swaps alone keeps every wire and filler, so it is
+# applied without routing, and the nets of the swapped cells keep theirs
+set handle [open $build/5_4_eco_patch.tcl]
+set patch_text [read $handle]
+close $handle
+set swaps_only 1
+foreach line [split $patch_text \n] {
+  if {[string trim $line] ne "" && ![string match "#*" $line]
+      && ![string match "eco_swap *" $line] && ![string match "eco_unroute *" $line]} {
+    set swaps_only 0
+  }
+}
+
+if {$swaps_only} {
+  foreach line [split $patch_text \n] {
+    if {[string match "eco_swap *" $line]} {
+      eval $line
+    }
+  }
+  check_placement -verbose
+  write_stage $build/6_final.odb
+  write_def $build/6_final.def
+  write_verilog $build/pcl_lane_final.v
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $build/6_final.spef
+  puts "ECO patch of flavour swaps applied without routing"
+  exit
+}
+
 # Fillers go first, since the repair was legalised without them. The global
 # router follows the patch's edits, so only the changed nets get new guides.
 remove_fillers
@@ -113,21 +142,41 @@ foreach {- name} [regexp -all -inline {net:(\S+)} $violations] {
 }
 puts "nets with violations routed again: $rerouted"
 
+# The router's output is kept, because its error carries only the message
+# code and the pin is named in the text before it
 proc route {} {
-  detailed_route -output_drc $::reports/eco_route_drc.rpt -verbose 1
+  sta::with_output_to_variable ::route_output {
+    detailed_route -output_drc $::reports/eco_route_drc.rpt -verbose 1
+  }
+  puts -nonewline $::route_output
+  if {[regexp {\[ERROR ([A-Z]+-[0-9]+)\]} $::route_output - code]} {
+    error $code
+  }
 }
 
 # The router can stop on a pin without access on a net that the patch did
-# not touch (DRT-1231). Every signal net is then routed again on its guides.
+# not touch (DRT-1231). That net's wires are removed and the route is run
+# again, a few times at most. Routing every signal net again instead left
+# 106 violations after 15 rounds (run lane-r16).
 set_thread_count $lane_route_threads
-if {[catch route message]} {
-  puts "ECO route stopped ($message), routing every signal net again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+for {set attempt 1} {[catch route message]} {incr attempt} {
+  if {$attempt > 5 || ![regexp {Pin (\S+) does not have access point} $::route_output - pin_name]} {
+    error "ECO route failed: $message"
   }
-  route
+  set separator [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$separator - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "ECO route failed: $message"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+  puts "ECO route stopped at $pin_name, net [$net getName] routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 set_thread_count 4
 
