@@ -477,9 +477,9 @@ Item                       From synthesis              Run
 =========================  ==========================  ====================
 Lane core                  197.856 x 108.000 um        lane-r16
 Lane outline               202.176 x 112.320 um        lane-r16
-Spine height               50.76 um                    top-r2
-Channels between lanes     8.208 um                    top-r2
-Die                        DIE_FIGURE
+Spine height               50.76 um                    top-r9
+Channels between lanes     8.208 um                    top-r9
+Die                        841.32 x 284.04 um (2.96)   top-r9
 =========================  ==========================  ====================
 
 The lane outline keeps a margin of 2.16 um around the core for the edge pins.

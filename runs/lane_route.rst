@@ -2,9 +2,9 @@
 ..  lane_route.rst : lane routability, repair at global route and ECO
 ..  ===========================================================================
 
-================================================
-Runs lane-r11 to lane-r16: lane routability
-================================================
+==================================================
+Runs lane-r11 to lane-r16: lane routing and sign-off
+==================================================
 
 1 Cause
 =======
@@ -110,10 +110,96 @@ spread (59.6 ps at SS against 59.5 ps in lane-r14), because the spread
 comes from the gated branches of the configuration tables, not from the
 leaf wires.
 
-4 Open points
+4 Detailed route and ECO
+========================
+
+Detailed routing of lane-r16 took 2,004 s at 8 threads and stopped with 2
+violations, which stayed through the last 40 rounds.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 15449.
+   [INFO DRT-0199]   Number of violations = 2155.
+   [INFO DRT-0199]   Number of violations = 1541.
+   [INFO DRT-0199]   Number of violations = 54.
+   [INFO DRT-0199]   Number of violations = 2.
+   Total wire length = 345985 um.
+
+Both are one short between ``net4385`` (write data bit 2 of the source
+level-6 and level-7 register files) and the level-7 macro's VDD rail on M4,
+at its pin edge.
+
+The filled lane was extracted and repaired on the extraction (stage
+``5_4_eco``). Its timing before the repair is given below.
+
+.. code-block:: text
+
+   slack routed, before the ECO
+     ss   setup WNS    -52.5 ps  TNS    -1366.2 ps  hold WNS      5.0 ps
+     ff   setup WNS    126.3 ps  TNS        0.0 ps  hold WNS    -11.1 ps
+
+A first repair added 317 hold buffers and 3 setup buffers. Routed into the
+lane by an incremental route, the patch stopped once on a pin without
+access (DRT-1231, ``u_tag_map.g_group[7].entry[25]_reg/SE``). Routed again
+with that net's wires removed, it left 102 violations, mostly M2 shorts
+spread over the logic, through 20 rounds. Routing every signal net again
+left 106. The repair therefore swaps threshold flavours only, which keeps
+every wire and filler. It changed 12 cells to SLVT and closed setup in its
+own session (+6.4 ps at SS), and it leaves the hold misses in place.
+
+5 Sign-off
+==========
+
+``signoff run signoff/pcl_lane.toml`` ran in full on the final lane of
+lane-r16 (build/signoff/pcl_lane). It passed 19 checks, among them bench,
+equiv, coverage, mutants, crossings, macros, grid, placement, structure,
+parasitics, corners, sdc, constrained, exceptions and drc, and failed the
+ones below, each of which stands in signoff/pending.
+
+===========  ======================================================================
+Check        Result
+===========  ======================================================================
+gatesim      no run: the netlists split the bus ports into bits
+power, ir    no run, for the same reason
+lvs          1 short, VDD to ``net4385``
+routing      the same short, 2 markers on M4 and V4
+slack        setup -39.2 ps at SS (protocol map read), hold -11.1 ps at FF on scan
+             links, output setup -8.2 ps on ``ring_out_index[2]``
+clocks       port skew 52.7 ps against 41.65 ps at SS, clock slew 160.3 ps
+             against 60 ps at TT on gated branches
+electrical   100 pins over the 320 ps slew limit at SS, worst 457.1 ps
+===========  ======================================================================
+
+A run with ``--record`` wrote the lane's figures to runs/signoff.csv.
+
+The clock arrivals of the routed lane, read from its extraction, are below.
+The leaves in the channels between the end-pair macros arrive last (268 to
+299 ps at SS), because their feed comes down about 60 um of channel from
+above the macros.
+
+=====  ===========  ===========  ===========  ===========  ===========
+Corner Sinks        Min (ps)     Mean (ps)    Max (ps)     Spread (ps)
+=====  ===========  ===========  ===========  ===========  ===========
+SS     flops        218.3        246.7        299.3        81.0
+SS     macros       195.1        224.1        268.9        73.8
+FF     flops        128.9        146.8        191.2        62.3
+FF     macros       123.6        143.9        192.9        69.2
+=====  ===========  ===========  ===========  ===========  ===========
+
+The shift simulation passes through all 24 chains of the final lane (7,751
+flops, 322 or 323 a chain), and the hold buffers take 6.58% of its cell
+area. SLVT cells are 1.0% of the cells.
+
+6 Open points
 =============
 
-The stage's exit status was lost in lane-r15. The global-route stage runs
-in a GUI session for its congestion map, and such a session exits with
-status 0 after an error, so make went on with the database of lane-r14.
-The stage now writes a status file on success, which make checks.
+The global-route stage lost its exit status in lane-r15. It runs in a GUI
+session for its congestion map, and such a session exits with status 0
+after an error, so make went on with the database of lane-r14. The stage
+now writes a status file on success, which make checks.
+
+The lane's synthesis splits its bus ports into bits, which the gate-level
+bench, power and IR checks of sign-off cannot bind. The design repair ends
+at global route, so slew misses remain on long nets after routing. Hold
+repair after routing needs placement that the router can clear. The clock
+tree feeds the end-pair channels late. Each of these needs a new lane run.

@@ -26,6 +26,12 @@ lane-r7   pcl_lane  global route         +11.2       0          +2.4 FF     20,7
 lane-r8   pcl_lane  global route         +10.6       0          +1.1 FF     74          -      -             lane_back_end.rst
 lane-r9   pcl_lane  global route         +11.5       0          +1.8 FF     -           -      11,624.3      lane_back_end.rst
 lane-r10  pcl_lane  detailed route       -687.7      -154,489   -177.5      96          97     11,624.3      lane_back_end.rst
+lane-r11  pcl_lane  global route         -374.7      -21,341    -107.6      0           -      -             lane_route.rst
+lane-r12  pcl_lane  global route         -725.3      -60,733    -97.4       3,142       -      -             lane_route.rst
+lane-r13  pcl_lane  global route         -53.1       -928       -52.6 FF    0           -      -             lane_route.rst
+lane-r14  pcl_lane  global route         -1.0        -1.0       -7.1 FF     0           -      -             lane_route.rst
+lane-r15  pcl_lane  global route         -36.3       -760       -38.8 FF    -           -      -             lane_route.rst
+lane-r16  pcl_lane  sign-off             -39.2       -775       -11.1 FF    0           2      12,035.2      lane_route.rst
 top-r1    pcl       detailed placement   +0.6        0          -           -           -      -             top_place.rst
 top-r2    pcl       detailed placement   +43.8       0          -           -           -      -             top_place.rst
 top-r3    pcl       detailed placement   +42.0       0          -           -           -      -             top_place.rst
@@ -33,12 +39,22 @@ top-r4    pcl       detailed placement   +68.0       0          -           -   
 top-r5    pcl       detailed placement   +34.5       0          -           -           -      180,134.6     top_place.rst
 top-r6    pcl       clock tree           -8.6        -27.9      +1.3        -           -      180,285.6     top_back_end.rst
 top-r7    pcl       detailed route       -5.1        -5.1       -35.0       0           0      180,325.6     top_back_end.rst
+top-r8    pcl       detailed route       -16.4       -43.3      -26.0       0           31     181,492.4     top_back_end.rst
+top-r9    pcl       floorplan            -           -          -           -           -      -             runs.rst
 ========  ========  ===================  ==========  =========  ==========  ==========  =====  ============  ===========================
 
 Lane-r1 and lane-r2 used 31 port boundaries, and every later lane run uses
 41 (lane_sizing.rst). The top is placed on the abstract of the placed lane,
-from lane-r5 up to top-r6 and from lane-r8 in top-r7. From top-r6 on, the
-lane is timed by views written from the lane's database after its clock tree
+from lane-r5 up to top-r6, from lane-r8 in top-r7 and from the lane's
+placement of 11:35 in top-r8. From top-r6 on, the lane is timed by views
+written from the lane's database after its clock tree
 (``build/pcl_lane/4_3_cts_repair.odb`` as it stood at the run). The figures of
-top-r7 are sign-off's on the routed top. Its DRC column counts the router's
-markers, and the KLayout deck's markers are in top_back_end.rst.
+top-r7 are sign-off's on the routed top. Those of top-r8 come from
+``make top-timing`` on the filled layout before its hold ECO, whose patch was
+not routed. The DRC column of both counts the router's markers, and the
+KLayout deck's markers are in top_back_end.rst.
+
+Top-r9 is the top's floorplan stage alone (``make TOP_BUILD=build/top_fp
+build/top_fp/2_1_floorplan.odb``) on the abstract of lane-r16. It gives the
+die of the frozen RTL, 841.32 x 284.04 um with a spine of 50.76 um and
+channels of 8.208 um, which the specification (section 7.1) takes.

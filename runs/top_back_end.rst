@@ -10,18 +10,21 @@ pcl top level back end
 ========
 
 The placed top is carried through scan stitching, its own H-tree, repair at
-SS and FF, global and detailed routing, fill and a GDS. Each stage is one
-OpenROAD script under ``flow/top`` with its own checkpoint in ``build/pcl``,
-driven by ``make top-cts``, ``make top-route`` and ``make top-gds``. The
-clock figures come from ``make top-clock-report`` and the flat timing from
-``make flat-timing``.
+SS and FF, global and detailed routing, fill, a hold ECO on extracted
+parasitics and a GDS. Each stage is one OpenROAD script under ``flow/top``
+with its own checkpoint in ``build/pcl``, driven by ``make top-cts``,
+``make top-route``, ``make top-eco`` and ``make top-gds``. The clock figures
+come from ``make top-clock-report``, the top's own timing after routing from
+``make top-timing`` and the flat timing from ``make flat-timing``.
 
-Two runs are recorded. Run top-r6 was the first pass of the new stages on the
-top-r5 placement. Run top-r7 repeats it with the fixes below, on a placement
-rebuilt from the lane-r8 abstract (placed WNS +40.9 ps at SS). Both read lane
-timing views written from the lane after its clock tree
-(``build/pcl_lane/4_3_cts_repair.odb``), because the routed lane views were
-not ready. The lane's flop insertion is read from the lane's clock report.
+Four runs are recorded. Run top-r6 was the first pass of the new stages on
+the top-r5 placement. Run top-r7 repeats it with the fixes of sections 2 to
+5, on a placement rebuilt from the lane-r8 abstract (placed WNS +40.9 ps at
+SS), and its routed layout also served for the first hold ECO (section 9).
+Run top-r8 repeats the whole flow with the fixes of sections 9 to 12 on a
+later lane placement. All three read lane timing views written from the
+lane after its clock tree, because the routed lane views were not ready.
+The lane's flop insertion is read from the lane's clock report.
 
 2 Scan chains
 =============
@@ -252,9 +255,8 @@ input path adds only its port buffer (10 ps):
 
 Hold was repaired at global route to +2.7 ps at SS, on an estimate in which
 the clock arrivals and the reference register differed from the routed
-layout. The misses need a hold repair on extracted parasitics
-after routing (an ECO stage with incremental global and detailed routing),
-which was not run.
+layout. The misses need a hold repair on extracted parasitics after
+routing, which section 9 describes.
 
 8 Sign-off
 ==========
@@ -305,25 +307,420 @@ V7.M7.EN.1             253       V7 enclosure in the 0.12 um M7 pads of those st
 The H-tree rule must leave M4 and M5 at their default width, or use an odd
 multiple. The supply stacks need M7 straps of about 0.544 um between the M5
 straps and the 1.6 um M8 straps, so that no M6 or M7 pad takes the M8 width.
-Both change the floorplan stages, and neither was run again.
+Section 10 gives both fixes and their run.
 
-9 Open points
+9 Hold ECO on the routed top
+============================
+
+9.1 Stages
+----------
+
+Hold after routing is repaired by an ECO on the filled layout, in two
+OpenROAD sessions driven by ``make top-eco``. The fill stage writes
+``5_3_fill.odb`` and then extracts it to ``5_3_fill.spef``.
+``flow/top/eco.tcl`` reads both, with the SPEF annotated at SS and FF
+before the SDC is read, and repairs setup and then hold. Its changes are
+written as a patch, ``5_4_eco_patch.tcl``, of new cells, resized cells and
+rewired nets. ``flow/top/eco_route.tcl`` applies the patch to the filled
+database between ``global_route -start_incremental`` and
+``-end_incremental``, removes the wires of every changed net, so that every
+other net keeps its guides and wires, and routes in detail on 6 threads. It
+then fills again and writes ``6_final.odb``, its DEF, netlist and SPEF.
+Should the router stop on a pin without access (``DRT-1231``), every signal
+net is routed again on the same guides.
+
+The repair runs on a copy whose wires and guides are removed. With the
+router's guides in the database, the resizer hands each changed net to the
+global router. Without ``global_route -start_incremental`` that crashed in
+``grt::GlobalRouter::addDirtyNet``, and with it the first hold pass showed
+no progress after 13 minutes, since every buffer started an incremental
+route.
+
+The SDC must be read after the SPEF. Read before it, the reference register
+was chosen on unannotated arrivals, and the session saw hold at -24.3 ps at
+FF where sign-off sees -35.0 ps.
+
+9.2 Hold cells
+--------------
+
+The inputs need about 40 ps each at FF. The kit's hold cells, which the
+flow otherwise bars with every ``xp`` drive, give more delay for their area
+than a BUFx2, as the figures below at FF show.
+
+=================  ==========  ==========  ============
+Cell               Area (um2)  Delay (ps)  ps per um2
+=================  ==========  ==========  ============
+BUFx2              0.0729      11.0        150
+HB1xp67            0.0583      9.8         169
+HB4xp67            0.1021      28.6        280
+=================  ==========  ==========  ============
+
+They are three times slower at SS than at FF (HB4xp67 about 100 ps against
+30 ps), which the resizer's setup guard does not foresee. In a trial of
+the repair an HB4xp67 on ``cfg_out_ready`` took the encoder's beat buffer to
+-44.8 ps at SS. Hold is therefore repaired in two passes, by a procedure in
+``flow/top/corners.tcl`` that the tree and global route stages use too. The
+first pass may use the hold cells, but not in the cones of the
+configuration and reset inputs, and the second mends what is left with
+BUFx2 cells. Neither pass may touch the nets from the pins to their port
+buffers.
+
+9.3 First ECO on top-r7
+-----------------------
+
+The first version of the ECO ran on the routed top of top-r7 with the two
+passes, but before the pin nets were kept out and before changed nets were
+estimated. It added 1,306 HB4xp67
+and 137 BUFx2 cells and swapped ``output2671`` on ``scan_out[62]`` to SLVT.
+Its guides were all made afresh, so that every net was routed again, and
+detailed routing ended with no violation after three rounds in 50 minutes.
+The layout was timed with ``make top-timing`` (``tests/flat/top_sta.tcl``),
+which reads the routed database, its SPEF and the lane views at one corner
+a session, as sign-off does. On the layout before the ECO it gives
+sign-off's slacks of section 7 to 0.1 ps. The results are compared below.
+
+=================  ==================  ==================
+Check              Before the ECO      After the ECO
+=================  ==================  ==================
+func SS setup      +19.2 ps, 0         -109.4 ps, 10
+func SS hold       -29.7 ps, 723       -15.7 ps, 15
+func TT hold       -33.6 ps, 817       -22.0 ps, 18
+func FF hold       -35.0 ps, 1,011     -25.0 ps, 19
+=================  ==================  ==================
+
+Each entry gives the worst slack and the number of endpoints below 0.
+Both columns read the views of the lane's rebuilt tree, because
+``build/pcl/lane_tree`` was written again for top-r8 and the views that
+top-r7 was made with were lost. With them the scan output path closes
+before the ECO.
+
+Hold was repaired on 98% of the endpoints. The ten setup misses have a
+hold cell on the net from the pin to the port buffer, which crosses the
+lane, so that the hold cell drove the rest of the crossing:
+
+.. code-block:: text
+
+   hdr_dst_addr[20] (in)                          50.9   932.8
+   hold14475/Y (HB4xp67_ASAP7_75t_L)             252.7  1185.5
+   input190/Y (BUFx2_ASAP7_75t_L)                121.1  1306.5
+   hold14476/Y (HB4xp67_ASAP7_75t_L)              64.3  1370.9
+   slack (VIOLATED)                                     -109.4
+
+The repair session estimated new nets with no wire at all
+(``EST-0027``), so it did not see the crossing. The remaining hold misses
+lie on paths that the ECO did not change, whose wires moved when every net
+was routed again. The hold cells bring the top's hold buffers to 234 um2 of
+2,444 um2, 9.6% against the 8% budget.
+
+The ECO now keeps the pin nets out of hold repair, estimates new and
+changed nets from placement, and routes globally with
+``global_route -start_incremental`` around the patch, so that every other
+net keeps its guides and wires. Its repair on the same layout meets hold at
+SS and FF (+4.4 and +4.0 ps) and setup at SS (+17.5 ps) in its session with
+1,174 new cells. That patch was not routed on top-r7.
+
+10 Layer rules and supply (top-r8)
+==================================
+
+10.1 Run
+--------
+
+Run top-r8 repeats the whole flow, from synthesis on, with the changes of
+sections 9 to 12. The lane had been placed again by its
+own flow meanwhile, and top-r8 reads it from a copy of its databases in
+``build/pcl/lane_source`` (placement and tree of 11:35 and 11:38), so that
+later lane runs do not change it under the flow. The lane outline grew to
+199.152 x 112.320 um, which gives a die of 829.224 x 284.040 um.
+
+10.2 H-tree
+-----------
+
+The deck forbids a width that is an even multiple of the minimum on M4 to
+M7 (rules M4.W.3 to M7.W.3, for shapes under 0.48 um on M4 and M5 and
+0.64 um on M6 and M7). The tree's rule of double width broke it on M4 and
+M5 where the column nets jog to the lane clock pins, and would break it on
+M6 and M7 too. The rule of top-r8 is given below, with the clock nets above
+the leaves routed on M6 and M7 (``set_routing_layers -clock M6-M7``).
+
+=========  ==========  ============  ==========================
+Layer      Width (um)  Spacing (um)  Multiple of minimum width
+=========  ==========  ============  ==========================
+M4, M5     0.024       0.048         1
+M6, M7     0.096       0.064         3
+=========  ==========  ============  ==========================
+
+The global router then put the trunk on M7 (106 um) and the root, arms and
+quarter nets on M6 (207 um each), where top-r7 had them on M3, M4 and M5.
+The column nets, which end on the lanes' clock pins, count as leaves and
+stay on M2 to M5 at the minimum width.
+
+10.3 Supply
+-----------
+
+Stacked vias from the 0.12 um M5 straps to the 1.6 um M8 straps left M6
+pads 1.6 um tall, against the 0.64 um of M6.W.2, and M7 pads 0.12 um wide
+that did not enclose V7 (V7.M7.EN.1). The grid of top-r8 adds M6 and M7
+straps, so that each via joins two straps that cross and every pad is no
+larger than the crossing. The straps are listed below, with the pitch of
+the cuts to the layer above in um.
+
+=========  ==========  ==========  ==========  ==========================
+Layer      Width (um)  Pitch (um)  Cuts above  Joined to
+=========  ==========  ==========  ==========  ==========================
+M5         0.120       5.4         0.078       M2 rails, M6
+M6         0.288       10.8        0.078       M5 and the lanes' M5, M7
+M7         0.544       10.8        0.078       M6, M8
+M8         1.6         10.8        0.114       M7, M9
+M9         1.6         25.0        -           M8, bump feed points
+=========  ==========  ==========  ==========  ==========================
+
+The widths of 0.288 and 0.544 um are odd multiples of the M6 and M7
+minimum, and 0.288 um is the width of the kit's wide M5 to M6 via rule. The
+M6 straps take about 7% of the spine's M6 tracks, which leaves the bus its
+75%. M8 and M9 are unchanged, so the bump feed points of
+``signoff/pcl.toml`` still lie on the M9 straps of their rails
+(``flow/top/bumps.py``).
+
+10.4 Results
+------------
+
+The placed top of top-r8 closes setup at SS with +38.9 ps and passes all 78
+items of ``make top-check``. The stages after it are compared below at SS
+setup and SS and FF hold, in ps.
+
+=============================  ==========  ==========  ==========
+Stage                          SS setup    SS hold     FF hold
+=============================  ==========  ==========  ==========
+Tree built, before repair      -77.1       -53.0       -46.8
+After repair (placement est.)  +10.2       +1.4        -11.4
+Global route, before repair    -48.1       -12.4       -13.2
+Global route, after repair     +6.5        +4.1        -1.9
+=============================  ==========  ==========  ==========
+
+Global routing ends with no overflow on any layer, 852,070 um of wire and
+18,005 nets. Detailed routing on 6 threads did not converge. It took 64
+rounds and 5,662 s (4,247 markers after the first round, 52 after the
+fifth) and left 31, with 821,830 um of wire and 191,747 vias. Every marker
+lies along the upper lanes' spine edge at y = 167.4 um, where a VSS strap
+of the new M6 grid (167.176 to 167.464 um) covers the wires that reach the
+lane pins on M5:
+
+.. code-block:: text
+
+   violation type: Metal Spacing  srcs: net:lane_hdr_src_addr[199] net:VSS
+       bbox = (301.0800, 167.2690) - (301.1280, 167.3040) on Layer M5
+   violation type: Short          srcs: net:net1707 net:VSS
+       bbox = (436.1940, 167.4240) - (436.2670, 167.4560) on Layer M6
+
+With the tree on M6 and M7 the top's clock improved. ``clock_report.tcl``
+of ``make top-clock-report`` was run on the filled layout of top-r8, one
+corner a session, with the figures below against those of top-r7.
+
+=============================  ===========  ===========  ===========  ===========
+Item                           top-r7 SS    top-r8 SS    top-r7 FF    top-r8 FF
+=============================  ===========  ===========  ===========  ===========
+Tap spread (ps)                10.3         11.0         8.8          8.9
+Insertion, latest sink (ps)    556.4        530.2        372.6        338.0
+Skew, every sink (ps)          80.2         81.5         56.5         49.8
+Skew, top flops (ps)           55.7         31.7         50.0         23.8
+Top less lane mean (ps)        -1.2         -2.4         -5.5         -8.5
+=============================  ===========  ===========  ===========  ===========
+
+The top's flops are still 1.7 ps over their 30 ps share at SS. The lane's
+own spread (59.5 ps at SS in the lane's report) fails as before.
+
+``flow/top/pdn.tcl`` now places the M6 straps, modulo their half pitch of
+5.4 um, where they keep the most room from both spine edges and the spine's
+center line, which the H-tree's M6 wires follow. For the floorplan of
+top-r8 that is 1.080 um, with the nearest straps at 117.576 and 166.176 um,
+as a run of the stage on the top-r8 floorplan shows. This grid has not been
+routed.
+
+The filled layout of top-r8 before the ECO is timed below with
+``tests/flat/top_sta.tcl``, one corner a session.
+
+=================  ==========  ===========  ===================================================
+Check              Slack (ps)  Endpoints    Worst path
+=================  ==========  ===========  ===================================================
+func SS setup      -16.4       7            ``u_lane0/scan_out[20]`` to ``scan_out[20]``
+func SS hold       -26.0       386          header and bus inputs
+func TT hold       -25.2       385          header and bus inputs
+func FF hold       -23.5       485          header and bus inputs
+=================  ==========  ===========  ===================================================
+
+The hold cells of the earlier stages cut the hold misses after routing from
+1,011 endpoints in top-r7 to 485. The ECO repair of top-r8 added 598
+HB4xp67 and 46 BUFx2 cells and swapped four scan output buffers and one
+NOR2 to SLVT, which met SS setup (+8.0 ps) and SS and FF hold (+4.4 and
++4.0 ps) in its session. The top's hold buffers come to 89.2 um2 of
+2,302.8 um2 (3.9%) before the ECO and 153.6 um2 of 2,367.2 um2 (6.5%) with
+it. The patch was not routed. Its route started on the layout with 31
+markers and was stopped, so that the deck could run on the filled layout
+before the deadline.
+
+10.5 Deck
+---------
+
+The deck was run by ``signoff run ... --only drc`` on the filled layout of
+top-r8 before the ECO (``build/signoff_drc/pcl``, 34 minutes on 4 cores),
+through a copy of the configuration that names ``5_3_fill.odb`` and its
+GDS. It drew 482 of the die's 2,407 windows. The rules that it found broken
+are compared with those of top-r7 below.
+
+=====================  ==========  ==========  ==============================================
+Rule                   top-r7      top-r8      Where in top-r8
+=====================  ==========  ==========  ==============================================
+M4.W.3                 12          0
+M5.W.3                 2           0
+M6.W.2                 1,619       0
+V7.M7.EN.1             253         0
+M5.AUX.3               0           4           y = 167.30 um, at the router's markers
+=====================  ==========  ==========  ==============================================
+
+The four markers of M5.AUX.3 (``M5 may not bend``) lie where the router left
+its markers along the upper lanes' spine edge and share their cause. Since
+the drawn windows need not hold the H-tree, the deck was also run on 18
+windows of 10 um around every buffer of the tree and every lane clock pin,
+cut from the same GDS. It found only rules that stock blocks break, and
+the latch-up rule, which needs the nearest tap that such a cut leaves out.
+
+10.6 Flat timing
+----------------
+
+The routed lane's netlist and SPEF (lane-r16) appeared during the run, and
+``tests/flat/flat_sta.tcl`` was run on them with the netlist and SPEF of
+top-r8's filled layout, one corner a session. It gives the figures below.
+
+=================  ==========  ==========  ==================================================
+Check              SS (ps)     FF (ps)     Worst path
+=================  ==========  ==========  ==================================================
+Setup              -39.2       +87.4       ``ring_out_index[2]_reg`` to ``proto_map_word[50]_reg`` in each lane
+Hold               -32.1       -18.7       ``hdr_dst_port[89]`` to its header flop at SS
+=================  ==========  ==========  ==================================================
+
+The setup miss is the lane's own and matches its sign-off, and the hold
+misses are the top's inputs before the ECO. The routed lane is
+202.176 um wide, while top-r8 was built on a lane of 199.152 um, so the
+figures only show that the flat timing runs. ``make flat-timing`` itself
+needs ``build/pcl/6_final.spef``, which the unrouted ECO did not write.
+
+11 Scan output budget
+=====================
+
+The top's outside budget for ``scan_out`` stays at half a period. The limit
+of the specification gives the scan ports ``output_pct = [0.0, 50.0]`` in
+``func``, and sign-off reads the second figure as the least ``-max`` that
+the SDC may give. A trial SDC with 330 ps on ``scan_out`` failed the check
+``sdc`` on every lane scan output:
+
+.. code-block:: text
+
+   fail output_delay/func: scan_out[0], scan_out[100], scan_out[101] and 189 more:
+        [0, 0.33] ns as written at SS (min at most 0, max at least 0.4165)
+
+The budget is therefore shared inside the lane. A lane's scan output is
+valid 514.5 ps after the lane's clock pin at SS, about 260 ps after the
+edge reaches the lane's flops, so the lane uses 260 of its 392 ps, and the
+top's port buffer and its wire across the lane must fit in the rest. In top-r7 the port buffer ``output2671`` (BUFx2)
+drove 41.9 fF across ``u_lane2`` to the north edge, with a slew of 327 ps
+at the pin, and took 151 ps, which gave the miss of -5.1 ps. The ECO's
+setup repair on extracted parasitics swaps such a buffer to SLVT, and took
+the path to +10.4 ps in its session on top-r7. No timing exception is used.
+
+12 Lane views
 =============
+
+``make top-lane-views`` writes the placed lane's abstract and its timing
+views at SS, TT and FF, one session each, into ``build/pcl/lane_placed``.
+The lane's own flow writes the routed lane's hand-off views under the same
+names into ``build/pcl_lane``, so neither flow overwrites the other's. Until
+``build/pcl_lane/stamps/views.done`` exists, the top's floorplan and
+placement read the placed lane's views and its back end the views after the
+lane's tree in ``build/pcl/lane_tree``. Once it exists, every top stage reads
+``build/pcl_lane``.
+
+``signoff/pcl.toml`` names the folders by two entries of ``[vars]``,
+``lane_abstract`` for the LEF and ``lane_views`` for the Liberty, both
+``build/pcl_lane`` by default. ``make top-signoff`` and ``make top-early``
+pass the folders that the layout was made with, and the step ``top_early``
+of ``tests/ci.sh`` passes ``build/pcl/lane_placed`` for both.
+
+13 First run on the routed lane (top-r9)
+=======================================
+
+The routed lane's views appeared at 14:49, 202.176 x 112.320 um, and run
+top-r9 started the flow on them in ``build/pcl/r9`` with every fix above,
+including the new M6 straps. The die grows to 841.320 x 284.040 um. The
+run reached global routing and stopped there.
+
+The first attempt stopped in the repair after the tree. Two delay buffers
+of the H-tree, fixed by the tree stage, sat within a site of a neighbour,
+and ``check_placement`` failed on the padding that the repair stage sets
+(``DPL-0033``). The tree stage now legalises its cells with the same
+padding. The stages that ran are compared below.
+
+=============================  ==========  ==========  ==========
+Stage                          SS setup    SS hold     FF hold
+=============================  ==========  ==========  ==========
+Placed, ideal clocks           +31.8       -           -
+Tree built, before repair      -171.7      -78.5       -58.9
+After repair (placement est.)  -81.1       -17.8       -22.1
+Global route, before repair    -106.6      -23.0       -24.8
+=============================  ==========  ==========  ==========
+
+The worst setup paths end in the lanes. The reset from
+``u_reset_pipe.stage[1]_reg`` at the spine's west end reaches
+``u_lane3/rst_n`` with a slew of 221.5 ps and misses by 81.1 ps, and the
+``scan_in`` ports of the lanes miss by up to 54.7 ps against the routed
+lane's input arcs. Global routing ended with no overflow and 803,591 um of
+wire, and the repair that follows stopped in the incremental router:
+
+.. code-block:: text
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (370, 289) usage=65535 limit=3300
+
+The repair of top-r8 at the same stage ran through, so the cause was not
+found. The run was not carried further.
+
+14 Open points
+==============
 
 The following were not run or not judged.
 
-* The routed lane's views, netlist, SPEF and GDS did not exist during the
-  run. The top was built on the placed lane's abstract and timed by views of
-  the lane after its tree, the GDS holds the lane as a black box, and
-  ``make flat-timing`` fails on the missing lane netlist and SPEF.
+* The routed lane's views, netlist, SPEF and GDS (lane-r16) appeared after
+  top-r8 was routed. Run top-r9 on them stopped at global route, the GDS of
+  top-r8 holds the lane as a black box, and no full sign-off was run on a
+  layout after top-r7.
+* Top-r9 misses setup into the lanes by up to 81.1 ps after the tree
+  (reset and scan inputs), and its repair at global route stops in the
+  incremental router (``GRT-0228``).
+* The bump table of ``signoff/pcl.toml`` has 16 columns a rail, laid out for
+  a die of about 824 um. The die of top-r9 (841.3 um) has room for a 17th.
+* Detailed routing of top-r8 left 31 markers at the upper lanes' spine edge.
+  The M6 straps that keep clear of the edges have not been routed.
+* No routed layout has hold closed. The first ECO on top-r7 left 19 hold
+  endpoints and 10 setup misses, whose causes the scripts now avoid, and
+  the ECO patches of the second version, on top-r7 and top-r8, were not
+  routed.
+* The ECO repairs at SS and FF in one session. Its reference register and
+  hold slack agreed with sign-off's to within 1 ps on top-r7, and TT is not
+  repaired on its own.
+* The hold buffers of top-r7 after the first ECO take 9.6% of the top's cell
+  area, against 8%. The patch of top-r8 would give 6.5%.
+* The top's own flop spread (31.7 ps at SS in top-r8, 55.7 ps in top-r7) is
+  over the 30 ps of a level. It also sets much of the hold padding on the
+  inputs: at FF in top-r7 the header flops under ``u_lane4`` were clocked
+  58 ps after the reference register under ``u_lane0``, and the 5% derate on
+  the branches that they do not share takes about 30 ps of it.
+* The scan output budget is met by sizing the top's crossing buffers. The
+  specification gives each level half a period, and how that is shared
+  between the lane and the top is for the specification to settle.
+* The column nets of the H-tree end on the lanes' clock pins, count as
+  leaves for the global router and run on M2 to M5 at minimum width, not on
+  M6 and M7.
 * The delay lines were set on the placement estimate and against the lane's
-  own placement estimate of its insertion. They must be set again against
-  the routed lane, whose flow reports up to 535 ps of insertion at SS.
-* Hold after routing is missed by up to 35.0 ps on the header inputs. An ECO
-  stage with hold repair on extracted parasitics is needed.
-* The layers that the router gave the H-tree nets were not checked, beyond
-  the totals per layer.
-* The lane's own flop spread (62.6 ps at SS) is over the 30 ps of a level.
-* ``cfg_out_ready`` to the encoder's beat buffer was the worst setup path
-  after the tree (-8.6 ps in top-r6). Registering ``cfg_out_ready`` ahead of
-  the beat buffer would remove it.
+  own estimate of its insertion. They must be set again against the routed
+  lane.
+* The lane's own flop spread is over the 30 ps of a level, and
+  ``cfg_out_ready`` to the encoder's beat buffer remains the top's tightest
+  functional path.

@@ -8,10 +8,14 @@ design  = "design.json"
 # The flat top with eight lanes takes several times a block's tool time.
 patience = 2
 
-# Folder of the lane's timing views. The early run in CI reads the views of
-# the placed lane with -D lane_views=build/pcl_lane.
+# Folders of the lane's abstract and timing views, by default the routed
+# lane's hand-off views. Until they exist, make passes the folders that the
+# layout was made with (build/pcl/lane_placed for the abstract,
+# build/pcl/lane_tree for the views after the lane's tree), and the early
+# run in CI passes build/pcl/lane_placed for both.
 [vars]
-lane_views = "build/pcl/lane_tree"
+lane_abstract = "build/pcl_lane"
+lane_views    = "build/pcl_lane"
 
 [files]
 synth = "build/pcl/1_synth.v"
@@ -59,12 +63,12 @@ model = ["models/macros/fakeram_256x64.v"]
 # ----------------------------------------------------------------------------
 
 # The top's clock tree is balanced against the lane's own insertion, so the
-# lane is timed by the views written from the lane after its clock tree,
-# which carry that insertion. The placed lane's views have an ideal clock and
-# load each column node with every flop's clock pin.
+# lane is timed by views that carry it, from the routed lane or else from
+# the lane after its clock tree. The placed lane's views have an ideal clock
+# and load each column node with every flop's clock pin.
 [[macro]]
 name = "pcl_lane"
-lef  = "build/pcl_lane/pcl_lane.lef"
+lef  = "$lane_abstract/pcl_lane.lef"
 lib  = { slow = "$lane_views/pcl_lane_ss.lib", typical = "$lane_views/pcl_lane_tt.lib", fast = "$lane_views/pcl_lane_ff.lib" }
 
 # ----------------------------------------------------------------------------

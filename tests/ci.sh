@@ -46,7 +46,7 @@ step latency_proof bash -c 'cd formal && sby -f pcl_lane_latency.sby -d ../build
 step lane_ci make lane-ci
 
 # Top synthesis and its early sign-off run against the lane's views
-step top_early bash -c 'make top-synth top-lane-views && signoff run signoff/pcl.toml --early build/pcl/1_synth.v -D lane_views=build/pcl_lane --out build/ci/early_pcl'
+step top_early bash -c 'make top-synth top-lane-views && signoff run signoff/pcl.toml --early build/pcl/1_synth.v -D lane_abstract=build/pcl/lane_placed -D lane_views=build/pcl/lane_placed --out build/ci/early_pcl'
 
 # Four-state check on the synthesised netlists of both levels
 step xcheck_netlist bash tests/xcheck/run.sh netlist

@@ -10,7 +10,7 @@ read_sdc $::env(TOP_SDC)
 set_dont_use $dont_use_cells
 set reports $build/reports
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 estimate_parasitics -placement
 report_corner_slacks "after the tree"
 
@@ -27,10 +27,7 @@ with_scan_enable_free {
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Shift paths into SE and SI are padded too, so the enable is freed.
-with_scan_enable_free {
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
-    -max_buffer_percent 20
-}
+repair_hold_two_passes $hold_margin $setup_margin
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -1,5 +1,5 @@
 # ============================================================================
-# fill.tcl : top filler cells, final database and netlist
+# fill.tcl : top filler cells and parasitics for the ECO
 # ============================================================================
 
 read_db $::env(TOP_BUILD)/5_2_detail_route.odb
@@ -10,11 +10,9 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 global_connect
 check_placement -verbose
 
-write_db      $build/6_final.odb
-write_def     $build/6_final.def
-write_verilog $build/pcl_final.v
+write_db $build/5_3_fill.odb
 
-# Parasitics for flat timing, after the database is written, because the
+# Parasitics for the ECO, after the database is written, because the
 # extraction drops the router's patches
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
+write_spef $build/5_3_fill.spef

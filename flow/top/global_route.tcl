@@ -17,7 +17,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # Route
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Clock nets above the leaves, the H-tree among them, run on M6 and M7.
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Capacity kept back for the detailed router
 foreach {layer adjustment} {M2 0.30 M3 0.20 M4 0.10 M5 0.10 M6 0.05 M7 0.05} {
@@ -41,9 +42,7 @@ with_scan_enable_free {
   repair_design -slew_margin 20 -cap_margin 20
 }
 repair_timing -setup -setup_margin 10 -repair_tns 100
-with_scan_enable_free {
-  repair_timing -hold -hold_margin 4 -setup_margin 10 -max_buffer_percent 20
-}
+repair_hold_two_passes 4 10
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt

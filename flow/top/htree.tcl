@@ -213,13 +213,21 @@ for {set column 0} {$column < 4} {incr column} {
 # Wires and legalisation
 # ----------------------------------------------------------------------------
 
-# The H-tree nets take double width and spacing on the layers they may use.
-create_ndr -name htree -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+# The H-tree nets run on M6 and M7 and take double spacing. The deck
+# forbids an even multiple of the minimum width on M4 to M7 (rules M4.W.3
+# to M7.W.3), so M6 and M7 are three times as wide, and M4 and M5, where
+# the nets only drop to the lane clock pins, keep their minimum width.
+create_ndr -name htree -width {M4 0.024 M5 0.024 M6 0.096 M7 0.096} \
   -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 foreach net $tree_nets {
   assign_ndr -ndr htree -net [$net getName]
 }
 
+# The tree's cells are fixed from here on, so they are legalised with the
+# padding that the repair stage gives every cell. Without it a delay buffer
+# stayed within a site of its neighbour and failed that stage's check
+# (DPL-0033 in top-r9).
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $tree_insts {
   $inst setPlacementStatus FIRM

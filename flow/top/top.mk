@@ -11,10 +11,21 @@ TOP_RTL         ?= rtl/pcl_pkg.sv $(filter-out rtl/pcl_pkg.sv rtl/pcl_clock_gate
 TOP_LANE_BUILD  ?= build/pcl_lane
 TOP_LANE_ODB    ?= $(TOP_LANE_BUILD)/3_place.odb
 TOP_LANE_SDC    ?= constraints/pcl_lane.sdc
-TOP_LANE_LEF    ?= $(TOP_LANE_BUILD)/pcl_lane.lef
-TOP_LANE_LIB    ?= $(TOP_LANE_BUILD)/pcl_lane_ss.lib
-TOP_LANE_LIB_TT ?= $(TOP_LANE_BUILD)/pcl_lane_tt.lib
-TOP_LANE_LIB_FF ?= $(TOP_LANE_BUILD)/pcl_lane_ff.lib
+
+# The lane flow writes the routed lane's views into its own folder. Views of
+# the placed lane are written here, into a folder of the top's, so that
+# neither flow overwrites the other's.
+TOP_LANE_PLACED  := $(TOP_BUILD)/lane_placed
+TOP_ROUTED_VIEWS := $(wildcard $(TOP_LANE_BUILD)/stamps/views.done)
+ifeq ($(TOP_ROUTED_VIEWS),)
+TOP_LANE_VIEWS  ?= $(TOP_LANE_PLACED)
+else
+TOP_LANE_VIEWS  ?= $(TOP_LANE_BUILD)
+endif
+TOP_LANE_LEF    ?= $(TOP_LANE_VIEWS)/pcl_lane.lef
+TOP_LANE_LIB    ?= $(TOP_LANE_VIEWS)/pcl_lane_ss.lib
+TOP_LANE_LIB_TT ?= $(TOP_LANE_VIEWS)/pcl_lane_tt.lib
+TOP_LANE_LIB_FF ?= $(TOP_LANE_VIEWS)/pcl_lane_ff.lib
 
 TOP_OPENROAD    ?= openroad -no_init -no_splash -exit
 TOP_YOSYS       ?= yosys -q
@@ -26,7 +37,7 @@ TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) \
           CLOCK_PERIOD_PS=$(TOP_PERIOD_PS) TOP_RTL="$(TOP_RTL)"
 
 .PHONY: top-synth top-lane-views top-floorplan top-place top-check top-image top-early top-always \
-        top-cts top-global-route top-route top-gds top-clock-report flat-timing top-signoff
+        top-cts top-global-route top-eco top-route top-gds top-clock-report top-timing flat-timing top-signoff
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -65,33 +76,31 @@ $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth.sha
 top-synth: $(TOP_BUILD)/1_synth.v
 
 # ----------------------------------------------------------------------------
-# Lane views
+# Views of the placed lane
 # ----------------------------------------------------------------------------
 
 # The lane's database is hashed in the recipe rather than named as a
 # prerequisite, so that make never starts the lane's own stages from here.
+TOP_PLACED_LEF    := $(TOP_LANE_PLACED)/pcl_lane.lef
+TOP_PLACED_LIBS   := $(foreach corner,ss tt ff,$(TOP_LANE_PLACED)/pcl_lane_$(corner).lib)
+
 $(TOP_STAMPS)/lane_views.sha: flow/top/lane_abstract.tcl flow/top/lane_model.tcl flow/common/kit.tcl \
                               $(TOP_LANE_SDC) top-always
-	$(call top_stamp,$(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_LANE_LIB_TT) $(TOP_LANE_LIB_FF) $(shell sha256sum $(TOP_LANE_ODB)))
+	$(call top_stamp,$(TOP_PLACED_LEF) $(TOP_PLACED_LIBS) $(shell sha256sum $(TOP_LANE_ODB)))
 
 # Abstract and timing views come from separate sessions, one corner each.
 # The top's flow times at SS, and sign-off reads all three.
-TOP_LANE_MODEL = env LANE_ODB=$(TOP_LANE_ODB) LANE_SDC=$(TOP_LANE_SDC) LANE_CORNER=$(1) LANE_LIB=$(2) \
-                 $(TOP_OPENROAD) flow/top/lane_model.tcl
+TOP_LANE_MODEL = env LANE_ODB=$(TOP_LANE_ODB) LANE_SDC=$(TOP_LANE_SDC) LANE_CORNER=$(1) \
+                 LANE_LIB=$(TOP_LANE_PLACED)/pcl_lane_$(2).lib $(TOP_OPENROAD) flow/top/lane_model.tcl
 
-# Once the lane flow has written its views from the routed lane, they are
-# used as they are and never written again from the placed lane.
-TOP_ROUTED_VIEWS := $(wildcard $(TOP_LANE_BUILD)/stamps/views.done)
+$(TOP_PLACED_LEF) $(TOP_PLACED_LIBS) &: $(TOP_STAMPS)/lane_views.sha
+	@mkdir -p $(TOP_LANE_PLACED)
+	$(call top_run,env LANE_ODB=$(TOP_LANE_ODB) LANE_LEF=$(TOP_PLACED_LEF) $(TOP_OPENROAD) flow/top/lane_abstract.tcl,lane_abstract)
+	$(call top_run,$(call TOP_LANE_MODEL,SS,ss),lane_model_ss)
+	$(call top_run,$(call TOP_LANE_MODEL,TT,tt),lane_model_tt)
+	$(call top_run,$(call TOP_LANE_MODEL,FF,ff),lane_model_ff)
 
-ifeq ($(TOP_ROUTED_VIEWS),)
-$(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_LANE_LIB_TT) $(TOP_LANE_LIB_FF) &: $(TOP_STAMPS)/lane_views.sha
-	$(call top_run,env LANE_ODB=$(TOP_LANE_ODB) $(TOP_OPENROAD) flow/top/lane_abstract.tcl,lane_abstract)
-	$(call top_run,$(call TOP_LANE_MODEL,SS,$(TOP_LANE_LIB)),lane_model_ss)
-	$(call top_run,$(call TOP_LANE_MODEL,TT,$(TOP_LANE_LIB_TT)),lane_model_tt)
-	$(call top_run,$(call TOP_LANE_MODEL,FF,$(TOP_LANE_LIB_FF)),lane_model_ff)
-endif
-
-top-lane-views: $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_LANE_LIB_TT) $(TOP_LANE_LIB_FF)
+top-lane-views: $(TOP_PLACED_LEF) $(TOP_PLACED_LIBS)
 
 # ----------------------------------------------------------------------------
 # Floorplan, pins, taps, supply and scan swap
@@ -275,10 +284,27 @@ $(TOP_STAMPS)/5_2_detail_route.sha: flow/top/detail_route.tcl $(TOP_BACK_COMMON)
 $(TOP_BUILD)/5_2_detail_route.odb: $(TOP_STAMPS)/5_2_detail_route.sha
 	$(call top_back_run,$(TOP_OPENROAD) flow/top/detail_route.tcl,5_2_detail_route)
 
-$(TOP_STAMPS)/6_final.sha: flow/top/fill.tcl $(TOP_BACK_COMMON) $(TOP_BUILD)/5_2_detail_route.odb top-always
+$(TOP_STAMPS)/5_3_fill.sha: flow/top/fill.tcl $(TOP_BACK_COMMON) $(TOP_BUILD)/5_2_detail_route.odb top-always
+	$(call top_stamp)
+$(TOP_BUILD)/5_3_fill.odb: $(TOP_STAMPS)/5_3_fill.sha
+	$(call top_back_run,$(TOP_OPENROAD) flow/top/fill.tcl,5_3_fill)
+
+# The ECO repairs setup and hold on the filled layout's extracted
+# parasitics and writes its changes as a patch, which the next stage
+# applies to the filled database and routes.
+$(TOP_STAMPS)/5_4_eco.sha: flow/top/eco.tcl $(TOP_BACK_COMMON) $(TOP_BUILD)/5_3_fill.odb top-always
+	$(call top_stamp)
+$(TOP_BUILD)/5_4_eco_patch.tcl: $(TOP_STAMPS)/5_4_eco.sha
+	$(call top_back_run,$(TOP_OPENROAD) flow/top/eco.tcl,5_4_eco)
+	@grep -A2 -E '^slack (routed|repaired)' $(TOP_LOGS)/5_4_eco.log
+
+$(TOP_STAMPS)/6_final.sha: flow/top/eco_route.tcl flow/common/kit.tcl $(TOP_BUILD)/5_3_fill.odb \
+                           $(TOP_BUILD)/5_4_eco_patch.tcl top-always
 	$(call top_stamp)
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/6_final.sha
-	$(call top_back_run,$(TOP_OPENROAD) flow/top/fill.tcl,6_final)
+	$(call top_back_run,$(TOP_OPENROAD) flow/top/eco_route.tcl,6_final)
+
+top-eco: $(TOP_BUILD)/6_final.odb
 
 $(TOP_ROUTED_IMAGE): $(TOP_BUILD)/6_final.odb flow/top/routed_image.tcl
 	$(call top_back_run,env TOP_ODB=$< TOP_IMAGE=$@ QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/top/routed_image.tcl,routed_image)
@@ -314,6 +340,20 @@ top-gds: $(TOP_GDS)
 # Flat timing and sign-off
 # ----------------------------------------------------------------------------
 
+# Always run, one session a mode and corner, on the routed top with the
+# lane views. It builds nothing and fails on a missing database or SPEF.
+top-timing:
+	@mkdir -p $(TOP_LOGS)
+	@status=0; \
+	for run in func:ss func:tt func:ff shift:ss shift:tt shift:ff; do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  env TOP_MODE=$$mode TOP_CORNER=$$corner TOP_BUILD=$(TOP_BUILD) LANE_LIB_SS=$(TOP_BACK_LIB_SS) \
+	    LANE_LIB_TT=$(TOP_BACK_LIB_TT) LANE_LIB_FF=$(TOP_BACK_LIB_FF) \
+	    $(TOP_OPENROAD) tests/flat/top_sta.tcl > $(TOP_LOGS)/top_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|top)' $(TOP_LOGS)/top_$${mode}_$$corner.log; \
+	done; \
+	exit $$status
+
 # Always run, one sta session a mode and corner. It builds nothing and
 # fails on any missing netlist or SPEF.
 flat-timing:
@@ -327,11 +367,16 @@ flat-timing:
 	done; \
 	exit $$status
 
+# Sign-off reads the views that the layout was made with. Once the routed
+# lane's views exist, both folders are the lane's own.
+TOP_SIGNOFF_VIEWS = -D lane_abstract=$(patsubst %/,%,$(dir $(TOP_LANE_LEF))) \
+                    -D lane_views=$(patsubst %/,%,$(dir $(TOP_BACK_LIB_SS)))
+
 top-signoff: $(TOP_BUILD)/6_final.odb $(TOP_GDS)
-	signoff run signoff/pcl.toml --out build/signoff/pcl
+	signoff run signoff/pcl.toml -j 4 $(TOP_SIGNOFF_VIEWS) --out build/signoff/pcl
 
 # The early run reads the lane views with the lane's clock tree, as the
 # full run does.
-top-early: $(TOP_BUILD)/1_synth.v $(TOP_BACK_LIB_SS) $(TOP_BACK_LIB_TT) $(TOP_BACK_LIB_FF)
+top-early: $(TOP_BUILD)/1_synth.v $(TOP_LANE_LEF) $(TOP_BACK_LIB_SS) $(TOP_BACK_LIB_TT) $(TOP_BACK_LIB_FF)
 	@test -f signoff/pcl.toml || { echo "signoff/pcl.toml is missing"; exit 1; }
-	signoff run signoff/pcl.toml --early $(TOP_BUILD)/1_synth.v --out build/signoff_early/pcl
+	signoff run signoff/pcl.toml -j 4 --early $(TOP_BUILD)/1_synth.v $(TOP_SIGNOFF_VIEWS) --out build/signoff_early/pcl

@@ -1,0 +1,176 @@
+# ============================================================================
+# eco.tcl : hold and setup repair on extracted parasitics
+# ============================================================================
+
+set ::clock_tree_built 1
+read_db $::env(TOP_BUILD)/5_3_fill.odb
+source flow/top/corners.tcl
+source flow/top/parasitics.tcl
+set reports $build/reports
+file mkdir $reports
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Unrouted copy with extracted parasitics
+# ----------------------------------------------------------------------------
+
+# On a routed database the resizer hands every net it changes to the global
+# router, which crashed without incremental routing and took minutes a
+# buffer with it. The repair therefore runs on this session's copy with its
+# wires and guides removed, and its changes are written as a patch that
+# flow/top/eco_route.tcl applies to the routed database.
+remove_fillers
+grt::clear_route_guides
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# The fill stage extracted the layout after writing it, since extraction
+# drops the router's patches. Nets that the repair makes or changes are
+# estimated from placement.
+estimate_parasitics -placement
+foreach corner $corner_names {
+  read_spef -corner $corner $build/5_3_fill.spef
+}
+
+# The SDC picks its reference register from the arrivals it sees, so it is
+# read once the wires are annotated.
+read_sdc $::env(TOP_SDC)
+set_dont_use $dont_use_cells
+report_corner_slacks "routed, before the ECO"
+
+# ----------------------------------------------------------------------------
+# Cells and nets before the repair
+# ----------------------------------------------------------------------------
+
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+  list [lsort $pins] [lsort [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set setup_margin 5
+set hold_margin  4
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+repair_hold_two_passes $hold_margin $setup_margin
+report_corner_slacks "repaired, before routing"
+report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $reports/5_4_eco_setup_ss.rpt
+report_checks -path_delay max -scenes ss -group_path_count 3 -format full_clock_expanded -fields {slew cap} \
+  -digits 1 >> $reports/5_4_eco_setup_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -format end > $reports/5_4_eco_hold_ff.rpt
+
+# ----------------------------------------------------------------------------
+# Legalise the new and resized cells only
+# ----------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+set patch [open $build/5_4_eco_patch.tcl w]
+puts $patch "# ECO patch of [file tail $build]/5_3_fill.odb, applied by flow/top/eco_route.tcl"
+
+set unroute [dict create]
+set counts [dict create new 0 resized 0 moved 0 removed 0 nets 0]
+
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $nets_before [$net getName]]} {
+    puts $patch [list eco_new_net [$net getName]]
+  }
+}
+foreach inst [$block getInsts] {
+  set name  [$inst getName]
+  set state [cell_state $inst]
+  if {![dict exists $cells_before $name]} {
+    puts $patch [list eco_cell $name {*}$state]
+    dict incr counts new
+    continue
+  }
+  set was [dict get $cells_before $name]
+  if {$was eq $state} {
+    continue
+  }
+  if {[lindex $was 0] ne [lindex $state 0]} {
+    puts $patch [list eco_swap $name [lindex $state 0]]
+    dict incr counts resized
+  }
+  if {[lrange $was 1 end] ne [lrange $state 1 end]} {
+    puts $patch [list eco_move $name {*}[lrange $state 1 end]]
+    dict incr counts moved
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set unroute [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} continue
+  set pins [net_pins $net]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    puts $patch [list eco_connect $name {*}$pins]
+    dict set unroute $name 1
+    dict incr counts nets
+  }
+}
+dict for {name pins} $nets_before {
+  if {[$block findNet $name] eq "NULL"} {
+    dict set unroute $name 0
+  }
+}
+dict for {name was} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    puts $patch [list eco_remove_cell $name]
+    dict incr counts removed
+  }
+}
+dict for {name kept} $unroute {
+  puts $patch [list [expr {$kept ? "eco_unroute" : "eco_remove_net"}] $name]
+}
+close $patch
+
+utl::info FLW 60 "ECO patch: [dict get $counts new] new cells, [dict get $counts resized] resized,\
+  [dict get $counts moved] moved, [dict get $counts removed] removed, [dict get $counts nets] nets rewired,\
+  [dict size $unroute] nets to route again"
+
+source flow/common/report.tcl
+report_cell_counts $reports/5_4_eco_cells.txt "pcl after the ECO repair"

@@ -6,65 +6,75 @@ IPv4 5-tuple and 8-bit tag per cycle into a 12-bit rule and a 4-bit action, in
 exactly 19 cycles for every lookup. The top level (`pcl`) retimes headers and
 results, carries the packet buffer's 576-bit bus across the die in three
 stages, and decodes in-band configuration packets into commands that ripple
-through the lanes. The block holds about 225,000 cells and 80 SRAM macros.
+through the lanes. The block holds about 232,000 cells and 80 SRAM macros.
 
-![routed top](runs/pcl_routed.png)
+![routed lane](runs/pcl_lane_routed.png)
 
-The routed top of run top-r7: eight lanes (as abstracts) in two rows around
-the spine, which holds the top's registers, the bus stages and the H-tree.
+The routed lane of run lane-r16: the final banks at the west end, the
+crossproduct tables at the east end, level 8 of both address fields back to
+back on the center line and levels 6 and 7 beside the end pairs, with the
+search logic in the band along the spine edge (north).
 
 ## Status
 
 The design is not signed off. The RTL passes its testbench, coverage and
-mutant checks, and both levels are placed at 833 ps. The top is routed and has
-run the full `signoff run` (SIGNOFF FAIL, every miss in `signoff/pending`).
-The lane does not route yet: its east-west wiring exceeds M2 and M4 across its
-center, so it has no GDS, no routed views and no sign-off run, and flat timing
-across both levels has not run.
+mutant checks. The lane is routed to GDS with its hand-off views and has run
+the full `signoff run` (SIGNOFF FAIL, every miss in `signoff/pending`). The
+top has been routed on earlier lane views (top-r7 and top-r8), but not yet on
+the views of the routed lane, so the top's sign-off on the final lane and the
+flat timing across both levels have not run.
 
-The targets below are measured on the sources of commit 41a7049, in the run
-that each row names.
+**RTL freeze.** The RTL is frozen at commit dbefbd4. The lane outline is
+202.176 x 112.320 um (core 197.856 x 108.000 um) and the die is 841.32 x
+284.04 um, derived from the measured areas at 53% lane utilization in the
+specification, section 7.1 (runs lane-r16 and top-r9). Later RTL changes need
+a reason from a report, a review or a failing test.
+
+The targets below are measured on the sources of commit dbefbd4 and the flow
+of this commit, in the run that each row names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lookup rate, slowest lane | at least 1190 Mlps | 1191 Mlps | bench `test=workload` |
 | Lookup latency | fixed, at most 26 cycles | 19 to 19 cycles | bench `test=workload` |
 | Bus latency | exactly 3 cycles | 3 cycles | bench `test=workload` |
-| Line and branch coverage | 90% each | 99.5% and 98.0% | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants` |
-| Lane cells | about 27,000 | 27,050 (synthesis) | lane-sizing |
-| Top cells, own logic | 16,000 planned, corrected to 9,000 | 8,666 (synthesis) | top-r5 |
-| Lane placed WNS at SS, ideal clocks | no worse than -42 ps | +11.3 ps | lane-r8 |
-| Lane utilization | 53% within one point | 53.00% | lane-r8 |
-| Top placed WNS at SS, ideal clocks | no worse than -42 ps | +40.9 ps | top-r7 |
-| Lane routing | no overflow | overflow 96, 97 router violations | lane-r10 |
-| Lane setup at SS, global-route estimate | 0 ps | -687.7 ps | lane-r10 |
+| Line and branch coverage | 90% each | 100% and 98.5% | `signoff --only coverage` |
+| Mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | lane-r16 sign-off |
+| Lane cells | about 27,000 | 28,052 (synthesis) | lane-r16 |
+| Lane utilization | 53% within one point | 52.85% | lane-r16 |
+| Lane global route | no overflow | 0 (was 96 in lane-r10) | lane-r16 |
+| Lane routed setup at SS | 0 ps | -39.2 ps (protocol map read) | lane-r16 sign-off |
+| Lane routed hold at FF | 0 ps | -11.1 ps (scan links) | lane-r16 sign-off |
+| Lane DRC, LVS | clean | deck passes on 51 of 252 windows; 1 short (VDD to one net) | lane-r16 sign-off |
+| Lane port skew | at most 41.65 ps | 52.7 ps at SS | lane-r16 sign-off |
+| Lane flop clock spread | 30 ps share | 81.0 ps SS, 62.3 ps FF | lane-r16 (extracted) |
+| Hold buffers, lane | under 8% of cell area | 6.58% | lane-r16 |
+| SLVT share, lane | at most 28% | 1.0% | lane-r16 |
+| Scan chains, lane | at most 400 flops | 24 chains of 322 to 323, shift simulation passes | lane-r16 |
 | Top routed setup at SS | 0 ps | -5.1 ps (one scan output) | top-r7 sign-off |
 | Top routed hold, SS and FF | 0 ps | -29.7 ps and -35.0 ps (header inputs) | top-r7 sign-off |
-| Top DRC | no marker | 4 rules, 1,886 markers | top-r7 sign-off |
 | Clock insertion, pin to any sink | at most 595 ps | 556.4 ps at SS | top-r7 clock report |
 | Lane tap arrivals | within 20 ps | 10.3 ps SS, 8.8 ps FF | top-r7 clock report |
 | Skew, all sinks | at most 100 ps | 80.2 ps SS, 56.5 ps FF | top-r7 clock report |
-| Skew, flops within a level | 30 ps share | top 55.7 ps, lane 62.7 ps | top-r7, lane-r9 |
-| Hold buffers | under 8% of cell area | top 3.95%, lane 4.47% | top-r7, lane-r9 |
-| SLVT share | at most 28% | top 0.3%, lane 0.2% | top-r7, lane-r9 |
 | Static IR drop, top | 2.0% share | 1.02% (estimate: lanes without their own power) | top-r7 sign-off |
-| Scan chains | at most 400 flops, none across a lane | 204 chains of 294 to 302, shift simulation passes | scan-sim |
 
-The top's sign-off figures rest on timing views of the lane written after its
-clock tree but before routing, and the macros have a typical-only view, so
-they are estimates until the routed lane exists.
+The top's figures rest on lane views written before the lane was routed,
+and every macro has a typical-only view, so they are estimates. The top's
+later run top-r8 and its fixes are described in runs/top_back_end.rst.
 
 ## Open
 
-- The lane's routing, and with it the lane's GDS, hand-off views, full
-  sign-off run and the flat timing across both levels (runs/lane_back_end.rst).
-- The top's DRC (H-tree rule on M4 and M5, supply via stacks between M5 and
-  M8), its hold on the header inputs after routing, and the scan output
-  budget shared between the levels (runs/top_back_end.rst).
+- The top on the routed lane's views: placement to routing, its hold ECO,
+  the full sign-off run and the flat timing across both levels.
+- The lane's sign-off misses (signoff/pending, runs/lane_route.rst): bus
+  ports split by synthesis (gate-level bench, power and IR cannot run), one
+  short at a register file's pin, setup on the protocol map's read, hold on
+  scan links after routing, slew on long nets after routing, and the late
+  clock of the end-pair channels (port skew, flop spread).
 - The skew share within each level, and the macros' early clock at FF.
-- The `record` row of the sign-off, which waits for a final layout.
-- RTL freeze has not been declared.
+- Mutant 26 of the lane (an inverted gated clock of one port class word)
+  survives, because no bench run times a flop-table write to the cycle.
+- The `record` row of the top, which waits for the top's final layout.
 
 ## Use
 
@@ -77,7 +87,9 @@ off.
 | Command | What it does |
 |---|---|
 | `bash tests/ci.sh` | the test command: function checks, mutants, coverage, latency proof, four-state check, lane flow through placement, early constraint checks |
-| `make lane-place`, `make lane-route` | lane synthesis to placement, and scan, clock tree and routing |
+| `make lane-place`, `make lane-route` | lane synthesis to placement, and scan, clock tree, routing, fill and the post-route ECO |
+| `make lane-gds`, `make lane-views` | the lane's GDS and hand-off views (LEF, Liberty at SS, TT and FF, SDC; netlist and SPEF from routing) |
+| `signoff run signoff/pcl_lane.toml` | the sign-off of the lane partition |
 | `make top-place`, `make top-route`, `make top-gds` | the same for the top |
 | `make top-clock-report`, `make flat-timing` | clock measurements and flat timing |
 | `bash tests/scan/run.sh lane` (or `top`) | scan shift simulation through every chain |
