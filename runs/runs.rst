@@ -41,18 +41,21 @@ top-r6    pcl       clock tree           -8.6        -27.9      +1.3        -   
 top-r7    pcl       detailed route       -5.1        -5.1       -35.0       0           0      180,325.6     top_back_end.rst
 top-r8    pcl       detailed route       -16.4       -43.3      -26.0       0           31     181,492.4     top_back_end.rst
 top-r9    pcl       floorplan            -           -          -           -           -      -             runs.rst
+top-r10   pcl       global route         -106.6      -337.3     -24.8 FF    0           -      -             top_back_end.rst
 ========  ========  ===================  ==========  =========  ==========  ==========  =====  ============  ===========================
 
 Lane-r1 and lane-r2 used 31 port boundaries, and every later lane run uses
 41 (lane_sizing.rst). The top is placed on the abstract of the placed lane,
 from lane-r5 up to top-r6, from lane-r8 in top-r7 and from the lane's
-placement of 11:35 in top-r8. From top-r6 on, the lane is timed by views
+placement of lane-r14 in top-r8. From top-r6 on, the lane is timed by views
 written from the lane's database after its clock tree
 (``build/pcl_lane/4_3_cts_repair.odb`` as it stood at the run). The figures of
 top-r7 are sign-off's on the routed top. Those of top-r8 come from
 ``make top-timing`` on the filled layout before its hold ECO, whose patch was
 not routed. The DRC column of both counts the router's markers, and the
-KLayout deck's markers are in top_back_end.rst.
+KLayout deck's markers are in top_back_end.rst. Top-r10, the first full top
+run on the routed lane's views, gives its figures at global route before
+the repair, which stopped in the router.
 
 Top-r9 is the top's floorplan stage alone (``make TOP_BUILD=build/top_fp
 build/top_fp/2_1_floorplan.odb``) on the abstract of lane-r16. It gives the

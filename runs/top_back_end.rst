@@ -22,9 +22,11 @@ the top-r5 placement. Run top-r7 repeats it with the fixes of sections 2 to
 5, on a placement rebuilt from the lane-r8 abstract (placed WNS +40.9 ps at
 SS), and its routed layout also served for the first hold ECO (section 9).
 Run top-r8 repeats the whole flow with the fixes of sections 9 to 12 on a
-later lane placement. All three read lane timing views written from the
+later lane placement. These three read lane timing views written from the
 lane after its clock tree, because the routed lane views were not ready.
-The lane's flop insertion is read from the lane's clock report.
+Run top-r10, the first on the routed lane's views, stopped at global route
+(section 13). The lane's flop insertion is read from the lane's clock
+report.
 
 2 Scan chains
 =============
@@ -428,7 +430,7 @@ SS and FF (+4.4 and +4.0 ps) and setup at SS (+17.5 ps) in its session with
 Run top-r8 repeats the whole flow, from synthesis on, with the changes of
 sections 9 to 12. The lane had been placed again by its
 own flow meanwhile, and top-r8 reads it from a copy of its databases in
-``build/pcl/lane_source`` (placement and tree of 11:35 and 11:38), so that
+``build/pcl/lane_source`` (placement and tree of run lane-r14), so that
 later lane runs do not change it under the flow. The lane outline grew to
 199.152 x 112.320 um, which gives a die of 829.224 x 284.040 um.
 
@@ -645,11 +647,11 @@ lane's tree in ``build/pcl/lane_tree``. Once it exists, every top stage reads
 pass the folders that the layout was made with, and the step ``top_early``
 of ``tests/ci.sh`` passes ``build/pcl/lane_placed`` for both.
 
-13 First run on the routed lane (top-r9)
+13 First run on the routed lane (top-r10)
 =======================================
 
 The routed lane's views appeared at 14:49, 202.176 x 112.320 um, and run
-top-r9 started the flow on them in ``build/pcl/r9`` with every fix above,
+top-r10 started the flow on them in ``build/pcl/r9`` with every fix above,
 including the new M6 straps. The die grows to 841.320 x 284.040 um. The
 run reached global routing and stopped there.
 
@@ -688,14 +690,14 @@ found. The run was not carried further.
 The following were not run or not judged.
 
 * The routed lane's views, netlist, SPEF and GDS (lane-r16) appeared after
-  top-r8 was routed. Run top-r9 on them stopped at global route, the GDS of
+  top-r8 was routed. Run top-r10 on them stopped at global route, the GDS of
   top-r8 holds the lane as a black box, and no full sign-off was run on a
   layout after top-r7.
-* Top-r9 misses setup into the lanes by up to 81.1 ps after the tree
+* Top-r10 misses setup into the lanes by up to 81.1 ps after the tree
   (reset and scan inputs), and its repair at global route stops in the
   incremental router (``GRT-0228``).
 * The bump table of ``signoff/pcl.toml`` has 16 columns a rail, laid out for
-  a die of about 824 um. The die of top-r9 (841.3 um) has room for a 17th.
+  a die of about 824 um. The die of top-r10 (841.3 um) has room for a 17th.
 * Detailed routing of top-r8 left 31 markers at the upper lanes' spine edge.
   The M6 straps that keep clear of the edges have not been routed.
 * No routed layout has hold closed. The first ECO on top-r7 left 19 hold

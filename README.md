@@ -51,16 +51,20 @@ of this commit, in the run that each row names.
 | Hold buffers, lane | under 8% of cell area | 6.58% | lane-r16 |
 | SLVT share, lane | at most 28% | 1.0% | lane-r16 |
 | Scan chains, lane | at most 400 flops | 24 chains of 322 to 323, shift simulation passes | lane-r16 |
-| Top routed setup at SS | 0 ps | -5.1 ps (one scan output) | top-r7 sign-off |
-| Top routed hold, SS and FF | 0 ps | -29.7 ps and -35.0 ps (header inputs) | top-r7 sign-off |
-| Clock insertion, pin to any sink | at most 595 ps | 556.4 ps at SS | top-r7 clock report |
-| Lane tap arrivals | within 20 ps | 10.3 ps SS, 8.8 ps FF | top-r7 clock report |
-| Skew, all sinks | at most 100 ps | 80.2 ps SS, 56.5 ps FF | top-r7 clock report |
+| Top routed setup at SS | 0 ps | -16.4 ps (7 lane scan outputs) | top-r8, `make top-timing` |
+| Top routed hold, SS and FF | 0 ps | -26.0 ps and -23.5 ps before its hold ECO | top-r8, `make top-timing` |
+| Top DRC | no marker | deck: 4 markers of one rule; router: 31 markers, all at the upper lanes' spine edge | top-r8 |
+| Clock insertion, pin to any sink | at most 595 ps | 530.2 ps at SS | top-r8 clock report |
+| Lane tap arrivals | within 20 ps | 11.0 ps SS, 8.9 ps FF | top-r8 clock report |
+| Skew, all sinks | at most 100 ps | 81.5 ps SS, 49.8 ps FF | top-r8 clock report |
+| Skew, top flops | 30 ps share | 31.7 ps SS, 23.8 ps FF | top-r8 clock report |
+| Hold buffers, top | under 8% of cell area | 3.9% before its ECO, 6.5% with the ECO's patch | top-r8 |
 | Static IR drop, top | 2.0% share | 1.02% (estimate: lanes without their own power) | top-r7 sign-off |
 
-The top's figures rest on lane views written before the lane was routed,
-and every macro has a typical-only view, so they are estimates. The top's
-later run top-r8 and its fixes are described in runs/top_back_end.rst.
+The top's figures rest on lane views written before the lane was routed
+(top-r8 used the placement and tree of run lane-r14), and every macro
+has a typical-only view, so they are estimates. The top's last full sign-off
+run was made on top-r7 (runs/top_back_end.rst).
 
 ## Open
 
