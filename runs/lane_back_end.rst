@@ -220,3 +220,5 @@ change of the floorplan or of the RTL, not more rounds of the router.
 
 The flop clock arrivals spread over 62.7 ps at SS against the 30 ps that
 the specification allows within a level.
+
+These points were taken up from run lane-r11 on (runs/lane_route.rst).

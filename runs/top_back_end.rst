@@ -648,10 +648,10 @@ pass the folders that the layout was made with, and the step ``top_early``
 of ``tests/ci.sh`` passes ``build/pcl/lane_placed`` for both.
 
 13 First run on the routed lane (top-r10)
-=======================================
+=========================================
 
 The routed lane's views appeared at 14:49, 202.176 x 112.320 um, and run
-top-r10 started the flow on them in ``build/pcl/r9`` with every fix above,
+top-r10 started the flow on them in ``build/pcl/r10`` with every fix above,
 including the new M6 straps. The die grows to 841.320 x 284.040 um. The
 run reached global routing and stopped there.
 

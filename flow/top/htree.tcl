@@ -226,7 +226,7 @@ foreach net $tree_nets {
 # The tree's cells are fixed from here on, so they are legalised with the
 # padding that the repair stage gives every cell. Without it a delay buffer
 # stayed within a site of its neighbour and failed that stage's check
-# (DPL-0033 in top-r9).
+# (DPL-0033 in top-r10).
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $tree_insts {
