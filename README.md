@@ -20,9 +20,11 @@ search logic in the band along the spine edge (north).
 The design is not signed off. The RTL passes its testbench, coverage and
 mutant checks. The lane is routed to GDS with its hand-off views and has run
 the full `signoff run` (SIGNOFF FAIL, every miss in `signoff/pending`). The
-top has been routed on earlier lane views (top-r7 and top-r8), but not yet on
-the views of the routed lane, so the top's sign-off on the final lane and the
-flat timing across both levels have not run.
+top has been routed on earlier lane views (top-r7 and top-r8). Its first run
+on the routed lane's views (top-r10) stopped at global route, where the
+repair ends in an error of the incremental router (GRT-0228), so the top's
+sign-off on the final lane has not run. Flat timing has run only on top-r8's
+layout with the routed lane's netlist and SPEF (signoff/pending).
 
 **RTL freeze.** The RTL is frozen at commit dbefbd4. The lane outline is
 202.176 x 112.320 um (core 197.856 x 108.000 um) and the die is 841.32 x
@@ -68,8 +70,10 @@ run was made on top-r7 (runs/top_back_end.rst).
 
 ## Open
 
-- The top on the routed lane's views: placement to routing, its hold ECO,
-  the full sign-off run and the flat timing across both levels.
+- The top on the routed lane's views (top-r10): the GRT-0228 error of the
+  repair at global route, -81.1 ps of setup on the reset into `u_lane3`
+  after the tree, then routing, its hold ECO, the full sign-off run and the
+  flat timing across both levels.
 - The lane's sign-off misses (signoff/pending, runs/lane_route.rst): bus
   ports split by synthesis (gate-level bench, power and IR cannot run), one
   short at a register file's pin, setup on the protocol map's read, hold on
