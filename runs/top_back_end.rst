@@ -682,7 +682,17 @@ wire, and the repair that follows stopped in the incremental router:
    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (370, 289) usage=65535 limit=3300
 
 The repair of top-r8 at the same stage ran through, so the cause was not
-found. The run was not carried further.
+found. Run again in ``build/pcl`` from the same scripts, the stage stopped at
+the same edge with the same figures. A trial that took the tree's
+non-default rule off its 18 nets for the route and the repair stopped at the
+same first move on ``u_lane3/rst_n`` too, on a vertical edge:
+
+.. code-block:: text
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (1287, 242) usage=65535 limit=3400
+
+So the rule is not the cause, and the trial was not kept. The run was not
+carried further.
 
 14 Open points
 ==============
