@@ -691,8 +691,19 @@ same first move on ``u_lane3/rst_n`` too, on a vertical edge:
 
    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (1287, 242) usage=65535 limit=3400
 
-So the rule is not the cause, and the trial was not kept. The run was not
-carried further.
+So the rule is not the cause, and the trial was not kept. A second trial
+repaired on placement estimates, without the incremental router, and routed
+the whole top again after the repair. It ran through but made setup worse,
+because the estimates do not see the long reset wire that the route shows:
+
+.. code-block:: text
+
+   slack at global route
+     ss   setup WNS   -106.6 ps  TNS     -337.3 ps  hold WNS    -23.0 ps
+   slack at global route, repaired
+     ss   setup WNS   -141.5 ps  TNS     -449.5 ps  hold WNS    -18.8 ps
+
+That trial was not kept either. The run was not carried further.
 
 14 Open points
 ==============
