@@ -19,7 +19,7 @@ search logic in the band along the spine edge (north).
 
 The design is not signed off. The RTL passes its testbench, coverage and
 mutant checks. The lane is routed to GDS with its hand-off views and has run
-the full `signoff run` (SIGNOFF FAIL, every miss in `signoff/pending`). The
+the full `signoff run` (SIGNOFF OPEN: every miss stands in `signoff/pending`). The
 top has been routed on earlier lane views (top-r7 and top-r8). Its first run
 on the routed lane's views (top-r10) stopped at global route, where the
 repair ends in an error of the incremental router (GRT-0228), so the top's
@@ -32,8 +32,9 @@ layout with the routed lane's netlist and SPEF (signoff/pending).
 specification, section 7.1 (runs lane-r16 and top-r9). Later RTL changes need
 a reason from a report, a review or a failing test.
 
-The targets below are measured on the sources of commit dbefbd4 and the flow
-of this commit, in the run that each row names.
+The targets below are measured on the RTL of commit dbefbd4, in the run that
+each row names. The lane's figures come from the flow of commit 5cb4cf5, and
+the top's from the runs that runs/top_back_end.rst describes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
