@@ -85,6 +85,62 @@ for {set stage 0} {$stage < 3} {incr stage} {
 }
 
 # ----------------------------------------------------------------------------
+# Lane reset register
+# ----------------------------------------------------------------------------
+
+# The register that drives every lane's rst_n was placed at the spine's
+# west end, pulled there by the reset pin, and its path to u_lane3/rst_n at
+# the east end missed setup by 81.1 ps at SS after the tree (top-r10). It
+# is placed at the die's center, two rows below the middle bus array, so
+# that no lane pin is more than about a third of the die away. It is found
+# by tracing back from u_lane0/rst_n through buffers and inverters.
+proc driving_flop {iterm} {
+  for {set hop 0} {$hop < 8} {incr hop} {
+    set net [$iterm getNet]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    set is_flop 0
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend inputs $pin
+      }
+      if {[[$pin getMTerm] getName] eq "CLK"} {
+        set is_flop 1
+      }
+    }
+    if {$is_flop} {
+      return $inst
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set iterm [lindex $inputs 0]
+  }
+  return ""
+}
+set reset_flop [driving_flop [[$block findInst u_lane0] findITerm rst_n]]
+if {$reset_flop eq ""} {
+  utl::error FLW 23 "no register found behind u_lane0/rst_n"
+}
+set middle_array_rows [expr {([dict size $flops] + $columns - 1) / $columns}]
+set reset_row [lindex $spine_rows [expr {([llength $spine_rows] - $middle_array_rows) / 2 - 2}]]
+set reset_x   [expr {([$die xMax] / 2) / $site_width * $site_width}]
+$reset_flop setLocation $reset_x $reset_row
+$reset_flop setOrient [dict get $row_orient $reset_row]
+$reset_flop setPlacementStatus FIRM
+lappend bus_flops $reset_flop
+utl::info FLW 24 "[$reset_flop getName] placed at ([expr {double($reset_x) / $dbu}], [expr {double($reset_row) / $dbu}]) um"
+
+# ----------------------------------------------------------------------------
 # Pins after a first placement
 # ----------------------------------------------------------------------------
 

@@ -41,7 +41,11 @@ global_route -start_incremental
 with_scan_enable_free {
   repair_design -slew_margin 20 -cap_margin 20
 }
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# Buffer removal is left out. Its first move, on the reset net into
+# u_lane3, made the incremental router drive an edge's usage below zero
+# (GRT-0228, usage 65535, top-r10), with and without the tree's rule;
+# without that move the same repair runs through.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 repair_hold_two_passes 4 10
 detailed_placement
 global_connect
