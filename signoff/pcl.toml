@@ -109,6 +109,7 @@ sources.VDD = [
   ["M9", 670.388,  24.000], ["M9", 670.388,  30.000], ["M9", 670.388,  36.000],
   ["M9", 720.388,  24.000], ["M9", 720.388,  30.000], ["M9", 720.388,  36.000],
   ["M9", 770.388,  24.000], ["M9", 770.388,  30.000], ["M9", 770.388,  36.000],
+  ["M9", 820.388,  24.000], ["M9", 820.388,  30.000], ["M9", 820.388,  36.000],
   ["M9",  20.388,  74.000], ["M9",  20.388,  80.000], ["M9",  20.388,  86.000],
   ["M9",  70.388,  74.000], ["M9",  70.388,  80.000], ["M9",  70.388,  86.000],
   ["M9", 120.388,  74.000], ["M9", 120.388,  80.000], ["M9", 120.388,  86.000],
@@ -125,6 +126,7 @@ sources.VDD = [
   ["M9", 670.388,  74.000], ["M9", 670.388,  80.000], ["M9", 670.388,  86.000],
   ["M9", 720.388,  74.000], ["M9", 720.388,  80.000], ["M9", 720.388,  86.000],
   ["M9", 770.388,  74.000], ["M9", 770.388,  80.000], ["M9", 770.388,  86.000],
+  ["M9", 820.388,  74.000], ["M9", 820.388,  80.000], ["M9", 820.388,  86.000],
   ["M9",  20.388, 124.000], ["M9",  20.388, 130.000], ["M9",  20.388, 136.000],
   ["M9",  70.388, 124.000], ["M9",  70.388, 130.000], ["M9",  70.388, 136.000],
   ["M9", 120.388, 124.000], ["M9", 120.388, 130.000], ["M9", 120.388, 136.000],
@@ -141,6 +143,7 @@ sources.VDD = [
   ["M9", 670.388, 124.000], ["M9", 670.388, 130.000], ["M9", 670.388, 136.000],
   ["M9", 720.388, 124.000], ["M9", 720.388, 130.000], ["M9", 720.388, 136.000],
   ["M9", 770.388, 124.000], ["M9", 770.388, 130.000], ["M9", 770.388, 136.000],
+  ["M9", 820.388, 124.000], ["M9", 820.388, 130.000], ["M9", 820.388, 136.000],
   ["M9",  20.388, 174.000], ["M9",  20.388, 180.000], ["M9",  20.388, 186.000],
   ["M9",  70.388, 174.000], ["M9",  70.388, 180.000], ["M9",  70.388, 186.000],
   ["M9", 120.388, 174.000], ["M9", 120.388, 180.000], ["M9", 120.388, 186.000],
@@ -157,6 +160,7 @@ sources.VDD = [
   ["M9", 670.388, 174.000], ["M9", 670.388, 180.000], ["M9", 670.388, 186.000],
   ["M9", 720.388, 174.000], ["M9", 720.388, 180.000], ["M9", 720.388, 186.000],
   ["M9", 770.388, 174.000], ["M9", 770.388, 180.000], ["M9", 770.388, 186.000],
+  ["M9", 820.388, 174.000], ["M9", 820.388, 180.000], ["M9", 820.388, 186.000],
   ["M9",  20.388, 224.000], ["M9",  20.388, 230.000], ["M9",  20.388, 236.000],
   ["M9",  70.388, 224.000], ["M9",  70.388, 230.000], ["M9",  70.388, 236.000],
   ["M9", 120.388, 224.000], ["M9", 120.388, 230.000], ["M9", 120.388, 236.000],
@@ -173,6 +177,7 @@ sources.VDD = [
   ["M9", 670.388, 224.000], ["M9", 670.388, 230.000], ["M9", 670.388, 236.000],
   ["M9", 720.388, 224.000], ["M9", 720.388, 230.000], ["M9", 720.388, 236.000],
   ["M9", 770.388, 224.000], ["M9", 770.388, 230.000], ["M9", 770.388, 236.000],
+  ["M9", 820.388, 224.000], ["M9", 820.388, 230.000], ["M9", 820.388, 236.000],
 ]
 sources.VSS = [
   ["M9",  32.888,  49.000], ["M9",  32.888,  55.000], ["M9",  32.888,  61.000],
@@ -191,6 +196,7 @@ sources.VSS = [
   ["M9", 682.888,  49.000], ["M9", 682.888,  55.000], ["M9", 682.888,  61.000],
   ["M9", 732.888,  49.000], ["M9", 732.888,  55.000], ["M9", 732.888,  61.000],
   ["M9", 782.888,  49.000], ["M9", 782.888,  55.000], ["M9", 782.888,  61.000],
+  ["M9", 832.888,  49.000], ["M9", 832.888,  55.000], ["M9", 832.888,  61.000],
   ["M9",  32.888,  99.000], ["M9",  32.888, 105.000], ["M9",  32.888, 111.000],
   ["M9",  82.888,  99.000], ["M9",  82.888, 105.000], ["M9",  82.888, 111.000],
   ["M9", 132.888,  99.000], ["M9", 132.888, 105.000], ["M9", 132.888, 111.000],
@@ -207,6 +213,7 @@ sources.VSS = [
   ["M9", 682.888,  99.000], ["M9", 682.888, 105.000], ["M9", 682.888, 111.000],
   ["M9", 732.888,  99.000], ["M9", 732.888, 105.000], ["M9", 732.888, 111.000],
   ["M9", 782.888,  99.000], ["M9", 782.888, 105.000], ["M9", 782.888, 111.000],
+  ["M9", 832.888,  99.000], ["M9", 832.888, 105.000], ["M9", 832.888, 111.000],
   ["M9",  32.888, 149.000], ["M9",  32.888, 155.000], ["M9",  32.888, 161.000],
   ["M9",  82.888, 149.000], ["M9",  82.888, 155.000], ["M9",  82.888, 161.000],
   ["M9", 132.888, 149.000], ["M9", 132.888, 155.000], ["M9", 132.888, 161.000],
@@ -223,6 +230,7 @@ sources.VSS = [
   ["M9", 682.888, 149.000], ["M9", 682.888, 155.000], ["M9", 682.888, 161.000],
   ["M9", 732.888, 149.000], ["M9", 732.888, 155.000], ["M9", 732.888, 161.000],
   ["M9", 782.888, 149.000], ["M9", 782.888, 155.000], ["M9", 782.888, 161.000],
+  ["M9", 832.888, 149.000], ["M9", 832.888, 155.000], ["M9", 832.888, 161.000],
   ["M9",  32.888, 199.000], ["M9",  32.888, 205.000], ["M9",  32.888, 211.000],
   ["M9",  82.888, 199.000], ["M9",  82.888, 205.000], ["M9",  82.888, 211.000],
   ["M9", 132.888, 199.000], ["M9", 132.888, 205.000], ["M9", 132.888, 211.000],
@@ -239,6 +247,7 @@ sources.VSS = [
   ["M9", 682.888, 199.000], ["M9", 682.888, 205.000], ["M9", 682.888, 211.000],
   ["M9", 732.888, 199.000], ["M9", 732.888, 205.000], ["M9", 732.888, 211.000],
   ["M9", 782.888, 199.000], ["M9", 782.888, 205.000], ["M9", 782.888, 211.000],
+  ["M9", 832.888, 199.000], ["M9", 832.888, 205.000], ["M9", 832.888, 211.000],
   ["M9",  32.888, 249.000], ["M9",  32.888, 255.000], ["M9",  32.888, 261.000],
   ["M9",  82.888, 249.000], ["M9",  82.888, 255.000], ["M9",  82.888, 261.000],
   ["M9", 132.888, 249.000], ["M9", 132.888, 255.000], ["M9", 132.888, 261.000],
@@ -255,4 +264,6 @@ sources.VSS = [
   ["M9", 682.888, 249.000], ["M9", 682.888, 255.000], ["M9", 682.888, 261.000],
   ["M9", 732.888, 249.000], ["M9", 732.888, 255.000], ["M9", 732.888, 261.000],
   ["M9", 782.888, 249.000], ["M9", 782.888, 255.000], ["M9", 782.888, 261.000],
+  ["M9", 832.888, 249.000], ["M9", 832.888, 255.000], ["M9", 832.888, 261.000],
 ]
+

@@ -8,7 +8,9 @@
 # feeds its M9 strap at three points 6 um apart.
 
 PITCH = 50.0
-COLUMNS = 16
+# 17 columns a rail fill the die of 841.32 um, the last VSS pad ending at
+# 840.888 um
+COLUMNS = 17
 ROWS = 5
 RAILS = {
     "VDD": (20.388, 30.0),
