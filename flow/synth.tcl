@@ -69,7 +69,11 @@ setundef -zero
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$buffer_cell
-splitnets -ports
+# Internal buses are split, ports stay buses, so that the netlist binds
+# to the bench and to the activity's port names as the RTL does. With
+# splitnets -ports the gate-level bench, power and drop analysis of
+# lane-r16 could not bind scan_in, scan_out, hdr_* and 21 more ports.
+splitnets
 opt_clean -purge
 check -assert -mapped
 

@@ -2,8 +2,16 @@
 # scan_stitch.tcl : scan chains stitched by flop location
 # ============================================================================
 
+# A netlist with bus ports names the bit scan_in[3]; one whose ports were
+# split into bits names it scan_in\[3\]. Either is found.
 proc scan_port_name {base bit} {
-  format {%s\[%d\]} $base $bit
+  set block [ord::get_db_block]
+  foreach name [list [format {%s[%d]} $base $bit] [format {%s\[%d\]} $base $bit]] {
+    if {[$block findBTerm $name] ne "NULL"} {
+      return $name
+    }
+  }
+  error "scan stitch: no port $base\[$bit\]"
 }
 
 # The flops are cut into horizontal bands of equal count, one a chain, from

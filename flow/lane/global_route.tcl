@@ -73,7 +73,10 @@ report_corner_slacks "at global route"
 # long read-data and select nets across the lane missed setup by up to
 # 375 ps (run lane-r11), so design and timing are repaired again here,
 # and the moved cells' nets are routed again.
-repair_design
+# The margins leave room for the final full route, after which nothing is
+# repaired: in lane-r16 a BUFx3 that drove 100 um of wire across the lane
+# reached 457 ps at SS against the 320 ps limit.
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
