@@ -2,9 +2,9 @@
 ..  lane_route.rst : lane routability, repair at global route and ECO
 ..  ===========================================================================
 
-==================================================
-Runs lane-r11 to lane-r16: lane routing and sign-off
-==================================================
+====================================================
+Runs lane-r11 to lane-r17: lane routing and sign-off
+====================================================
 
 1 Cause
 =======
@@ -25,9 +25,9 @@ protocol map and the source port tables) to the ring buffer in the east.
 The changes below went into the runs in the order given. Each run is
 judged at global route.
 
-=======  =====================================================================
+======== =====================================================================
 Run      Change
-=======  =====================================================================
+======== =====================================================================
 lane-r11 Level 8 of each field stands alone on the center line, and level 7
          stands on top of level 6 beside the neighbouring bank or table, so
          the center blockage falls from 64.7 um to 35.8 um of the core's
@@ -46,7 +46,7 @@ lane-r15 As lane-r14 with the header inputs padded for hold against -50 ps
 lane-r16 As lane-r15 with both children of the node chosen one level up
          registered a cycle early at address levels 3 to 5, and the whole
          lane routed again once the repairs have ended.
-=======  =====================================================================
+======== =====================================================================
 
 3 Global route
 ==============
@@ -55,9 +55,9 @@ The figures of each run at global route are given below, at SS with the
 router's parasitics. The first row of a run is before any repair on the
 route, the second after the last repair.
 
-=======  ===========  ============  =========  =============  ============
+======== ============ ============  =========  =============  ============
 Run      Overflow     Wirelength    WNS (ps)   TNS (ps)       Hold (ps)
-=======  ===========  ============  =========  =============  ============
+======== ============ ============  =========  =============  ============
 lane-r10 96           521,008 um    -687.7     -154,489       -177.5
 lane-r11 0            450,790 um    -374.7     -21,341        -107.6
 lane-r12 3,142        518,067 um    -725.3     -60,733        -97.4
@@ -69,7 +69,7 @@ lane-r15 0            405,243 um    -204.6     -5,925         -65.3 FF
          stopped                    -36.3      -760           -38.8 FF
 lane-r16 0            414,831 um    -176.0     -10,486        -36.8 FF
          after repair 420,180 um    -21.6      -265           -23.8 FF
-=======  ===========  ============  =========  =============  ============
+======== ============ ============  =========  =============  ============
 
 The floorplan and the split read merge removed the overflow in lane-r11
 and cut the wirelength by 13%. A lower placement density (lane-r12)
@@ -177,14 +177,14 @@ The leaves in the channels between the end-pair macros arrive last (268 to
 299 ps at SS), because their feed comes down about 60 um of channel from
 above the macros.
 
-=====  ===========  ===========  ===========  ===========  ===========
+====== ===========  ===========  ===========  ===========  ===========
 Corner Sinks        Min (ps)     Mean (ps)    Max (ps)     Spread (ps)
-=====  ===========  ===========  ===========  ===========  ===========
+====== ===========  ===========  ===========  ===========  ===========
 SS     flops        218.3        246.7        299.3        81.0
 SS     macros       195.1        224.1        268.9        73.8
 FF     flops        128.9        146.8        191.2        62.3
 FF     macros       123.6        143.9        192.9        69.2
-=====  ===========  ===========  ===========  ===========  ===========
+====== ===========  ===========  ===========  ===========  ===========
 
 The shift simulation passes through all 24 chains of the final lane (7,751
 flops, 322 or 323 a chain), and the hold buffers take 6.58% of its cell
@@ -203,3 +203,99 @@ bench, power and IR checks of sign-off cannot bind. The design repair ends
 at global route, so slew misses remain on long nets after routing. Hold
 repair after routing needs placement that the router can clear. The clock
 tree feeds the end-pair channels late. Each of these needs a new lane run.
+
+7 Run lane-r17
+==============
+
+Lane-r17 keeps the floorplan, tree and RTL of lane-r16 and changes two
+stages. Synthesis splits internal buses only, so the netlists keep the
+RTL's bus ports, and the scan stitch finds a chain's port under either
+name. The design repair at global route leaves 30% of slew and 20% of load
+in hand for the full route that follows it. It buffered 373 nets (752
+buffers) where lane-r16 buffered fewer, and the cell area grew from
+5,806.3 to 5,907.1 um2.
+
+.. code-block:: text
+
+   slack after repair at global route
+     ss   setup WNS    -31.5 ps  TNS      -75.9 ps  hold WNS     13.6 ps
+     ff   setup WNS    122.4 ps  TNS        0.0 ps  hold WNS    -34.7 ps
+   [INFO DRT-0199]   Number of violations = 15495.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 346329 um.
+
+Global routing had no overflow, and detailed routing ended without a
+violation after 12 rounds in 1,571 s at 8 threads. The short at the
+level-7 register file's pin did not recur. The post-route ECO swapped 16
+cells to SLVT, which met setup in its own session (+8.4 ps at SS). The
+shift simulation passes through all 24 chains, the hold buffers take 6.44%
+of the cell area and SLVT cells are 1.0% of the cells.
+
+The full sign-off run (build/signoff/pcl_lane of the run) compares with
+lane-r16's as below. Gate-level simulation, power and IR drop ran for the
+first time, since the netlists now bind to the bench.
+
+=================  ===================================  ===================================
+Check              lane-r16                             lane-r17
+=================  ===================================  ===================================
+gatesim            no run (split ports)                 pass
+power              no run                               72.1 mW (estimate)
+ir                 no run                               2.10% VDD, 2.22% VSS (limit 1%)
+lvs, routing       1 short                              pass
+setup, SS          -39.2 ps, 39 endpoints               -8.2 ps, 6 endpoints
+output setup, SS   -8.2 ps                              pass
+hold, TT           -3.8 ps                              pass
+hold, FF           -11.1 ps, 62 endpoints               -14.8 ps, 31 endpoints
+port skew          52.7 ps (limit 41.65)                pass
+clock slew, TT     160.3 ps (limit 60)                  169.3 ps
+signal slew        457.1 ps (limit 320)                 pass
+drc (sampled)      pass                                 pass
+=================  ===================================  ===================================
+
+The worst setup path is still the protocol map's read, from
+``ring_out_index[2]_reg`` through six buffers of the read-index fanout to
+``proto_map_word[50]_reg``. The worst hold path now runs from
+``apc[1]_reg`` to an address pin of ``u_final_bank0``, because the full
+route after the hold repair at global route left -34.7 ps at FF on its
+estimate, which no stage repairs. The IR drop peaks at the source level-6
+register file near the south edge, 60 um from the nearest supply pin
+column. The routed clock spread is 71.2 ps at SS (215.0 to 286.2 ps) and
+62.5 ps at FF.
+
+8 Clock tree study
+==================
+
+A study on a copy of lane-r16's placement looked for the cause of the late
+channel leaves, and judged tree changes at the tree stage and at global
+route. It found two causes. The tree builder and the placement estimate
+draw a clock wire straight across a macro, which blocks M1 to M4, so the
+router takes it round over the channel's mouth. One gated net drawn as
+35 um was routed as about 130 um on M2 and M3, with 164 ps of slew at SS.
+The global router also puts the leaf nets on M2 and M3, while every
+estimate uses the resistance of M5, so long feeds come out 15 to 30 ps
+later at global route than at the tree stage.
+
+The trial tree fed each sink whose wire crossed a macro from a buffer of
+its own above the macro, fed the channel buffers again from the tree net
+that brought them nearest the mean, and put a delay buffer ahead of early
+clock gates. Its figures, on lane-r16's placement at global route, are
+given below.
+
+====================================  ==============  ==============
+Figure (global route, after repair)   lane-r16 tree   trial tree
+====================================  ==============  ==============
+Flop spread, SS                       86.4 ps         55.5 ps
+Flop spread, FF                       68.4 ps         42.2 ps
+Worst port register off the mean      56.0 ps         30.0 ps
+Worst gated leaf slew, TT             188.2 ps        106.3 ps
+Setup WNS, SS                         -21.6 ps        -45.2 ps
+Hold WNS, FF                          -23.8 ps        -12.9 ps
+====================================  ==============  ==============
+
+The trial halved the gated slew and brought the port registers within the
+port skew limit on the estimate. It made setup at global route worse,
+because the channel feeds were balanced on the M5 estimate and routed on
+M2 and M3, and it was not routed in detail, so it was not kept. Holding the
+clock nets to M4 and M5 in global routing, or estimating them with the
+resistance of the layers that they take, comes first.
+

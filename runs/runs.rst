@@ -32,6 +32,7 @@ lane-r13  pcl_lane  global route         -53.1       -928       -52.6 FF    0   
 lane-r14  pcl_lane  global route         -1.0        -1.0       -7.1 FF     0           -      -             lane_route.rst
 lane-r15  pcl_lane  global route         -36.3       -760       -38.8 FF    -           -      -             lane_route.rst
 lane-r16  pcl_lane  sign-off             -39.2       -775       -11.1 FF    0           2      12,035.2      lane_route.rst
+lane-r17  pcl_lane  sign-off             -8.2        -28.0      -14.8 FF    0           0      12,136.1      lane_route.rst
 top-r1    pcl       detailed placement   +0.6        0          -           -           -      -             top_place.rst
 top-r2    pcl       detailed placement   +43.8       0          -           -           -      -             top_place.rst
 top-r3    pcl       detailed placement   +42.0       0          -           -           -      -             top_place.rst
