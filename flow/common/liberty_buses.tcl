@@ -2,14 +2,19 @@
 # liberty_buses.tcl : bus groups in a written timing model
 # ============================================================================
 
-# write_timing_model writes each bus bit as a pin of its own, with escaped
-# brackets where the ports were split. The bits are gathered into buses,
+# Where the ports were split, write_timing_model writes each bus bit as a
+# pin of its own, with escaped brackets. The bits are gathered into buses,
 # because the top's netlist connects the block by bus and the abstract LEF
-# names its bits alike.
+# names its bits alike. A model of bus ports already holds its bus groups,
+# and wrapping their pins again nested each bus in a second one, whose
+# output arcs the top then lost (128 unconstrained result registers).
 proc group_liberty_buses {path} {
   set handle [open $path]
   set lines [split [string trimright [read $handle] "\n"] "\n"]
   close $handle
+  if {[lsearch -regexp $lines {^    bus\(}] >= 0} {
+    return
+  }
 
   set order {}
   set blocks [dict create]

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/kit.tcl
+source flow/common/liberty_buses.tcl
 
 set_thread_count 4
 source $kit_dir/liberty_suppressions.tcl
@@ -46,65 +47,4 @@ write_timing_model -library_name pcl_lane_[string tolower $corner] -cell_name pc
 # Bus groups
 # ----------------------------------------------------------------------------
 
-# write_timing_model writes every bus bit as a pin of its own, with escaped
-# brackets where the lane's ports were split. The bits are gathered into bus
-# groups, because the top's netlist connects the lane by bus and the
-# abstract LEF names its bits alike.
-set handle [open $::env(LANE_LIB)]
-set lines  [split [string trimright [read $handle] "\n"] "\n"]
-close $handle
-
-set order  {}
-set blocks [dict create]
-set bits   [dict create]
-set body   {}
-set inside {}
-foreach line $lines {
-  if {$inside ne ""} {
-    dict lappend blocks $inside "  $line"
-    if {$line eq "    \}"} {
-      set inside {}
-    }
-    continue
-  }
-  if {[regexp {^    pin\("([^"\\]+)\\?\[(\d+)\\?\]"\) \{$} $line -> base bit]} {
-    if {![dict exists $bits $base]} {
-      lappend order $base
-      lappend body "@bus $base"
-    }
-    dict lappend bits $base $bit
-    dict lappend blocks $base "      pin(\"$base\[$bit\]\") \{"
-    set inside $base
-    continue
-  }
-  lappend body $line
-}
-
-set handle [open $::env(LANE_LIB) w]
-foreach line $body {
-  if {[string match "  cell (*" $line]} {
-    foreach base $order {
-      set width [llength [dict get $bits $base]]
-      puts $handle "  type (${base}_bus) \{"
-      puts $handle "    base_type : array;"
-      puts $handle "    data_type : bit;"
-      puts $handle "    bit_width : $width;"
-      puts $handle "    bit_from : [expr {$width - 1}];"
-      puts $handle "    bit_to : 0;"
-      puts $handle "    downto : true;"
-      puts $handle "  \}"
-    }
-  }
-  if {[regexp {^@bus (.+)$} $line -> base]} {
-    set block [dict get $blocks $base]
-    set direction [lindex [lsearch -inline -regexp $block {direction :}] end]
-    puts $handle "    bus(\"$base\") \{"
-    puts $handle "      bus_type : ${base}_bus;"
-    puts $handle "      direction : $direction"
-    puts $handle [join $block "\n"]
-    puts $handle "    \}"
-    continue
-  }
-  puts $handle $line
-}
-close $handle
+group_liberty_buses $::env(LANE_LIB)

@@ -84,7 +84,7 @@ top-synth: $(TOP_BUILD)/1_synth.v
 TOP_PLACED_LEF    := $(TOP_LANE_PLACED)/pcl_lane.lef
 TOP_PLACED_LIBS   := $(foreach corner,ss tt ff,$(TOP_LANE_PLACED)/pcl_lane_$(corner).lib)
 
-$(TOP_STAMPS)/lane_views.sha: flow/top/lane_abstract.tcl flow/top/lane_model.tcl flow/common/kit.tcl \
+$(TOP_STAMPS)/lane_views.sha: flow/top/lane_abstract.tcl flow/top/lane_model.tcl flow/common/liberty_buses.tcl flow/common/kit.tcl \
                               $(TOP_LANE_SDC) top-always
 	$(call top_stamp,$(TOP_PLACED_LEF) $(TOP_PLACED_LIBS) $(shell sha256sum $(TOP_LANE_ODB)))
 
@@ -192,7 +192,7 @@ TOP_BACK_LIB_SS := $(TOP_LANE_TREE)/pcl_lane_ss.lib
 TOP_BACK_LIB_TT := $(TOP_LANE_TREE)/pcl_lane_tt.lib
 TOP_BACK_LIB_FF := $(TOP_LANE_TREE)/pcl_lane_ff.lib
 
-$(TOP_STAMPS)/lane_tree.sha: flow/top/lane_model.tcl flow/common/kit.tcl $(TOP_LANE_SDC) top-always
+$(TOP_STAMPS)/lane_tree.sha: flow/top/lane_model.tcl flow/common/liberty_buses.tcl flow/common/kit.tcl $(TOP_LANE_SDC) top-always
 	$(call top_stamp,$(shell sha256sum $(TOP_LANE_TREE_ODB)))
 
 TOP_LANE_TREE_MODEL = env LANE_ODB=$(TOP_LANE_TREE_ODB) LANE_SDC=$(TOP_LANE_SDC) LANE_TREE=1 LANE_CORNER=$(1) \
