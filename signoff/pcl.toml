@@ -8,19 +8,20 @@ design  = "design.json"
 # The flat top with eight lanes takes several times a block's tool time.
 patience = 2
 
-# Folders of the lane's abstract and timing views, by default the routed
-# lane's hand-off views. Until they exist, make passes the folders that the
-# layout was made with (build/pcl/lane_placed for the abstract,
-# build/pcl/lane_tree for the views after the lane's tree), and the early
-# run in CI passes build/pcl/lane_placed for both.
+# The top's build folder, and the folders of the lane's abstract and timing
+# views, by default the routed lane's hand-off views. Until they exist, make
+# passes the folders that the layout was made with (build/pcl/lane_placed
+# for the abstract, build/pcl/lane_tree for the views after the lane's
+# tree), and the early run in CI passes build/pcl/lane_placed for both.
 [vars]
+top           = "build/pcl"
 lane_abstract = "build/pcl_lane"
 lane_views    = "build/pcl_lane"
 
 [files]
-synth = "build/pcl/1_synth.v"
-odb   = "build/pcl/6_final.odb"
-gds   = "build/pcl/6_final.gds"
+synth = "$top/1_synth.v"
+odb   = "$top/6_final.odb"
+gds   = "$top/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -369,7 +369,8 @@ flat-timing:
 
 # Sign-off reads the views that the layout was made with. Once the routed
 # lane's views exist, both folders are the lane's own.
-TOP_SIGNOFF_VIEWS = -D lane_abstract=$(patsubst %/,%,$(dir $(TOP_LANE_LEF))) \
+TOP_SIGNOFF_VIEWS = -D top=$(TOP_BUILD) \
+                    -D lane_abstract=$(patsubst %/,%,$(dir $(TOP_LANE_LEF))) \
                     -D lane_views=$(patsubst %/,%,$(dir $(TOP_BACK_LIB_SS)))
 
 top-signoff: $(TOP_BUILD)/6_final.odb $(TOP_GDS)
