@@ -43,6 +43,9 @@ top-r7    pcl       detailed route       -5.1        -5.1       -35.0       0   
 top-r8    pcl       detailed route       -16.4       -43.3      -26.0       0           31     181,492.4     top_back_end.rst
 top-r9    pcl       floorplan            -           -          -           -           -      -             runs.rst
 top-r10   pcl       global route         -106.6      -337.3     -24.8 FF    0           -      -             top_back_end.rst
+top-r11   pcl       sign-off             -22.5       -34.6      -25.8       0           0      184,275.5     top_back_end.rst
+top-r12   pcl       detailed route, ECO  +11.6       0          -23.3 FF    0           0      184,235.0     top_back_end.rst
+top-r13   pcl       global route         +14.3       0          -0.5 FF     0           -      -             top_back_end.rst
 ========  ========  ===================  ==========  =========  ==========  ==========  =====  ============  ===========================
 
 Lane-r1 and lane-r2 used 31 port boundaries, and every later lane run uses
@@ -57,6 +60,12 @@ not routed. The DRC column of both counts the router's markers, and the
 KLayout deck's markers are in top_back_end.rst. Top-r10, the first full top
 run on the routed lane's views, gives its figures at global route before
 the repair, which stopped in the router.
+
+Top-r11 is timed on the views of lane-r16, top-r12 on those of lane-r17,
+whose bus groups were written again after the run had placed and routed
+on views without the lane's output arcs. Top-r13 repeats top-r12 on the
+corrected views. The figures of top-r11 are sign-off's, and those of
+top-r12 come from ``make top-timing`` on its routed ECO.
 
 Top-r9 is the top's floorplan stage alone (``make TOP_BUILD=build/top_fp
 build/top_fp/2_1_floorplan.odb``) on the abstract of lane-r16. It gives the

@@ -705,45 +705,143 @@ because the estimates do not see the long reset wire that the route shows:
 
 That trial was not kept either. The run was not carried further.
 
-14 Open points
+14 Runs top-r11 and top-r12
+===========================
+
+Two changes let the top pass global routing on the routed lane's views.
+
+The register that drives every lane's ``rst_n`` stood at the spine's west
+end, pulled there by the reset pin, and its path to ``u_lane3`` at the
+east end missed setup by 81.1 ps after the tree (top-r10). The global
+placement now fixes it at the die's center, two rows below the middle bus
+array, before it places the rest, so that no lane pin is more than about a
+third of the die away.
+
+The repair at global route stopped in the incremental router (``GRT-0228``)
+on its first move, a buffer removal on the reset net. Without buffer
+removal (``repair_timing -skip_buffer_removal``) the same repair ran
+through on top-r10's database, and both runs below passed the stage.
+
+Top-r11 was built on the views of lane-r16, and top-r12 on those of
+lane-r17, with the same scripts. Their stages compare as below (ps; the
+tree and repair stages on placement estimates, global route on its own
+estimate, routed and ECO figures on the extraction, ECO figures in the
+ECO's own session).
+
+================================  ==================  ==================
+Stage                             top-r11 (lane-r16)  top-r12 (lane-r17)
+================================  ==================  ==================
+Placed, ideal clocks, SS setup    +40.1               +60.2
+Tree built, SS setup / hold       -70.8 / -71.3       -33.0 / -54.3
+After repair, SS setup / hold     -58.7 / +7.4        +11.9 / +11.1
+Global route, repaired, SS setup  -30.9               +5.9
+Global route, repaired, hold      +6.6 SS, +1.6 FF    +3.9 SS, +2.7 FF
+Routed, SS setup                  -20.8               +35.2
+Routed, hold                      -26.0 SS, -21.5 FF  -32.8 SS, -28.8 FF
+ECO, in its session, SS setup     -39.6               +14.1
+ECO, in its session, hold         +5.1 SS, +4.0 FF    +5.8 SS, +4.0 FF
+================================  ==================  ==================
+
+The worst setup paths of top-r11 after the tree end on the lanes'
+``scan_in[9]`` pins. The lane-r16 view asks for them 36.1 ps before its
+clock pin, because inside the lane ``scan_in[9]`` passes eight hold
+buffers and its port buffer (about 190 ps at SS) on its way to a
+late-clocked flop. The lane-r17 view asks for the same pin about 100 ps
+later, and top-r12 met setup from the repair after the tree on.
+
+Both tops routed without a violation in five rounds of detailed routing
+(3,177 s and 3,284 s at 6 threads), the markers at the upper lanes'
+spine edge of top-r8 among them, now that the M6 straps keep off the
+spine edges. Wire length was 882,478 um in top-r11 and 850,689 um in
+top-r12.
+
+The ECO of top-r11 added 467 cells and its incremental route ended
+without a violation after 2,967 s. Timed again on its extraction
+(``make top-timing``), top-r11 misses hold by 25.8 ps at SS on
+``pbus_in[563]`` and by up to 21.1 ps at FF, all on ``pbus_in`` ports
+into ``u_pbus_stage0``, which its ECO had left alone. The reason is the
+port budgets' reference register. Before the ECO it was
+``u_pbus_stage0.out_data[360]_reg``, whose clock shares the column's
+branch with the bus array, so the path had 10.9 ps to spare. On the
+routed ECO it is ``u_pbus_stage1.out_data[32]_reg`` in the next column,
+whose common path with the array ends at the quarter node, and the same
+path lost about 36 ps of reconvergence credit. Setup misses by 22.5 ps on
+two lane scan inputs.
+
+The full sign-off run on top-r11 (build/signoff/pcl_r11) passed 25
+checks, clocks, lvs, ir, power and mutants among them, and the deck on 493
+of the die's 2,465 windows found no marker of a judged rule. It failed
+slack with the misses above, and routing and drc only because their
+pending rows of top-r8 no longer fail. Flat timing with lane-r16's
+netlist and SPEF gave -39.2 ps of setup at SS inside each lane, as the
+lane's own sign-off, and -35.2 ps of hold at SS on the top's inputs.
+
+The ECO of top-r12 added 999 HB4xp67 and 86 BUFx2, and its incremental
+route ended without a violation after 3,019 s. The lane-r17 views that
+it was built on had lost the lane's output arcs and input checks: the
+grouping of bus pins, written for a model of split ports, wrapped each
+bus of the new bus ports in a second one, and the top timed 8,458
+endpoints where it should time 12,266. The views were written again
+with the fix, and top-r12 was timed on them. Its figures below come from
+``make top-timing`` (one corner a session) and ``make flat-timing`` with
+lane-r17's netlist and SPEF.
+
+==================  =====================  ====================
+Figure              top-r12                Flat, with lane-r17
+==================  =====================  ====================
+Setup, SS           +11.6 ps               -8.2 ps (in a lane)
+Hold, SS            -20.4 ps, 71 ends      -21.1 ps
+Hold, TT            -19.5 ps, 91 ends      -
+Hold, FF            -23.3 ps, 123 ends     -14.8 ps
+==================  =====================  ====================
+
+Every hold miss of the top runs from a lane's ``res_rule`` or
+``res_action`` pins to the result stage's flops, the paths that the broken
+views hid from every repair. The clock report (``make top-clock-report``)
+on the routed top is given below.
+
+=================================  ===========  ===========  =========
+Figure                             SS           FF           Limit
+=================================  ===========  ===========  =========
+Insertion, pin to latest sink      503.4 ps     328.8 ps     595 ps
+Lane tap spread                    10.0 ps      6.6 ps       20 ps
+Skew, every flop and SRAM          71.9 ps      49.3 ps      100 ps
+Skew, top flops                    55.8 ps      40.4 ps      30 ps
+Top mean less lane mean            -1.3 ps      -4.2 ps      10 ps
+Hold buffers, top                  5.59%        5.59%        8%
+SLVT cells, top                    0.2%         0.2%         28%
+=================================  ===========  ===========  =========
+
+Run top-r13 started the same flow on the corrected views. After the
+repair at global route it met setup (+14.3 ps at SS) and hold at SS
+(+8.4 ps), with -0.5 ps of hold at FF. It had not finished detailed
+routing when these records were written.
+
+15 Open points
 ==============
 
 The following were not run or not judged.
 
-* The routed lane's views, netlist, SPEF and GDS (lane-r16) appeared after
-  top-r8 was routed. Run top-r10 on them stopped at global route, the GDS of
-  top-r8 holds the lane as a black box, and no full sign-off was run on a
-  layout after top-r7.
-* Top-r10 misses setup into the lanes by up to 81.1 ps after the tree
-  (reset and scan inputs), and its repair at global route stops in the
-  incremental router (``GRT-0228``).
-* The bump table of ``signoff/pcl.toml`` has 16 columns a rail, laid out for
-  a die of about 824 um. The die of top-r10 (841.3 um) has room for a 17th.
-* Detailed routing of top-r8 left 31 markers at the upper lanes' spine edge.
-  The M6 straps that keep clear of the edges have not been routed.
-* No routed layout has hold closed. The first ECO on top-r7 left 19 hold
-  endpoints and 10 setup misses, whose causes the scripts now avoid, and
-  the ECO patches of the second version, on top-r7 and top-r8, were not
-  routed.
-* The ECO repairs at SS and FF in one session. Its reference register and
-  hold slack agreed with sign-off's to within 1 ps on top-r7, and TT is not
-  repaired on its own.
-* The hold buffers of top-r7 after the first ECO take 9.6% of the top's cell
-  area, against 8%. The patch of top-r8 would give 6.5%.
-* The top's own flop spread (31.7 ps at SS in top-r8, 55.7 ps in top-r7) is
-  over the 30 ps of a level. It also sets much of the hold padding on the
-  inputs: at FF in top-r7 the header flops under ``u_lane4`` were clocked
-  58 ps after the reference register under ``u_lane0``, and the 5% derate on
-  the branches that they do not share takes about 30 ps of it.
+* Top-r12 was placed, routed and repaired on lane views that lacked the
+  lane's output arcs and input checks, so the result stage's inputs from
+  the lanes miss hold by up to 23.3 ps. Top-r13 repeats the flow on the
+  corrected views and was not finished.
+* The hold of the top's inputs depends on which register the port
+  budgets take as their reference. A different choice on the routed ECO
+  took about 36 ps of reconvergence credit from ``pbus_in`` paths in
+  top-r11. The ECO repairs against the reference that it sees, so such
+  paths can fail after it.
+* The ECO repairs at SS and FF in one session, and TT is not repaired on
+  its own.
+* The full sign-off run on top-r12 and the run with ``--record`` for the
+  top were not made on a final layout.
+* The top's own flop spread is 55.8 ps at SS in top-r12 (31.7 ps in
+  top-r8), over the 30 ps of a level. The spine delay lines step in whole
+  BUFx2 cells of about 25 ps.
 * The scan output budget is met by sizing the top's crossing buffers. The
   specification gives each level half a period, and how that is shared
   between the lane and the top is for the specification to settle.
 * The column nets of the H-tree end on the lanes' clock pins, count as
   leaves for the global router and run on M2 to M5 at minimum width, not on
   M6 and M7.
-* The delay lines were set on the placement estimate and against the lane's
-  own estimate of its insertion. They must be set again against the routed
-  lane.
-* The lane's own flop spread is over the 30 ps of a level, and
-  ``cfg_out_ready`` to the encoder's beat buffer remains the top's tightest
-  functional path.
+* The lane's own flop spread is over the 30 ps of a level.

@@ -10,7 +10,7 @@ through the lanes. The block holds about 232,000 cells and 80 SRAM macros.
 
 ![routed lane](runs/pcl_lane_routed.png)
 
-The routed lane of run lane-r16: the final banks at the west end, the
+The routed lane of run lane-r17: the final banks at the west end, the
 crossproduct tables at the east end, level 8 of both address fields back to
 back on the center line and levels 6 and 7 beside the end pairs, with the
 search logic in the band along the spine edge (north).
@@ -18,13 +18,20 @@ search logic in the band along the spine edge (north).
 ## Status
 
 The design is not signed off. The RTL passes its testbench, coverage and
-mutant checks. The lane is routed to GDS with its hand-off views and has run
-the full `signoff run` (SIGNOFF OPEN: every miss stands in `signoff/pending`). The
-top has been routed on earlier lane views (top-r7 and top-r8). Its first run
-on the routed lane's views (top-r10) stopped at global route, where the
-repair ends in an error of the incremental router (GRT-0228), so the top's
-sign-off on the final lane has not run. Flat timing has run only on top-r8's
-layout with the routed lane's netlist and SPEF (signoff/pending).
+mutant checks. The lane (run lane-r17) is routed to GDS with its hand-off
+views, and its full `signoff run` ends SIGNOFF OPEN with three checks open:
+setup -8.2 ps at SS, hold -14.8 ps at FF, clock slew on gated branches, and
+an IR drop of 2.2% against 1%. Every miss stands in `signoff/pending`.
+
+The top is routed to GDS on the routed lane's views. Top-r11, on the views
+of lane-r16, ran the full `signoff run`, which passed 25 checks and failed
+on slack only (setup -22.5 ps on two lane scan inputs, hold -25.8 ps on bus
+inputs). Top-r12, on the views of lane-r17, meets setup at every corner
+and misses hold by up to 23.3 ps on the lanes' result outputs. Those views
+had lost the lane's output arcs while top-r12 was placed and routed, and
+they were written again with the fix before its timing was judged. Top-r13
+repeats the flow on the corrected views and is not finished. Flat timing
+across both levels has run on top-r12 with lane-r17's netlist and SPEF.
 
 **RTL freeze.** The RTL is frozen at commit dbefbd4. The lane outline is
 202.176 x 112.320 um (core 197.856 x 108.000 um) and the die is 841.32 x
@@ -33,57 +40,64 @@ specification, section 7.1 (runs lane-r16 and top-r9). Later RTL changes need
 a reason from a report, a review or a failing test.
 
 The targets below are measured on the RTL of commit dbefbd4, in the run that
-each row names. The lane's figures come from the flow of commit 5cb4cf5, and
-the top's from the runs that runs/top_back_end.rst describes.
+each row names. The lane's figures come from the flow of commit 2a51394
+(lane-r17), and the top's from the runs that runs/top_back_end.rst
+describes (top-r11 and top-r12 from the flow of commit 013d3e0, whose
+lane views top-r12 was timed on).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lookup rate, slowest lane | at least 1190 Mlps | 1191 Mlps | bench `test=workload` |
 | Lookup latency | fixed, at most 26 cycles | 19 to 19 cycles | bench `test=workload` |
 | Bus latency | exactly 3 cycles | 3 cycles | bench `test=workload` |
-| Line and branch coverage | 90% each | 100% and 98.5% | `signoff --only coverage` |
-| Mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | lane-r16 sign-off |
-| Lane cells | about 27,000 | 28,052 (synthesis) | lane-r16 |
-| Lane utilization | 53% within one point | 52.85% | lane-r16 |
-| Lane global route | no overflow | 0 (was 96 in lane-r10) | lane-r16 |
-| Lane routed setup at SS | 0 ps | -39.2 ps (protocol map read) | lane-r16 sign-off |
-| Lane routed hold at FF | 0 ps | -11.1 ps (scan links) | lane-r16 sign-off |
-| Lane DRC, LVS | clean | deck passes on 51 of 252 windows; 1 short (VDD to one net) | lane-r16 sign-off |
-| Lane port skew | at most 41.65 ps | 52.7 ps at SS | lane-r16 sign-off |
-| Lane flop clock spread | 30 ps share | 81.0 ps SS, 62.3 ps FF | lane-r16 (extracted) |
-| Hold buffers, lane | under 8% of cell area | 6.58% | lane-r16 |
-| SLVT share, lane | at most 28% | 1.0% | lane-r16 |
-| Scan chains, lane | at most 400 flops | 24 chains of 322 to 323, shift simulation passes | lane-r16 |
-| Top routed setup at SS | 0 ps | -16.4 ps (7 lane scan outputs) | top-r8, `make top-timing` |
-| Top routed hold, SS and FF | 0 ps | -26.0 ps and -23.5 ps before its hold ECO | top-r8, `make top-timing` |
-| Top DRC | no marker | deck: 4 markers of one rule; router: 31 markers, all at the upper lanes' spine edge | top-r8 |
-| Clock insertion, pin to any sink | at most 595 ps | 530.2 ps at SS | top-r8 clock report |
-| Lane tap arrivals | within 20 ps | 11.0 ps SS, 8.9 ps FF | top-r8 clock report |
-| Skew, all sinks | at most 100 ps | 81.5 ps SS, 49.8 ps FF | top-r8 clock report |
-| Skew, top flops | 30 ps share | 31.7 ps SS, 23.8 ps FF | top-r8 clock report |
-| Hold buffers, top | under 8% of cell area | 3.9% before its ECO, 6.5% with the ECO's patch | top-r8 |
-| Static IR drop, top | 2.0% share | 1.02% (estimate: lanes without their own power) | top-r7 sign-off |
+| Line and branch coverage, lane | 90% each | 100% and 98.0% | lane-r17 sign-off |
+| Mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | lane-r17 sign-off |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | top-r11 sign-off |
+| Lane cells | about 27,000 | 28,052 (synthesis) | lane-r17 |
+| Lane utilization | 53% within one point | 52.85% | lane-r16, lane-r17 |
+| Lane global route | no overflow | 0 (was 96 in lane-r10) | lane-r17 |
+| Lane routed setup at SS | 0 ps | -8.2 ps (protocol map read) | lane-r17 sign-off |
+| Lane routed hold at FF | 0 ps | -14.8 ps (a final bank's address) | lane-r17 sign-off |
+| Lane DRC, LVS | clean | deck passes on 51 of 252 windows, no short | lane-r17 sign-off |
+| Lane port skew | at most 41.65 ps | passes | lane-r17 sign-off |
+| Lane clock slew at TT | at most 60 ps | 169.3 ps on gated branches | lane-r17 sign-off |
+| Lane flop clock spread | 30 ps share | 71.2 ps SS, 62.5 ps FF | lane-r17 (extracted) |
+| Static IR drop, lane | 1% share | 2.10% VDD, 2.22% VSS (estimate) | lane-r17 sign-off |
+| Hold buffers, lane | under 8% of cell area | 6.44% | lane-r17 |
+| SLVT share, lane | at most 28% | 1.0% | lane-r17 |
+| Scan chains, lane | at most 400 flops | 24 chains of 322 to 323, shift simulation passes | lane-r17 |
+| Top routed setup at SS | 0 ps | +11.6 ps | top-r12, `make top-timing` |
+| Top routed hold | 0 ps | -20.4 ps SS, -23.3 ps FF (lane result outputs) | top-r12, `make top-timing` |
+| Flat timing, both levels | 0 ps | setup -8.2 ps (in a lane), hold -21.1 ps SS | top-r12 with lane-r17, `make flat-timing` |
+| Top DRC, LVS | clean | deck passes on 493 of 2,465 windows; router and LVS clean | top-r11 sign-off |
+| Clock insertion, pin to any sink | at most 595 ps | 503.4 ps at SS | top-r12 clock report |
+| Lane tap arrivals | within 20 ps | 10.0 ps SS, 6.6 ps FF | top-r12 clock report |
+| Skew, all sinks | at most 100 ps | 71.9 ps SS, 49.3 ps FF | top-r12 clock report |
+| Skew, top flops | 30 ps share | 55.8 ps SS, 40.4 ps FF | top-r12 clock report |
+| Hold buffers, top | under 8% of cell area | 5.59% | top-r12 |
+| Static IR drop, top | 2.0% share | 1.21% (estimate) | top-r11 sign-off |
 
-The top's figures rest on lane views written before the lane was routed
-(top-r8 used the placement and tree of run lane-r14), and every macro
-has a typical-only view, so they are estimates. The top's last full sign-off
-run was made on top-r7 (runs/top_back_end.rst).
+Every macro has a typical-only view, so the figures that pass through a
+macro, and the power and IR figures, are estimates.
 
 ## Open
 
-- The top on the routed lane's views (top-r10): the GRT-0228 error of the
-  repair at global route, -81.1 ps of setup on the reset into `u_lane3`
-  after the tree, then routing, its hold ECO, the full sign-off run and the
-  flat timing across both levels.
-- The lane's sign-off misses (signoff/pending, runs/lane_route.rst): bus
-  ports split by synthesis (gate-level bench, power and IR cannot run), one
-  short at a register file's pin, setup on the protocol map's read, hold on
-  scan links after routing, slew on long nets after routing, and the late
-  clock of the end-pair channels (port skew, flop spread).
-- The skew share within each level, and the macros' early clock at FF.
-- Mutant 26 of the lane (an inverted gated clock of one port class word)
-  survives, because no bench run times a flop-table write to the cycle.
-- The `record` row of the top, which waits for the top's final layout.
+- The top on the corrected lane-r17 views (top-r13): routing, its ECO, the
+  full sign-off run, flat timing and the run with `--record`. Top-r12's
+  hold misses on the lanes' result outputs come from views that lacked
+  those arcs during its flow.
+- The top's ECO repairs hold against the port budgets' reference register
+  as it sees it. A different choice after routing cost bus inputs of
+  top-r11 about 36 ps of reconvergence credit.
+- The lane's sign-off misses (signoff/pending, runs/lane_route.rst): setup
+  on the protocol map's read, hold at FF after the final route, clock slew
+  on gated branches whose wires the router takes round a macro, and IR
+  drop at the level-6 register file near the south edge.
+- The skew share within each level (lane flops 71.2 ps, top flops 55.8 ps
+  at SS), and the macros' early clock at FF.
+- Mutant survivors: 26 of the lane's draw and 5 of the top's (an inverted
+  gated clock of one port class word), and 26 of the top's (a ring state
+  decode), which no bench run tells apart.
 
 ## Use
 
@@ -102,7 +116,7 @@ off.
 | `make top-place`, `make top-route`, `make top-gds` | the same for the top |
 | `make top-clock-report`, `make flat-timing` | clock measurements and flat timing |
 | `bash tests/scan/run.sh lane` (or `top`) | scan shift simulation through every chain |
-| `signoff run signoff/pcl.toml` | the sign-off of the top level |
+| `signoff run signoff/pcl.toml`, `make top-signoff` | the sign-off of the top level (`-D top=` names another build folder) |
 
 The documents are in `doc/`: the specification (`doc/specification.rst`),
 the interfaces (`doc/interface.rst`), the integration notes
