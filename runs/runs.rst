@@ -45,7 +45,7 @@ top-r9    pcl       floorplan            -           -          -           -   
 top-r10   pcl       global route         -106.6      -337.3     -24.8 FF    0           -      -             top_back_end.rst
 top-r11   pcl       sign-off             -22.5       -34.6      -25.8       0           0      184,275.5     top_back_end.rst
 top-r12   pcl       detailed route, ECO  +11.6       0          -23.3 FF    0           0      184,235.0     top_back_end.rst
-top-r13   pcl       global route         +14.3       0          -0.5 FF     0           -      -             top_back_end.rst
+top-r13   pcl       detailed route, ECO  +10.7       0          +2.4 FF     0           0      184,298.0     top_back_end.rst
 ========  ========  ===================  ==========  =========  ==========  ==========  =====  ============  ===========================
 
 Lane-r1 and lane-r2 used 31 port boundaries, and every later lane run uses
@@ -65,7 +65,7 @@ Top-r11 is timed on the views of lane-r16, top-r12 on those of lane-r17,
 whose bus groups were written again after the run had placed and routed
 on views without the lane's output arcs. Top-r13 repeats top-r12 on the
 corrected views. The figures of top-r11 are sign-off's, and those of
-top-r12 come from ``make top-timing`` on its routed ECO.
+top-r12 and top-r13 come from ``make top-timing`` on their routed ECOs.
 
 Top-r9 is the top's floorplan stage alone (``make TOP_BUILD=build/top_fp
 build/top_fp/2_1_floorplan.odb``) on the abstract of lane-r16. It gives the

@@ -812,10 +812,37 @@ Hold buffers, top                  5.59%        5.59%        8%
 SLVT cells, top                    0.2%         0.2%         28%
 =================================  ===========  ===========  =========
 
-Run top-r13 started the same flow on the corrected views. After the
-repair at global route it met setup (+14.3 ps at SS) and hold at SS
-(+8.4 ps), with -0.5 ps of hold at FF. It had not finished detailed
-routing when these records were written.
+A full sign-off run with ``--record`` on top-r12 (build/signoff/pcl_r12)
+had ended every check but the deck when these records were written.
+Slack, routing and clocks were open: the hold misses above, one M6
+spacing marker between ``clknet_0_htree_tap3`` and ``htree_quarter1_net``
+at (734.23, 142.02) um, and 72 ps of clock slew at TT on four pins of the
+leaf ``clknet_leaf_6_htree_tap2``, which spans 90 um of the spine. Every
+other check passed, gatesim, lvs, ir, power and mutants among them.
+
+Run top-r13 repeated the flow on the corrected views. After the repair
+at global route it met setup (+14.3 ps at SS) and hold at SS (+8.4 ps),
+with -0.5 ps of hold at FF. Detailed routing ended without a violation
+after four rounds (2,982 s, 777,058 um of wire). Routed, it missed hold
+by 10.2 ps, and the ECO added 26 cells on 52 nets, whose route ended
+without a violation after 2,760 s. Its figures below come from
+``make top-timing`` and ``make top-clock-report``. Its full sign-off run
+was not made.
+
+=================================  =====================  =========
+Figure                             top-r13                Limit
+=================================  =====================  =========
+Setup, SS                          +10.7 ps               0 ps
+Hold, SS / TT / FF                 +7.2 / +7.2 / +2.4 ps  0 ps
+Insertion, pin to latest sink, SS  485.5 ps               595 ps
+Lane tap spread, SS / FF           5.2 / 4.6 ps           20 ps
+Skew, every flop and SRAM, SS      82.4 ps                100 ps
+Skew, top flops, SS / FF           81.3 / 53.6 ps         30 ps
+Hold buffers, top                  8.41%                  8%
+=================================  =====================  =========
+
+Hold closed at the top, but with 8.41% of its cell area in hold buffers,
+and the top's own flops spread over 81.3 ps at SS.
 
 15 Open points
 ==============
@@ -825,7 +852,8 @@ The following were not run or not judged.
 * Top-r12 was placed, routed and repaired on lane views that lacked the
   lane's output arcs and input checks, so the result stage's inputs from
   the lanes miss hold by up to 23.3 ps. Top-r13 repeats the flow on the
-  corrected views and was not finished.
+  corrected views and meets setup and hold in ``make top-timing``, but its
+  full sign-off run and the run with ``--record`` were not made on it.
 * The hold of the top's inputs depends on which register the port
   budgets take as their reference. A different choice on the routed ECO
   took about 36 ps of reconvergence credit from ``pbus_in`` paths in
@@ -833,10 +861,9 @@ The following were not run or not judged.
   paths can fail after it.
 * The ECO repairs at SS and FF in one session, and TT is not repaired on
   its own.
-* The full sign-off run on top-r12 and the run with ``--record`` for the
-  top were not made on a final layout.
-* The top's own flop spread is 55.8 ps at SS in top-r12 (31.7 ps in
-  top-r8), over the 30 ps of a level. The spine delay lines step in whole
+* The top's own flop spread is 81.3 ps at SS in top-r13 (55.8 ps in
+  top-r12, 31.7 ps in top-r8), over the 30 ps of a level, and its hold
+  buffers take 8.41% of its cell area against 8%. The spine delay lines step in whole
   BUFx2 cells of about 25 ps.
 * The scan output budget is met by sizing the top's crossing buffers. The
   specification gives each level half a period, and how that is shared

@@ -24,14 +24,20 @@ setup -8.2 ps at SS, hold -14.8 ps at FF, clock slew on gated branches, and
 an IR drop of 2.2% against 1%. Every miss stands in `signoff/pending`.
 
 The top is routed to GDS on the routed lane's views. Top-r11, on the views
-of lane-r16, ran the full `signoff run`, which passed 25 checks and failed
-on slack only (setup -22.5 ps on two lane scan inputs, hold -25.8 ps on bus
-inputs). Top-r12, on the views of lane-r17, meets setup at every corner
-and misses hold by up to 23.3 ps on the lanes' result outputs. Those views
-had lost the lane's output arcs while top-r12 was placed and routed, and
-they were written again with the fix before its timing was judged. Top-r13
-repeats the flow on the corrected views and is not finished. Flat timing
-across both levels has run on top-r12 with lane-r17's netlist and SPEF.
+of lane-r16, ran the full `signoff run`, which passed 25 checks and missed
+slack only (setup -22.5 ps on two lane scan inputs, hold -25.8 ps on bus
+inputs). Routing and the deck failed there only on pending rows of top-r8
+that no longer failed. Top-r12, on the views of lane-r17, ran it too, with `--record`. Every
+check but the deck had ended when these figures were written, with
+slack, routing and clocks open as `signoff/pending` lists them. It
+meets setup and misses hold by up to 23.3 ps on the lanes' result outputs,
+because those views had lost the lane's output arcs while top-r12 was
+placed and routed. Top-r13 repeats the flow on the corrected views and
+meets setup and hold at every corner in `make top-timing` (+10.7 ps setup
+at SS, +2.4 ps hold at FF), with 8.41% of its cell area in hold buffers;
+its sign-off run has not been made. Flat timing across both levels on
+top-r13 with lane-r17's netlist and SPEF leaves only the lane's own misses
+(setup -8.2 ps at SS, hold -14.8 ps at FF).
 
 **RTL freeze.** The RTL is frozen at commit dbefbd4. The lane outline is
 202.176 x 112.320 um (core 197.856 x 108.000 um) and the die is 841.32 x
@@ -42,8 +48,8 @@ a reason from a report, a review or a failing test.
 The targets below are measured on the RTL of commit dbefbd4, in the run that
 each row names. The lane's figures come from the flow of commit 2a51394
 (lane-r17), and the top's from the runs that runs/top_back_end.rst
-describes (top-r11 and top-r12 from the flow of commit 013d3e0, whose
-lane views top-r12 was timed on).
+describes (top-r11 and top-r12 from the flow of commit 8676795, top-r13
+and the lane views that top-r12 was timed on from commit 013d3e0).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -66,15 +72,17 @@ lane views top-r12 was timed on).
 | Hold buffers, lane | under 8% of cell area | 6.44% | lane-r17 |
 | SLVT share, lane | at most 28% | 1.0% | lane-r17 |
 | Scan chains, lane | at most 400 flops | 24 chains of 322 to 323, shift simulation passes | lane-r17 |
-| Top routed setup at SS | 0 ps | +11.6 ps | top-r12, `make top-timing` |
-| Top routed hold | 0 ps | -20.4 ps SS, -23.3 ps FF (lane result outputs) | top-r12, `make top-timing` |
-| Flat timing, both levels | 0 ps | setup -8.2 ps (in a lane), hold -21.1 ps SS | top-r12 with lane-r17, `make flat-timing` |
+| Top routed setup at SS | 0 ps | +10.7 ps (+11.6 ps in top-r12) | top-r13, `make top-timing` |
+| Top routed hold | 0 ps | +7.2 ps SS, +2.4 ps FF (-23.3 ps FF in top-r12) | top-r13, `make top-timing` |
+| Flat timing, both levels | 0 ps | setup -8.2 ps and hold -14.8 ps FF, both inside a lane; the top meets both | top-r13 with lane-r17, `make flat-timing` |
 | Top DRC, LVS | clean | deck passes on 493 of 2,465 windows; router and LVS clean | top-r11 sign-off |
-| Clock insertion, pin to any sink | at most 595 ps | 503.4 ps at SS | top-r12 clock report |
-| Lane tap arrivals | within 20 ps | 10.0 ps SS, 6.6 ps FF | top-r12 clock report |
-| Skew, all sinks | at most 100 ps | 71.9 ps SS, 49.3 ps FF | top-r12 clock report |
-| Skew, top flops | 30 ps share | 55.8 ps SS, 40.4 ps FF | top-r12 clock report |
-| Hold buffers, top | under 8% of cell area | 5.59% | top-r12 |
+| Top routing rules | no marker | 1 M6 spacing marker between two clock nets | top-r12 sign-off |
+| Top clock slew at TT | at most 60 ps | 72 ps on 4 of 3,538 pins | top-r12 sign-off |
+| Clock insertion, pin to any sink | at most 595 ps | 485.5 ps at SS | top-r13 clock report |
+| Lane tap arrivals | within 20 ps | 5.2 ps SS, 4.6 ps FF | top-r13 clock report |
+| Skew, all sinks | at most 100 ps | 82.4 ps SS, 65.0 ps FF | top-r13 clock report |
+| Skew, top flops | 30 ps share | 81.3 ps SS, 53.6 ps FF | top-r13 clock report |
+| Hold buffers, top | under 8% of cell area | 8.41% (5.59% in top-r12) | top-r13 |
 | Static IR drop, top | 2.0% share | 1.21% (estimate) | top-r11 sign-off |
 
 Every macro has a typical-only view, so the figures that pass through a
@@ -82,10 +90,10 @@ macro, and the power and IR figures, are estimates.
 
 ## Open
 
-- The top on the corrected lane-r17 views (top-r13): routing, its ECO, the
-  full sign-off run, flat timing and the run with `--record`. Top-r12's
-  hold misses on the lanes' result outputs come from views that lacked
-  those arcs during its flow.
+- The full sign-off run on top-r13, which meets the top's timing in the
+  project's own scripts, and its hold buffer share of 8.41% against 8%.
+  Top-r12's hold misses on the lanes' result outputs come from views that
+  lacked those arcs during its flow.
 - The top's ECO repairs hold against the port budgets' reference register
   as it sees it. A different choice after routing cost bus inputs of
   top-r11 about 36 ps of reconvergence credit.
@@ -93,7 +101,7 @@ macro, and the power and IR figures, are estimates.
   on the protocol map's read, hold at FF after the final route, clock slew
   on gated branches whose wires the router takes round a macro, and IR
   drop at the level-6 register file near the south edge.
-- The skew share within each level (lane flops 71.2 ps, top flops 55.8 ps
+- The skew share within each level (lane flops 71.2 ps, top flops 81.3 ps
   at SS), and the macros' early clock at FF.
 - Mutant survivors: 26 of the lane's draw and 5 of the top's (an inverted
   gated clock of one port class word), and 26 of the top's (a ring state
