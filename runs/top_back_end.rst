@@ -813,8 +813,8 @@ SLVT cells, top                    0.2%         0.2%         28%
 =================================  ===========  ===========  =========
 
 A full sign-off run with ``--record`` on top-r12 (build/signoff/pcl_r12)
-had ended every check but the deck when these records were written.
-Slack, routing and clocks were open: the hold misses above, one M6
+ended SIGNOFF OPEN, with 25 checks passed, the deck on 493 of 2,465
+windows among them. Slack, routing and clocks were open: the hold misses above, one M6
 spacing marker between ``clknet_0_htree_tap3`` and ``htree_quarter1_net``
 at (734.23, 142.02) um, and 72 ps of clock slew at TT on four pins of the
 leaf ``clknet_leaf_6_htree_tap2``, which spans 90 um of the spine. Every

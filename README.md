@@ -27,9 +27,9 @@ The top is routed to GDS on the routed lane's views. Top-r11, on the views
 of lane-r16, ran the full `signoff run`, which passed 25 checks and missed
 slack only (setup -22.5 ps on two lane scan inputs, hold -25.8 ps on bus
 inputs). Routing and the deck failed there only on pending rows of top-r8
-that no longer failed. Top-r12, on the views of lane-r17, ran it too, with `--record`. Every
-check but the deck had ended when these figures were written, with
-slack, routing and clocks open as `signoff/pending` lists them. It
+that no longer failed. Top-r12, on the views of lane-r17, ran it too, with `--record`, and
+ended SIGNOFF OPEN: 25 checks pass, the deck among them, and slack,
+routing and clocks are open as `signoff/pending` lists them. It
 meets setup and misses hold by up to 23.3 ps on the lanes' result outputs,
 because those views had lost the lane's output arcs while top-r12 was
 placed and routed. Top-r13 repeats the flow on the corrected views and
