@@ -108,3 +108,10 @@ max    = 0
 figure = "bench_pbus_latency_cycles"
 min    = 3
 max    = 3
+
+# outline at RTL freeze: eight lane outlines of 202.176 x 112.320 um from
+# 53% lane utilization, a 50.76 um spine and 8.208 um channels give a die
+# of 841.32 x 284.04 um (specification, section 7.1)
+[[goal]]
+figure = "die_area_um2"
+max    = 238970

@@ -27,3 +27,9 @@ top_supply_layer = "M5"
 # the lane's share of the 3% static drop
 [limits]
 ir_drop_pct = 1.0
+
+# outline at RTL freeze: 202.176 x 112.320 um from 53% lane utilization
+# (specification, section 7.1)
+[[goal]]
+figure = "die_area_um2"
+max    = 22710
