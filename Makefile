@@ -38,7 +38,7 @@ LANE_ENV := LANE_BUILD=$(LANE_BUILD) LANE_SDC=$(LANE_SDC)
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-image \
         lane-check lane-sanity lane-early lane-ci lane-clean stamp-always \
-        lane-cts lane-global-route lane-route lane-gds lane-views lane-signoff
+        lane-cts lane-global-route lane-route lane-gds lane-views lane-timing lane-signoff
 
 stamp-always:
 
@@ -257,6 +257,19 @@ $(LANE_STAMPS)/views.done: $(LANE_BUILD)/6_final.odb $(LANE_STAMPS)/views.sha
 	@touch $@
 
 lane-views: $(LANE_STAMPS)/views.done $(LANE_GDS)
+
+# Always run, one session a mode and corner, on the routed lane as sign-off
+# reads it. It builds nothing and fails on a missing database or SPEF.
+lane-timing:
+	@mkdir -p $(LANE_BUILD)/logs
+	@status=0; \
+	for run in func:ss func:tt func:ff shift:ss shift:tt shift:ff; do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  env LANE_MODE=$$mode LANE_CORNER=$$corner LANE_BUILD=$(LANE_BUILD) \
+	    $(OPENROAD) tests/flat/lane_sta.tcl > $(LANE_BUILD)/logs/lane_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|lane)' $(LANE_BUILD)/logs/lane_$${mode}_$$corner.log; \
+	done; \
+	exit $$status
 
 # Full sign-off, run on its own
 lane-signoff: $(LANE_BUILD)/6_final.odb $(LANE_GDS)

@@ -1,0 +1,81 @@
+..  ===========================================================================
+..  correlation.rst : flow timing against sign-off timing
+..  ===========================================================================
+
+================================
+Timing correlation with sign-off
+================================
+
+1 Sessions
+==========
+
+Sign-off extracts the routed layout with the platform's extraction rules,
+then reads the committed SDC after the SPEF, in one OpenROAD session for
+each mode and corner, with the cell, macro and lane Liberty of that corner
+alone. The flow's last timing sessions do the same:
+``tests/flat/lane_sta.tcl`` (``make lane-timing``) for the lane,
+``tests/flat/top_sta.tcl`` (``make top-timing``) for the top and
+``tests/flat/flat_sta.tcl`` (``make flat-timing``) across both levels. They
+read the SPEF that the flow extracts after its last routing stage.
+``tests/flat/correlate.py`` sets their worst slack against the figures of a
+sign-off ``report.json`` and fails on any mode and corner that is missing
+or differs by more than 2 ps.
+
+2 Lane
+======
+
+The table below compares ``make lane-timing`` with the sign-off run of
+lane-r17 on the same routed database (``6_final.odb`` of lane-r17, commit
+2a51394). Every figure agrees to 0.1 ps.
+
+======  ======  ==========  ==========  ==========  ==========
+Mode    Corner  Setup flow  Setup s/o   Hold flow   Hold s/o
+======  ======  ==========  ==========  ==========  ==========
+func    SS      -8.2        -8.2        5.1         5.1
+func    TT      92.1        92.1        2.0         2.0
+func    FF      130.4       130.4       -14.8       -14.8
+shift   SS      6562.1      6562.1      5.1         5.1
+shift   TT      6798.3      6798.3      2.0         2.0
+shift   FF      6923.2      6923.2      -14.8       -14.8
+======  ======  ==========  ==========  ==========  ==========
+
+All figures are in ps. The SPEF of the flow and the one that sign-off
+extracted carry the same resistances on every net, so the via resistances
+that sign-off sets before extraction change nothing on this layout.
+
+3 Top
+=====
+
+The table below compares ``make top-timing`` with the sign-off run of
+top-r12 on the same routed database (``6_final.odb`` of top-r12, with the
+views of lane-r17). Every figure agrees to 0.1 ps.
+
+======  ======  ==========  ==========  ==========  ==========
+Mode    Corner  Setup flow  Setup s/o   Hold flow   Hold s/o
+======  ======  ==========  ==========  ==========  ==========
+func    SS      11.6        11.6        -20.4       -20.4
+func    TT      100.1       100.1       -19.5       -19.5
+func    FF      144.8       144.8       -23.3       -23.3
+shift   SS      4559.0      4559.0      -20.4       -20.4
+shift   TT      5068.0      5068.0      -19.5       -19.5
+shift   FF      5336.3      5336.3      -23.3       -23.3
+======  ======  ==========  ==========  ==========  ==========
+
+4 Post-route ECO
+================
+
+The lane's post-route ECO of lane-r17 met setup in its own session by
+8.4 ps at SS, and sign-off found -8.2 ps on the database that it wrote. The
+ECO had loaded placement estimates ahead of the extracted SPEF, so every
+net that the resizer touched was timed on its estimate again. The ECO now
+reads the extracted SPEF alone. Rerun on the filled database of lane-r17,
+it swapped a different set of 16 cells and reported +5.4 ps at SS. The
+patch was applied to that database, extracted again and timed by
+``tests/flat/lane_sta.tcl``, which gave +5.4 ps at SS and the same hold
+figures as before (5.1 ps at SS, -14.8 ps at FF), so the ECO's own figure
+now agrees with the timing of its result. This check was made on a scratch
+copy and is not run lane-r17's result.
+
+The top's ECO still loads placement estimates for the nets that its hold
+buffers make. Its own figures are therefore not taken as evidence, and each
+top run is judged by ``make top-timing`` on the routed ECO.
