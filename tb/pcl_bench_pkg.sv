@@ -2122,6 +2122,7 @@ package pcl_bench_pkg;
       wait_quiet();
       $display("FIGURE ready_low_cycles %0d", ready_low_seen);
       if (ready_low_seen == 0) fail("cfg_in_ready never fell while the responses were held");
+      stalled_rf_reads();
     endtask
 
     function int reachable_entry_any(int table_id);
@@ -2148,6 +2149,56 @@ package pcl_bench_pkg;
         void'(write_entry(table_id, entry, rng.wide(), lane, rng.chance(10)));
       end
     endfunction
+
+    // ========================================================================
+    // Register-file reads behind a full ring
+    // ========================================================================
+
+    // With cfg_out held, reads for one lane fill the ring back from the
+    // encoder, so the read at that lane's head does its register-file access
+    // while the next stage has no room. Its data must still be the word read
+    // when the responses are let go.
+    task stalled_rf_reads();
+      int     nodes [$];
+      int     node;
+      int     waiting;
+      int     still;
+      longint start;
+
+      // two nodes of each register-file level in both trees
+      for (int field = 0; field < 2; field++) begin
+        for (int level = 6; level <= 8; level++) begin
+          for (int count = 0; count < 2; count++) begin
+            node = (1 << (level - 1)) + rng.below(1 << (level - 1));
+            nodes.push_back(256 * field + node);
+            void'(write_entry(SA_TREE + field, node, rng.wide(), rng.below(LANES), 1));
+          end
+        end
+      end
+      wait_quiet();
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        // responses held
+        ready_mode = READY_RANDOM;
+        ready_rate = 0;
+        for (int count = 0; count < 40; count++) begin
+          node = nodes[rng.below(nodes.size())];
+          void'(send_read(SA_TREE + node / 256, node % 256, lane));
+        end
+
+        // full once no beat has been taken for a while
+        still = 0;
+        start = cycle;
+        while (still < 24 && cycle - start < 600) begin
+          waiting = beats.size();
+          tick();
+          still = beats.size() == waiting ? still + 1 : 0;
+        end
+        if (beats.size() == 0) fail($sformatf("bench: reads for lane %0d did not fill the ring", lane));
+        ready_mode = READY_ALWAYS;
+        wait_quiet();
+      end
+    endtask
 
     // ========================================================================
     // Run 10: write order of an AP word and a level-8 class

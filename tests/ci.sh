@@ -42,6 +42,9 @@ step xcheck_rtl bash tests/xcheck/run.sh rtl
 # Lane latency proof
 step latency_proof bash -c 'cd formal && sby -f pcl_lane_latency.sby -d ../build/ci/latency_proof'
 
+# Class word gate clock phase, equivalent under the ring's write timing
+step gate_phase_proof bash -c 'cd formal && for task in hold lane top reach loose; do sby -f pcl_class_gate_phase.sby -d ../build/ci/gate_phase_$task $task || exit 1; done'
+
 # Lane flow through placement, its checks and its early sign-off run
 step lane_ci make lane-ci
 
