@@ -76,6 +76,40 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
   > $reports/flat_${mode}_${corner}_hold.rpt
 
+# ----------------------------------------------------------------------------
+# Configuration ring hops
+# ----------------------------------------------------------------------------
+
+# Each hop runs from one lane's ring outputs into the next lane's ring
+# inputs, and its ready flows back. The two lanes hang on different taps,
+# so only the clock above the taps is shared.
+set hops [open $reports/flat_${mode}_${corner}_ring_hops.txt w]
+puts $hops [format "%-20s %-8s %10s  %s" "hop" "signal" "hold (ps)" "path"]
+for {set index 0} {$index < [llength $lanes] - 1} {incr index} {
+  set from [lindex $lanes $index]
+  set to   [lindex $lanes [expr {$index + 1}]]
+  foreach {signal pins} [list forward "$to/ring_in_*" ready "$from/ring_out_ready"] {
+    set through [get_pins $pins]
+    if {$signal eq "forward"} {
+      set through [lsearch -all -inline -not -glob [lmap pin $through {get_full_name $pin}] *ring_in_ready]
+    }
+    set paths [sta::find_timing_paths -path_delay min -through [get_pins $through] \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      puts "FAIL flat $mode $corner: no timed path for ring hop $from to $to ($signal)"
+      exit 1
+    }
+    set path [lindex $paths 0]
+    # The path's pins run from the endpoint back to the clock port, and the
+    # first clock pin on the way is the launching register's
+    set names [lmap pin [[$path path] pins] {get_full_name $pin}]
+    set launch [lindex $names [lsearch -glob $names */CLK]]
+    puts $hops [format "%-20s %-8s %10.1f  %s to %s" "$from > $to" $signal \
+      [sta::time_sta_ui [$path slack]] $launch [lindex $names 0]]
+  }
+}
+close $hops
+
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
