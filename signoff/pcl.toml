@@ -8,11 +8,13 @@ design  = "design.json"
 # The flat top with eight lanes takes several times a block's tool time.
 patience = 2
 
-# The top's build folder, and the folders of the lane's abstract and timing
-# views, by default the routed lane's hand-off views. Until they exist, make
-# passes the folders that the layout was made with (build/pcl/lane_placed
-# for the abstract, build/pcl/lane_tree for the views after the lane's
-# tree), and the early run in CI passes build/pcl/lane_placed for both.
+# The top's build folder, the folder of the lane's abstract and layout,
+# and that of its timing views, by default the routed lane's hand-off
+# views. Until they exist, make passes the folders that the layout was made
+# with (build/pcl/lane_placed for the abstract, build/pcl/lane_tree for the
+# views after the lane's tree), and the early run in CI passes
+# build/pcl/lane_placed for both. The placed lane has no GDS, which only
+# the early run, judging no layout, can do without.
 [vars]
 top           = "build/pcl"
 lane_abstract = "build/pcl_lane"
@@ -67,9 +69,14 @@ model = ["models/macros/fakeram_256x64.v"]
 # lane is timed by views that carry it, from the routed lane or else from
 # the lane after its clock tree. The placed lane's views have an ideal clock
 # and load each column node with every flop's clock pin.
+#
+# The lane is a hardened block, so its layout comes with its abstract and
+# the top's decks judge the merged GDS. The levels check then asks for the
+# lane's own passing run on the same GDS.
 [[macro]]
 name = "pcl_lane"
 lef  = "$lane_abstract/pcl_lane.lef"
+gds  = "$lane_abstract/pcl_lane.gds"
 lib  = { slow = "$lane_views/pcl_lane_ss.lib", typical = "$lane_views/pcl_lane_tt.lib", fast = "$lane_views/pcl_lane_ff.lib" }
 
 # ----------------------------------------------------------------------------

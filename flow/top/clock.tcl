@@ -92,3 +92,94 @@ proc lane_insertion_ps {report corner} {
   }
   return $found
 }
+
+# Port registers (header, result and bus stages) of each column
+proc column_port_registers {column_x} {
+  lmap group [column_flops $column_x] {
+    lmap inst $group {
+      expr {[regexp {^u_(header|result|pbus)_stage} [$inst getName]] ? $inst : [continue]}
+    }
+  }
+}
+
+# Mean arrival at SS of a column's port registers less the mean arrival of
+# its two lanes' flops, which is their taps' arrival plus the lane's own
+# flop insertion
+proc column_offset {column registers insertion} {
+  set lane_times {}
+  foreach index [list $column [expr {7 - $column}]] {
+    lappend lane_times [arrival_at [get_pins u_lane$index/clk] ss]
+  }
+  set flop_times [lmap inst $registers {arrival_at [get_pins [$inst getName]/CLK] ss}]
+  expr {[mean $flop_times] - [mean $lane_times] - $insertion}
+}
+
+# Delay buffers of a column, in the order of the chain from its column node
+proc delay_line {column} {
+  set block [ord::get_db_block]
+  set net [$block findNet htree_column${column}_net]
+  set line {}
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match htree_delay${column}_* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    lappend line $next
+    set net [[$next findITerm Y] getNet]
+  }
+  return $line
+}
+
+# Master swap of a cell that the tree stage has frozen
+proc swap_master {inst master} {
+  set frozen [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch $frozen
+}
+
+# Fine balance of a column by flavour. Each delay buffer swapped from LVT to
+# SLVT is a few ps faster at SS, a step well under the 25 ps of a whole
+# buffer. Swaps stop once the offset is within half a step or changes sign,
+# keeping the better of the last two. The parasitics are estimated again by
+# the caller's command after every swap.
+proc trim_delay_line {column registers insertion slow fast estimate} {
+  set slow_master [[ord::get_db] findMaster $slow]
+  set fast_master [[ord::get_db] findMaster $fast]
+  set offset [column_offset $column $registers $insertion]
+  set step 5.0
+  set attempts [expr {2 * [llength [delay_line $column]]}]
+  for {set attempt 0} {$attempt < $attempts} {incr attempt} {
+    if {abs($offset) <= $step / 2} break
+    set from [expr {$offset > 0 ? $slow_master : $fast_master}]
+    set to   [expr {$offset > 0 ? $fast_master : $slow_master}]
+    set cell ""
+    foreach inst [lreverse [delay_line $column]] {
+      if {[$inst getMaster] eq $from} {
+        set cell $inst
+        break
+      }
+    }
+    if {$cell eq ""} break
+    swap_master $cell $to
+    uplevel #0 $estimate
+    set previous $offset
+    set offset [column_offset $column $registers $insertion]
+    if {abs($previous - $offset) > 0.5} {
+      set step [expr {abs($previous - $offset)}]
+    }
+    if {$previous * $offset < 0} {
+      if {abs($previous) < abs($offset)} {
+        swap_master $cell $from
+        uplevel #0 $estimate
+        set offset [column_offset $column $registers $insertion]
+      }
+      break
+    }
+  }
+  set fast_count [llength [lmap inst [delay_line $column] {expr {[$inst getMaster] eq $fast_master ? $inst : [continue]}}]]
+  list $offset $fast_count [llength [delay_line $column]]
+}

@@ -6,8 +6,8 @@ read_db $::env(TOP_BUILD)/5_1_global_route.odb
 source flow/top/setup.tcl
 set reports $build/reports
 
-# Routing takes up to 6 threads, the supply mesh stays on M8 and M9.
-set_thread_count 6
+# Routing takes 8 threads, the supply mesh stays on M8 and M9.
+set_thread_count 8
 set_routing_layers -signal M1-M7 -clock M6-M7
 
 detailed_route \

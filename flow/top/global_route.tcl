@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_db $::env(TOP_BUILD)/4_3_cts_repair.odb
 source flow/top/corners.tcl
 source flow/top/parasitics.tcl
+source flow/top/clock.tcl
 read_sdc $::env(TOP_SDC)
 set_dont_use $dont_use_cells
 set reports $build/reports
@@ -34,6 +35,31 @@ estimate_parasitics -global_routing
 report_corner_slacks "at global route"
 
 # ----------------------------------------------------------------------------
+# Delay lines on the routed estimate
+# ----------------------------------------------------------------------------
+
+# The tree stage sets the lines on placement estimates, which take every
+# clock wire as M5. The spine trees run on M6 and M7 above their leaves, so
+# the lines are set again here by flavour alone. A swap keeps the cell's
+# outline and pins, and the route stays valid.
+lassign [lane_columns] lanes column_x
+set port_groups [column_port_registers $column_x]
+set insertion [lane_insertion_ps $::env(LANE_CLOCK_REPORT) ss]
+for {set column 0} {$column < 4} {incr column} {
+  set before [column_offset $column [lindex $port_groups $column] $insertion]
+  lassign [trim_delay_line $column [lindex $port_groups $column] $insertion \
+    BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL {estimate_parasitics -global_routing}] offset fast count
+  utl::info FLW 51 [format "column %d: %d delay buffers, %d of them SLVT, port registers %+.1f ps from the lanes (%+.1f before)" \
+    $column $count $fast $offset $before]
+}
+
+# A swap marks its nets' parasitics stale, and only the placement estimate
+# clears that mark. Left set, it stopped the repair below with EST-0104.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+report_corner_slacks "at global route, lines set"
+
+# ----------------------------------------------------------------------------
 # Repair on the routed estimate
 # ----------------------------------------------------------------------------
 
@@ -54,6 +80,87 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 estimate_parasitics -global_routing
 report_corner_slacks "at global route, repaired"
 check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Column nets of the H-tree
+# ----------------------------------------------------------------------------
+
+# A column net ends on the lanes' clock pins, which the router takes as
+# register clock pins, so it routes the net as a leaf on the signal layers
+# (M2 to M5 at minimum width in top-r12). Its guides are written again: M6
+# along the spine's center line, M7 up and down to each lane clock pin, and
+# a via stack at every pin.
+set tech [ord::get_db_tech]
+set grid [$block getGCellGrid]
+set gcell [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+set layer_names {M1 M2 M3 M4 M5 M6 M7}
+
+proc snap {value} {
+  expr {($value / $::gcell) * $::gcell}
+}
+
+proc add_guide {net layer via x0 y0 x1 y1 {term 0}} {
+  set guide [odb::dbGuide_create $net [$::tech findLayer $layer] [$::tech findLayer $via] \
+    [odb::new_Rect $x0 $y0 [expr {$x1 + $::gcell}] [expr {$y1 + $::gcell}]] 0]
+  $guide setIsConnectedToTerm $term
+}
+
+# Guides from the pin's own layer up to top, in the pin's gcell
+proc add_stack {net iterm top} {
+  set box [$iterm getBBox]
+  set x [snap [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [snap [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set lowest 6
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set lowest [expr {min($lowest, [lsearch $::layer_names [[$shape getTechLayer] getName]])}]
+    }
+  }
+  set last [lsearch $::layer_names $top]
+  for {set index $lowest} {$index <= $last} {incr index} {
+    set layer [lindex $::layer_names $index]
+    set via [lindex $::layer_names [expr {min($index + 1, $last)}]]
+    add_guide $net $layer $via $x $y $x $y [expr {$index == $lowest}]
+  }
+  list $x $y
+}
+
+for {set column 0} {$column < 4} {incr column} {
+  set net [$block findNet htree_column${column}_net]
+  set driver [[$block findInst htree_column$column] findITerm Y]
+  set box [$driver getBBox]
+  set center_y [snap [expr {([$box yMin] + [$box yMax]) / 2}]]
+  $net clearGuides
+  set xs {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set y [snap [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lassign [add_stack $net $iterm [expr {$y == $center_y ? "M6" : "M7"}]] x y
+    lappend xs $x
+    if {$y != $center_y} {
+      add_guide $net M7 M7 $x [expr {min($y, $center_y)}] $x [expr {max($y, $center_y)}]
+      add_guide $net M6 M7 $x $center_y $x $center_y
+    }
+  }
+  add_guide $net M6 M6 [tcl::mathfunc::min {*}$xs] $center_y [tcl::mathfunc::max {*}$xs] $center_y
+}
+
+# Guide length of every H-tree net by layer
+set layers_report [open $reports/5_1_htree_layers.txt w]
+puts $layers_report [format "%-22s %s" net [join [lmap name $layer_names {format %8s $name}]]]
+foreach net [$block getNets] {
+  if {![regexp {^htree_(trunk|root|arm\d|quarter\d|column\d)_net$} [$net getName]]} continue
+  set length [dict create]
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    dict incr length [[$guide getLayer] getName] [expr {max([$box dx], [$box dy]) - $gcell}]
+  }
+  puts $layers_report [format "%-22s %s" [$net getName] [join [lmap name $layer_names {
+    format %8.1f [expr {[dict exists $length $name] ? double([dict get $length $name]) / $dbu : 0.0}]
+  }]]]
+}
+close $layers_report
+puts [exec cat $reports/5_1_htree_layers.txt]
 
 # ----------------------------------------------------------------------------
 # Spine tracks

@@ -25,9 +25,12 @@ proc um {value} {
 
 set tree_buffer      BUFx16f_ASAP7_75t_L
 set delay_buffer     BUFx2_ASAP7_75t_L
+set fast_delay       BUFx2_ASAP7_75t_SL
 set spine_buffer     BUFx12_ASAP7_75t_L
 set cluster_size     20
-set cluster_diameter 25
+set cluster_diameter 12
+set max_leaf_span    30
+set late_leaf        20
 set first_delays     8
 set tune_passes      6
 set lane_report      $::env(LANE_CLOCK_REPORT)
@@ -217,8 +220,12 @@ for {set column 0} {$column < 4} {incr column} {
 # forbids an even multiple of the minimum width on M4 to M7 (rules M4.W.3
 # to M7.W.3), so M6 and M7 are three times as wide, and M4 and M5, where
 # the nets only drop to the lane clock pins, keep their minimum width.
+# A wire wider than 0.033 um on M6 or M7 needs 0.072 um to its neighbours
+# (the layers' spacing tables). At 0.064 the router put the spine tree's
+# root net two tracks from htree_quarter1_net, and sign-off found the gap
+# short at (734.23, 142.02) um in top-r12.
 create_ndr -name htree -width {M4 0.024 M5 0.024 M6 0.096 M7 0.096} \
-  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+  -spacing {M4 0.048 M5 0.048 M6 0.072 M7 0.072}
 foreach net $tree_nets {
   assign_ndr -ndr htree -net [$net getName]
 }
@@ -246,50 +253,214 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $cluster_diameter \
   -balance_levels
 
+# ----------------------------------------------------------------------------
+# Leaves
+# ----------------------------------------------------------------------------
+
+set spine_master [[ord::get_db] findMaster $spine_buffer]
+set leaf_count 0
+
+# A leaf buffer beside the given sinks, fed by the net that feeds parent
+proc add_leaf {parent column sinks} {
+  set block [ord::get_db_block]
+  set name leaf_extra${::leaf_count}_htree_tap$column
+  incr ::leaf_count
+  set inst [odb::dbInst_create $block $::spine_master clkbuf_$name]
+  set net  [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$inst findITerm $::buffer_in] connect $parent
+  [$inst findITerm $::buffer_out] connect $net
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $inst setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Kind of a spine tree net (a branch if it drives clock buffers, else a
+# leaf) and its flop clock pins
+proc leaf_sinks {net} {
+  set sinks {}
+  set kind leaf
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend sinks $iterm
+    } elseif {[string match clkbuf_* [$inst getName]]} {
+      set kind branch
+    }
+  }
+  list $kind $sinks
+}
+
+proc span {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}
+}
+
+# The tree builder hangs a cluster of one flop on the branch above the
+# leaves, where it is clocked a whole level early. In top-r13
+# u_header_stage6.out_valid_reg came 36.7 ps before its column's mean at
+# SS and set the top's earliest arrival. Each such flop joins the nearest
+# leaf of its column that stays within max_leaf_span, or else gets a leaf
+# buffer of its own on that branch.
+set clock_nets [lmap net [$block getNets] {expr {[string match clknet_*_htree_tap* [$net getName]] ? $net : [continue]}}]
+set leaves [dict create]
+set stray {}
+foreach net $clock_nets {
+  lassign [leaf_sinks $net] kind sinks
+  regexp {htree_tap(\d)$} [$net getName] -> column
+  if {$kind eq "leaf" && [llength $sinks]} {
+    dict lappend leaves $column $net
+  } elseif {$kind eq "branch"} {
+    lappend stray {*}[lmap iterm $sinks {list $net $column $iterm}]
+  }
+}
+foreach entry $stray {
+  lassign $entry branch column iterm
+  lassign [$iterm getAvgXY] found x y
+  set ranked {}
+  foreach net [dict get $leaves $column] {
+    set driver [[[$net getFirstOutput] getInst] getBBox]
+    lappend ranked [list [expr {abs([$driver xMin] - $x) + abs([$driver yMin] - $y)}] $net]
+  }
+  set target ""
+  foreach candidate [lsort -real -index 0 $ranked] {
+    set net [lindex $candidate 1]
+    if {[span [concat [lindex [leaf_sinks $net] 1] [list $iterm]]] <= $max_leaf_span} {
+      set target $net
+      break
+    }
+  }
+  if {$target ne ""} {
+    $iterm disconnect
+    $iterm connect $target
+  } else {
+    set target [add_leaf $branch $column [list $iterm]]
+  }
+  utl::info FLW 46 "[[$iterm getInst] getName] taken off branch [$branch getName] onto leaf [$target getName]"
+}
+
+# The clustering bounds a leaf's diameter only loosely, and a BUFx12 for
+# 20 flops along 90 um of the spine gave 72 ps of slew at TT (top-r12). A
+# leaf whose flops span more than max_leaf_span is split in two by x, and
+# the far half gets a twin of the leaf buffer.
+foreach round {1 2} {
+  foreach net [lmap net [$block getNets] {expr {[string match clknet_*_htree_tap* [$net getName]] ? $net : [continue]}}] {
+    lassign [leaf_sinks $net] kind sinks
+    if {$kind ne "leaf" || [llength $sinks] < 2 || [span $sinks] <= $max_leaf_span} continue
+    regexp {htree_tap(\d)$} [$net getName] -> column
+    set driver [[$net getFirstOutput] getInst]
+    set parent [[$driver findITerm $buffer_in] getNet]
+    set sorted [lsort -command {apply {{a b} {
+      expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+    }}} $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set before [span $sinks]
+    set twin [add_leaf $parent $column [lrange $sorted $half end]]
+    set xs {}
+    set ys {}
+    foreach iterm [lrange $sorted 0 $half-1] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    $driver setLocation [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+    utl::info FLW 48 [format "%s split, %.1f um across, into %s and %s" [$net getName] $before \
+      [$net getName] [$twin getName]]
+  }
+}
+
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
+
+# A leaf far from the rest of its column hangs on a long branch wire. The
+# flops of u_result_stage4 at the east end of column 3 were the top's
+# latest in top-r13, 26.1 ps after the column's mean at SS. A leaf later
+# than late_leaf gets a branch buffer of its own beside the one that fed
+# it, so that the long wire no longer loads the whole branch.
+set port_groups [column_port_registers $column_x]
+set moved 0
+for {set column 0} {$column < 4} {incr column} {
+  set times [lmap inst [lindex $port_groups $column] {arrival_at [get_pins [$inst getName]/CLK] ss}]
+  set column_mean [mean $times]
+  foreach net [lmap net [$block getNets] {expr {[string match clknet_*_htree_tap$column [$net getName]] ? $net : [continue]}}] {
+    lassign [leaf_sinks $net] kind sinks
+    if {$kind ne "leaf" || ![llength $sinks]} continue
+    set late [expr {[mean [lmap iterm $sinks {arrival_at [get_pins [[$iterm getInst] getName]/CLK] ss}]] - $column_mean}]
+    if {$late <= $late_leaf} continue
+    set input [[[$net getFirstOutput] getInst] findITerm $buffer_in]
+    set branch [$input getNet]
+    set upper [[$branch getFirstOutput] getInst]
+    if {![string match clkbuf_* [$upper getName]]} continue
+    set grand [[$upper findITerm $buffer_in] getNet]
+    set name branch_extra${moved}_htree_tap$column
+    set inst [odb::dbInst_create $block $spine_master clkbuf_$name]
+    set feed [odb::dbNet_create $block clknet_$name]
+    $feed setSigType CLOCK
+    [$inst findITerm $buffer_in] connect $grand
+    [$inst findITerm $buffer_out] connect $feed
+    $input disconnect
+    $input connect $feed
+    set box [$upper getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    incr moved
+    utl::info FLW 49 [format "%s %.1f ps after column %d, fed by %s beside %s" [$net getName] $late $column \
+      [$inst getName] [$upper getName]]
+  }
+}
+if {$moved} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Delay lines against the lanes
 # ----------------------------------------------------------------------------
 
-# The lane's flops are clocked its own insertion after its clock pin. Each
-# column's chain is lengthened or shortened by whole buffers until the
-# column's top flops have the mean arrival of its lanes' flops.
+# The lane's flops are clocked its own insertion after its clock pin. The
+# port budgets count from the mean arrival at the port registers, which
+# make up four fifths of the top's flops, so each column's chain is set
+# until its port registers have the mean arrival of its lanes' flops.
+# Whole buffers leave the column late by less than one of them, and the
+# rest is taken off by swapping buffers of the line to SLVT.
 set insertion [lane_insertion_ps $lane_report ss]
 utl::info FLW 44 "lane flop insertion at SS $insertion ps ($lane_report)"
-
-proc column_error {column} {
-  set lane_times {}
-  foreach index [list $column [expr {7 - $column}]] {
-    lappend lane_times [arrival_at [get_pins u_lane$index/clk] ss]
-  }
-  set target [expr {[mean $lane_times] + $::insertion}]
-  set flop_times {}
-  foreach inst [lindex $::groups $column] {
-    lappend flop_times [arrival_at [get_pins [$inst getName]/CLK] ss]
-  }
-  list [expr {[mean $flop_times] - $target}] $target
-}
 
 for {set pass 0} {$pass < $tune_passes} {incr pass} {
   set changed 0
   for {set column 0} {$column < 4} {incr column} {
-    lassign [column_error $column] error target
+    set offset [column_offset $column [lindex $port_groups $column] $insertion]
     set line [dict get $delay_lines $column]
     set stage [expr {[arrival_at [get_pins [[lindex $line 0] getName]/Y] ss] - \
                      [arrival_at [get_pins [[lindex $line 1] getName]/Y] ss]}]
-    utl::info FLW 45 [format "pass %d column %d: %d delay buffers, %.1f ps a stage, error %+.1f ps against %.1f ps" \
-      $pass $column [llength $line] $stage $error $target]
-    if {$error < -0.6 * $stage} {
-      set count [expr {int(round(-$error / $stage))}]
+    utl::info FLW 45 [format "pass %d column %d: %d delay buffers, %.1f ps a stage, port registers %+.1f ps from the lanes" \
+      $pass $column [llength $line] $stage $offset]
+    if {$offset < -2.0} {
+      set count [expr {int(ceil(-$offset / $stage))}]
       for {set step 0} {$step < $count} {incr step} {
         add_delay $column
       }
       set changed 1
-    } elseif {$error > 0.6 * $stage && [llength $line] > 2} {
-      set count [expr {min(int(round($error / $stage)), [llength $line] - 2)}]
+    } elseif {$offset > $stage && [llength $line] > 2} {
+      set count [expr {min(int(floor($offset / $stage)), [llength $line] - 2)}]
       for {set step 0} {$step < $count} {incr step} {
         remove_delay $column
       }
@@ -299,6 +470,13 @@ for {set pass 0} {$pass < $tune_passes} {incr pass} {
   if {!$changed} break
   detailed_placement
   estimate_parasitics -placement
+}
+
+for {set column 0} {$column < 4} {incr column} {
+  lassign [trim_delay_line $column [lindex $port_groups $column] $insertion \
+    $delay_buffer $fast_delay {estimate_parasitics -placement}] offset fast count
+  utl::info FLW 47 [format "column %d: %d delay buffers, %d of them SLVT, port registers %+.1f ps from the lanes" \
+    $column $count $fast $offset]
 }
 
 # The tree is frozen for repair, after its cells have their supply.
@@ -331,9 +509,10 @@ foreach index [lsort -integer [dict keys $lanes]] {
   puts $out [format "tap u_lane%d/clk %8.1f ps" $index [arrival_at [get_pins u_lane$index/clk] ss]]
 }
 for {set column 0} {$column < 4} {incr column} {
-  lassign [column_error $column] error target
-  puts $out [format "column %d delay buffers %d, top flop mean less lane flop mean %+.1f ps" $column \
-    [llength [dict get $delay_lines $column]] $error]
+  set line [delay_line $column]
+  set fast [llength [lmap inst $line {expr {[[$inst getMaster] getName] eq $fast_delay ? $inst : [continue]}}]]
+  puts $out [format "column %d delay buffers %d (%d SLVT), port register mean less lane flop mean %+.1f ps" $column \
+    [llength $line] $fast [column_offset $column [lindex $port_groups $column] $insertion]]
 }
 close $out
 puts [exec cat $reports/4_2_htree.txt]

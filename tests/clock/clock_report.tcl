@@ -28,6 +28,13 @@ if {[design_is_routed]} {
   write_spef $reports/clock_report_$corner.spef
   read_spef $reports/clock_report_$corner.spef
   set parasitics "extracted"
+} elseif {[llength [[[ord::get_db_block] findNet htree_trunk_net] getGuides]]} {
+  # A globally routed database: the router takes its guides back, with no
+  # net to route, and estimates from them.
+  global_route -start_incremental
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set parasitics "global route estimate"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"
@@ -104,11 +111,15 @@ verdict [expr {$tap_max - $tap_min <= $tap_limit}] tap_spread \
 # ----------------------------------------------------------------------------
 
 set top_times {}
+set top_slews {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lappend top_times [arrival_at [get_pins [$inst getName]/CLK] $corner]
+    lappend top_slews [list [get_property [get_pins [$inst getName]/CLK] slew_max] [[[$inst findITerm CLK] getNet] getName]]
   }
 }
+lassign [lindex [lsort -real -index 0 $top_slews] end] slew_worst slew_net
+puts [format "  top flop clock pins: slew up to %.1f ps (%s)" $slew_worst $slew_net]
 set top_min  [tcl::mathfunc::min {*}$top_times]
 set top_max  [tcl::mathfunc::max {*}$top_times]
 set top_mean [mean $top_times]
