@@ -245,14 +245,15 @@ lane-gds: $(LANE_GDS)
 # routed lane, in one session each, and stamped as a set. The final netlist
 # and the SPEF come from the last routing stage, the SDC is the lane's own.
 $(LANE_STAMPS)/views.sha: stamp-always
-	$(call lane_stamp,flow/lane/abstract.tcl flow/lane/timing_model.tcl flow/common/liberty_buses.tcl \
-	  flow/common/open.tcl flow/common/kit.tcl $(LANE_SDC_ALL))
+	$(call lane_stamp,flow/lane/abstract.tcl flow/lane/timing_model.tcl flow/lane/clock_routed.tcl \
+	  flow/common/liberty_buses.tcl flow/common/open.tcl flow/common/session.tcl flow/common/kit.tcl $(LANE_SDC_ALL))
 
 $(LANE_STAMPS)/views.done: $(LANE_BUILD)/6_final.odb $(LANE_STAMPS)/views.sha
 	$(call lane_run,$(LANE_ENV) $(OPENROAD) flow/lane/abstract.tcl,abstract)
 	$(call lane_run,$(LANE_ENV) LANE_CORNER=ss $(OPENROAD) flow/lane/timing_model.tcl,timing_model_ss)
 	$(call lane_run,$(LANE_ENV) LANE_CORNER=tt $(OPENROAD) flow/lane/timing_model.tcl,timing_model_tt)
 	$(call lane_run,$(LANE_ENV) LANE_CORNER=ff $(OPENROAD) flow/lane/timing_model.tcl,timing_model_ff)
+	$(call lane_run,$(LANE_ENV) $(OPENROAD) flow/lane/clock_routed.tcl,clock_routed)
 	@cp $(LANE_SDC) $(LANE_BUILD)/pcl_lane.sdc
 	@touch $@
 

@@ -296,7 +296,11 @@ AP, PP, final      posted into the lane's pending register;    at the first cycl
 =================  ==========================================  =================================================
 
 A macro's read data is registered at its end of the lane before it returns
-to the command, two edges after the macro takes the read address.
+to the command, two edges after the macro takes the read address. Each group
+of tables (each address tree, each port field, each map, the final banks, and
+the AP and PP tables) reads with its own copy of the command's index, loaded
+with the head of the ring buffer when the command names that group, so that
+no single register drives the read selects across the lane.
 
 Each lane has one pending register, which holds one macro write (macro,
 address, 128-bit word). A command for a lane waits at the head of that lane's

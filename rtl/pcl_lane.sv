@@ -127,7 +127,14 @@ module pcl_lane #(
   logic [9:0]   write_index;
   logic [63:0]  write_data;
   logic         read_load;
-  logic [9:0]   read_index;
+  logic [9:0]   read_index_src_addr;
+  logic [9:0]   read_index_dst_addr;
+  logic [9:0]   read_index_src_port;
+  logic [9:0]   read_index_dst_port;
+  logic [9:0]   read_index_proto;
+  logic [9:0]   read_index_tag;
+  logic [9:0]   read_index_west;
+  logic [9:0]   read_index_east;
   logic [31:0]  src_node_word;
   logic [31:0]  dst_node_word;
   logic [15:0]  src_bound_word;
@@ -162,64 +169,71 @@ module pcl_lane #(
   assign final_busy  = lookup_valid[15];
 
   pcl_lane_ring u_ring (
-    .clk               (clk),
-    .lane_rst_n        (lane_rst_n),
-    .ring_in_valid     (ring_in_valid),
-    .ring_in_ready     (ring_in_ready),
-    .ring_in_op        (ring_in_op),
-    .ring_in_bcast     (ring_in_bcast),
-    .ring_in_hop       (ring_in_hop),
-    .ring_in_table     (ring_in_table),
-    .ring_in_index     (ring_in_index),
-    .ring_in_tag       (ring_in_tag),
-    .ring_in_status    (ring_in_status),
-    .ring_in_data      (ring_in_data),
-    .ring_in_reserved  (ring_in_reserved),
-    .ring_out_valid    (ring_out_valid),
-    .ring_out_ready    (ring_out_ready),
-    .ring_out_op       (ring_out_op),
-    .ring_out_bcast    (ring_out_bcast),
-    .ring_out_hop      (ring_out_hop),
-    .ring_out_table    (ring_out_table),
-    .ring_out_index    (ring_out_index),
-    .ring_out_tag      (ring_out_tag),
-    .ring_out_status   (ring_out_status),
-    .ring_out_data     (ring_out_data),
-    .ring_out_reserved (ring_out_reserved),
-    .level6_busy       (level6_busy),
-    .level7_busy       (level7_busy),
-    .level8_busy       (level8_busy),
-    .pair_busy         (pair_busy),
-    .final_busy        (final_busy),
-    .write_select      (write_select),
-    .write_index       (write_index),
-    .write_data        (write_data),
-    .read_load         (read_load),
-    .read_index        (read_index),
-    .src_node_word     (src_node_word),
-    .dst_node_word     (dst_node_word),
-    .src_bound_word    (src_bound_word),
-    .dst_bound_word    (dst_bound_word),
-    .src_class_word    (src_class_word),
-    .dst_class_word    (dst_class_word),
-    .proto_map_word    (proto_map_word),
-    .tag_map_word      (tag_map_word),
-    .src_level_request (src_level_request),
-    .dst_level_request (dst_level_request),
-    .src_level6_word   (src_level6_word),
-    .src_level7_word   (src_level7_word),
-    .src_level8_word   (src_level8_word),
-    .dst_level6_word   (dst_level6_word),
-    .dst_level7_word   (dst_level7_word),
-    .dst_level8_word   (dst_level8_word),
-    .pending_target    (pending_target),
-    .pending_address   (pending_address),
-    .pending_word      (pending_word),
-    .macro_request     (macro_request),
-    .ap_read_data      (ap_read_data),
-    .pp_read_data      (pp_read_data),
-    .final0_read_data  (final0_read_data),
-    .final1_read_data  (final1_read_data)
+    .clk                 (clk),
+    .lane_rst_n          (lane_rst_n),
+    .ring_in_valid       (ring_in_valid),
+    .ring_in_ready       (ring_in_ready),
+    .ring_in_op          (ring_in_op),
+    .ring_in_bcast       (ring_in_bcast),
+    .ring_in_hop         (ring_in_hop),
+    .ring_in_table       (ring_in_table),
+    .ring_in_index       (ring_in_index),
+    .ring_in_tag         (ring_in_tag),
+    .ring_in_status      (ring_in_status),
+    .ring_in_data        (ring_in_data),
+    .ring_in_reserved    (ring_in_reserved),
+    .ring_out_valid      (ring_out_valid),
+    .ring_out_ready      (ring_out_ready),
+    .ring_out_op         (ring_out_op),
+    .ring_out_bcast      (ring_out_bcast),
+    .ring_out_hop        (ring_out_hop),
+    .ring_out_table      (ring_out_table),
+    .ring_out_index      (ring_out_index),
+    .ring_out_tag        (ring_out_tag),
+    .ring_out_status     (ring_out_status),
+    .ring_out_data       (ring_out_data),
+    .ring_out_reserved   (ring_out_reserved),
+    .level6_busy         (level6_busy),
+    .level7_busy         (level7_busy),
+    .level8_busy         (level8_busy),
+    .pair_busy           (pair_busy),
+    .final_busy          (final_busy),
+    .write_select        (write_select),
+    .write_index         (write_index),
+    .write_data          (write_data),
+    .read_load           (read_load),
+    .read_index_src_addr (read_index_src_addr),
+    .read_index_dst_addr (read_index_dst_addr),
+    .read_index_src_port (read_index_src_port),
+    .read_index_dst_port (read_index_dst_port),
+    .read_index_proto    (read_index_proto),
+    .read_index_tag      (read_index_tag),
+    .read_index_west     (read_index_west),
+    .read_index_east     (read_index_east),
+    .src_node_word       (src_node_word),
+    .dst_node_word       (dst_node_word),
+    .src_bound_word      (src_bound_word),
+    .dst_bound_word      (dst_bound_word),
+    .src_class_word      (src_class_word),
+    .dst_class_word      (dst_class_word),
+    .proto_map_word      (proto_map_word),
+    .tag_map_word        (tag_map_word),
+    .src_level_request   (src_level_request),
+    .dst_level_request   (dst_level_request),
+    .src_level6_word     (src_level6_word),
+    .src_level7_word     (src_level7_word),
+    .src_level8_word     (src_level8_word),
+    .dst_level6_word     (dst_level6_word),
+    .dst_level7_word     (dst_level7_word),
+    .dst_level8_word     (dst_level8_word),
+    .pending_target      (pending_target),
+    .pending_address     (pending_address),
+    .pending_word        (pending_word),
+    .macro_request       (macro_request),
+    .ap_read_data        (ap_read_data),
+    .pp_read_data        (pp_read_data),
+    .final0_read_data    (final0_read_data),
+    .final1_read_data    (final1_read_data)
   );
 
   // ==========================================================================
@@ -245,7 +259,7 @@ module pcl_lane #(
     .write_index   (write_index),
     .write_data    (write_data),
     .read_load     (read_load),
-    .read_index    (read_index),
+    .read_index    (read_index_src_addr),
     .level_request (src_level_request),
     .node_word     (src_node_word),
     .level6_word   (src_level6_word),
@@ -265,7 +279,7 @@ module pcl_lane #(
     .write_index   (write_index),
     .write_data    (write_data),
     .read_load     (read_load),
-    .read_index    (read_index),
+    .read_index    (read_index_dst_addr),
     .level_request (dst_level_request),
     .node_word     (dst_node_word),
     .level6_word   (dst_level6_word),
@@ -285,7 +299,7 @@ module pcl_lane #(
     .write_index (write_index),
     .write_data  (write_data[15:0]),
     .read_load   (read_load),
-    .read_index  (read_index),
+    .read_index  (read_index_src_port),
     .bound_word  (src_bound_word),
     .class_word  (src_class_word)
   );
@@ -302,7 +316,7 @@ module pcl_lane #(
     .write_index (write_index),
     .write_data  (write_data[15:0]),
     .read_load   (read_load),
-    .read_index  (read_index),
+    .read_index  (read_index_dst_port),
     .bound_word  (dst_bound_word),
     .class_word  (dst_class_word)
   );
@@ -316,7 +330,7 @@ module pcl_lane #(
     .write_index (write_index),
     .write_data  (write_data),
     .read_load   (read_load),
-    .read_index  (read_index),
+    .read_index  (read_index_proto),
     .map_word    (proto_map_word)
   );
 
@@ -329,7 +343,7 @@ module pcl_lane #(
     .write_index (write_index),
     .write_data  (write_data),
     .read_load   (read_load),
-    .read_index  (read_index),
+    .read_index  (read_index_tag),
     .map_word    (tag_map_word)
   );
 
@@ -351,13 +365,13 @@ module pcl_lane #(
   assign ap_enable  = pair_busy | pending_target[0] | macro_request[0];
   assign ap_address = pair_busy         ? {src_addr_class, dst_addr_class[5:4]} :
                       pending_target[0] ? pending_address :
-                                          read_index[8:1];
+                                          read_index_east[8:1];
 
   assign pp_write   = pending_target[1] & ~pair_busy;
   assign pp_enable  = pair_busy | pending_target[1] | macro_request[1];
   assign pp_address = pair_busy         ? {src_port_class, dst_port_class} :
                       pending_target[1] ? pending_address :
-                                          read_index[7:0];
+                                          read_index_east[7:0];
 
   pcl_ram #(
     .WIDTH (128)
@@ -412,13 +426,13 @@ module pcl_lane #(
   assign final0_enable  = (final_busy & ~apc[7]) | pending_target[2] | macro_request[2];
   assign final0_address = final_busy        ? {apc[6:0], ppc[3]} :
                           pending_target[2] ? pending_address :
-                                              read_index[8:1];
+                                              read_index_west[8:1];
 
   assign final1_write   = pending_target[3] & ~final_busy;
   assign final1_enable  = (final_busy & apc[7]) | pending_target[3] | macro_request[3];
   assign final1_address = final_busy        ? {apc[6:0], ppc[3]} :
                           pending_target[3] ? pending_address :
-                                              read_index[8:1];
+                                              read_index_west[8:1];
 
   pcl_ram #(
     .WIDTH (128)

@@ -46,9 +46,16 @@ module pcl_lane_ring
   output logic [9:0]   write_index,
   output logic [63:0]  write_data,
 
-  // Flop table reads
+  // Table reads, one index copy for each table group
   output logic         read_load,
-  output logic [9:0]   read_index,
+  output logic [9:0]   read_index_src_addr,
+  output logic [9:0]   read_index_dst_addr,
+  output logic [9:0]   read_index_src_port,
+  output logic [9:0]   read_index_dst_port,
+  output logic [9:0]   read_index_proto,
+  output logic [9:0]   read_index_tag,
+  output logic [9:0]   read_index_west,
+  output logic [9:0]   read_index_east,
   input  logic [31:0]  src_node_word,
   input  logic [31:0]  dst_node_word,
   input  logic [15:0]  src_bound_word,
@@ -155,6 +162,52 @@ module pcl_lane_ring
       end
       skid_valid    <= skid_valid_next;
       ring_in_ready <= ~skid_valid_next;
+    end
+  end
+
+  // ==========================================================================
+  // Read index copies
+  // ==========================================================================
+
+  // Each table group keeps its own copy of the head's index, loaded with the
+  // head whenever the command names a table of that group, so it equals the
+  // head's index whenever that group is read. One register fanned out to
+  // every table's read select across the lane and missed setup at SS
+  // (ring_out_index[2]_reg to proto_map_word[50]_reg, -8.2 ps, lane-r17).
+  entry_t      head_next;
+  logic        head_load;
+  logic [3:0]  next_table;
+
+  assign head_next  = skid_valid ? skid : incoming;
+  assign head_load  = head_free & (skid_valid | in_fire);
+  assign next_table = head_next.table_number;
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      if (next_table == TABLE_SA_TREE) begin
+        read_index_src_addr <= head_next.index;
+      end
+      if (next_table == TABLE_DA_TREE) begin
+        read_index_dst_addr <= head_next.index;
+      end
+      if (next_table == TABLE_SP_BOUND || next_table == TABLE_SP_CLASS) begin
+        read_index_src_port <= head_next.index;
+      end
+      if (next_table == TABLE_DP_BOUND || next_table == TABLE_DP_CLASS) begin
+        read_index_dst_port <= head_next.index;
+      end
+      if (next_table == TABLE_PROTO_MAP) begin
+        read_index_proto <= head_next.index;
+      end
+      if (next_table == TABLE_TAG_MAP) begin
+        read_index_tag <= head_next.index;
+      end
+      if (next_table == TABLE_FINAL) begin
+        read_index_west <= head_next.index;
+      end
+      if (next_table == TABLE_AP || next_table == TABLE_PP) begin
+        read_index_east <= head_next.index;
+      end
     end
   end
 
@@ -426,9 +479,9 @@ module pcl_lane_ring
   assign macro_return = state == EXEC_MACRO_RETURN;
 
   // A 128-bit macro returns the half that index[0] names
-  assign ap_half     = head.index[0] ? ap_read_data[127:64] : ap_read_data[63:0];
-  assign final0_half = head.index[0] ? final0_read_data[127:64] : final0_read_data[63:0];
-  assign final1_half = head.index[0] ? final1_read_data[127:64] : final1_read_data[63:0];
+  assign ap_half     = read_index_east[0] ? ap_read_data[127:64] : ap_read_data[63:0];
+  assign final0_half = read_index_west[0] ? final0_read_data[127:64] : final0_read_data[63:0];
+  assign final1_half = read_index_west[0] ? final1_read_data[127:64] : final1_read_data[63:0];
 
   // Macro read data is registered at each end of the lane before it
   // crosses to the ring buffer, because the final banks stand about 180 um
@@ -469,8 +522,8 @@ module pcl_lane_ring
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (head_free && (skid_valid || in_fire)) begin
-      head <= skid_valid ? skid : incoming;
+    if (head_load) begin
+      head <= head_next;
     end else if (!head_free) begin
       if (data_return) begin
         head.data <= read_result;
@@ -499,6 +552,5 @@ module pcl_lane_ring
   assign ring_out_status   = head.status;
   assign ring_out_data     = head.data;
   assign ring_out_reserved = head.reserved;
-  assign read_index        = head.index;
 
 endmodule

@@ -30,11 +30,12 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# Nets that the repair makes or changes are estimated from placement, with
-# the clock on M5 as in the tree's stages
+# Parasitics come from the extracted layout alone. With placement estimates
+# loaded as well, the resizer timed every net that it touched on the
+# estimate, and a repair that met setup by 8.4 ps here missed it by 8.2 ps
+# in sign-off (run lane-r17). Nets that the repair adds have no parasitics
+# until the lane is extracted again after the ECO route.
 source $kit_dir/setRC.tcl
-set_wire_rc -clock -layer $lane_clock_layer
-estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $build/5_3_fill.spef
 }
@@ -78,13 +79,16 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------------
 
-# Only threshold flavours are swapped here. Their cells share one layout,
-# so every wire stays. Hold buffers and resized cells placed into the routed
-# lane left about 100 violations that the router did not clear in 20 rounds
-# (run lane-r16).
+# Setup is repaired by threshold flavour alone, since those cells share one
+# layout and every wire stays. Hold buffers are few here, because hold is
+# repaired on the final global route, and they are routed incrementally
+# into the filled lane by flow/lane/eco_route.tcl. An ECO that placed 317
+# of them left about 100 router violations (run lane-r16).
 set setup_margin 5
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint \
   -repair_tns 100 -max_utilization 75
+repair_timing -hold -hold_margin 0 -setup_margin $setup_margin \
+  -max_buffer_percent 0.5 -max_utilization 75
 
 report_corner_slacks "repaired"
 report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $reports/eco_setup_ss.txt
@@ -96,13 +100,22 @@ report_checks -path_delay min -scenes ff -group_path_count 20 -format end > $rep
 # Legalise the new cells only
 # ----------------------------------------------------------------------------
 
+# A new cell keeps one free site on each side, which leaves its neighbours'
+# pins their access. The 17 hold buffers of lane-r18 did not route clean
+# with it or without it, and the 11 of lane-r19 routed clean with it.
 set locked {}
+set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]} {
+  if {![dict exists $cells_before $name]} {
+    lappend added $name
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+if {[llength $added]} {
+  set_placement_padding -instances [get_cells $added] -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {

@@ -123,24 +123,37 @@ global_connect
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
+# Nets named in a router report lose their wires, so that they are routed
+# again
+proc unroute_violations {report} {
+  set handle [open $report]
+  set violations [read $handle]
+  close $handle
+  set names {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $violations] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$::block findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set names [$net getName] 1
+    }
+  }
+  return [dict size $names]
+}
+
 # Nets left with a violation by the first detailed route are routed again
 # too. In lane-r16 two shorts on one register file's write data stayed
 # through every round of that route.
-set handle [open $reports/detail_route_drc.rpt]
-set violations [read $handle]
-close $handle
-set rerouted 0
-foreach {- name} [regexp -all -inline {net:(\S+)} $violations] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
-  }
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
+puts "nets with violations routed again: [unroute_violations $reports/detail_route_drc.rpt]"
+
+proc count_violations {report} {
+  set handle [open $report]
+  set count [regexp -all {violation type:} [read $handle]]
+  close $handle
+  return $count
 }
-puts "nets with violations routed again: $rerouted"
 
 # The router's output is kept, because its error carries only the message
 # code and the pin is named in the text before it
@@ -177,6 +190,23 @@ for {set attempt 1} {[catch route message]} {incr attempt} {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+}
+
+# The router can also end with violations that it cannot clear in place:
+# in lane-r18 it kept 31, mostly shorts, on nets beside the new hold
+# buffers for all its rounds. Both nets of each violation are routed again,
+# a few times at most, and the stage fails if any violation is left.
+set violations [count_violations $reports/eco_route_drc.rpt]
+for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
+  puts "ECO route left $violations violations, round $round:\
+    [unroute_violations $reports/eco_route_drc.rpt] nets routed again"
+  if {[catch route message]} {
+    error "ECO route failed: $message"
+  }
+  set violations [count_violations $reports/eco_route_drc.rpt]
+}
+if {$violations > 0} {
+  error "ECO route left $violations violations (reports/eco_route_drc.rpt)"
 }
 set_thread_count 4
 

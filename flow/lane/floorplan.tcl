@@ -63,8 +63,9 @@ set core_area [expr {($placed_cell_area + $macro_area) / $lane_utilization}]
 # Height on the row and M4 grid, width on the site and M5 grid
 set row_grid   2.16
 set site_grid  0.432
-set core_height [snap_near [expr {sqrt($core_area / $lane_aspect)}] $row_grid]
-set core_width  [snap_near [expr {$core_area / $core_height}] $site_grid]
+set derived_height [snap_near [expr {sqrt($core_area / $lane_aspect)}] $row_grid]
+set derived_width  [snap_near [expr {$core_area / $derived_height}] $site_grid]
+lassign $lane_core_size core_width core_height
 
 set margin $lane_core_margin
 set die_width  [expr {$core_width + 2 * $margin}]
@@ -78,7 +79,10 @@ puts $derivation [format "%-28s %10.1f um2" "cells, expected placed" $placed_cel
 puts $derivation [format "%-28s %10.1f um2" "macros" $macro_area]
 puts $derivation [format "%-28s %10.3f" "utilization target" $lane_utilization]
 puts $derivation [format "%-28s %10.1f um2" "core, needed" $core_area]
-puts $derivation [format "%-28s %10.3f x %.3f um" "core" $core_width $core_height]
+puts $derivation [format "%-28s %10.3f x %.3f um" "core, derived" $derived_width $derived_height]
+puts $derivation [format "%-28s %10.3f x %.3f um" "core, fixed at RTL freeze" $core_width $core_height]
+puts $derivation [format "%-28s %10.3f" "utilization expected" \
+  [expr {($placed_cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $derivation [format "%-28s %10.3f x %.3f um" "die" $die_width $die_height]
 close $derivation
 

@@ -109,6 +109,25 @@ global_route \
   -allow_congestion \
   -verbose
 set overflow [report_overflow $reports/congestion.rpt]
+
+estimate_parasitics -global_routing
+report_corner_slacks "after the full route"
+
+# The full route moves wires that the repairs were judged on. In lane-r17
+# it left -34.7 ps of hold at FF that no later stage repaired, and in the
+# first try of lane-r18 it took setup at SS from -10.9 to -58.7 ps on the
+# read index's fanout across the lane. Setup and hold are repaired once
+# more on it, and only the nets that the repair changed are routed again.
+repair_timing -setup -setup_margin $lane_setup_margin -repair_tns 100 -max_utilization 75
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $lane_route_hold_margin -setup_margin $lane_setup_margin \
+  -max_buffer_percent 25 -max_utilization 75
+set_case_analysis 0 [get_ports scan_en]
+file delete -force $reports/congestion_hold.rpt
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_hold.rpt
+incr overflow [report_overflow $reports/congestion_hold.rpt]
 set handle [open $reports/global_route_overflow.txt w]
 puts $handle $overflow
 close $handle

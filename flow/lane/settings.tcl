@@ -17,6 +17,10 @@ set lane_area_growth     1.08
 # Width over height of the first estimate (184 x 102 um)
 set lane_aspect          [expr {184.0 / 102.0}]
 
+# Core of the outline fixed at RTL freeze (runs lane-r16 and top-r9). The
+# floorplan still derives the size that the netlist asks for and reports it.
+set lane_core_size       {197.856 108.000}
+
 # Empty margin between core and die for the edge pins. A multiple of
 # 2.16 um keeps rows, sites and M4 tracks on one grid.
 set lane_core_margin     2.16

@@ -21,17 +21,44 @@ set lane_clock_min_layer          M4
 set lane_clock_cluster_size       20
 set lane_clock_cluster_diameter   25
 
-# The macros are clocked early by this much (ps), so that the rest of their
-# 50 ps hold is padded at their inputs. The specification allows up to 40 ps.
-# From its feeding net to the macro pins, a macro's own buffer and wire
-# took 58 to 88 ps in runs lane-r7 and lane-r8.
+# A clock wire that would run round a macro for more than this (um) is
+# split, and its far sinks are fed from this far above the macro's halo
+set lane_clock_detour_limit       10.0
+set lane_clock_mouth_rise         1.0
+
+# Branches and leaves are balanced to within these (ps) of the flops' mean
+# at SS. A branch is fed again from a tree net in the window around the
+# arrival that it needs, unless its clock pin then exceeds the slew limit
+# (ps at SS), and an early leaf gets a delay buffer.
+set lane_branch_tolerance         8
+set lane_branch_window            20
+set lane_branch_reach             80
+set lane_branch_passes            6
+set lane_branch_slew_limit        45
+set lane_leaf_delay_tolerance     10
+set lane_leaf_delay_buffer        BUFx2_ASAP7_75t_L
+set lane_leaf_delay_passes        2
+
+# The macros are clocked early by this much (ps) at SS, and by the same
+# share of the flops' insertion at FF, so that the rest of their 50 ps hold
+# is padded at their inputs. The specification allows up to 40 ps.
 set lane_macro_clock_offset       25
 set lane_macro_clock_window       12
 set lane_macro_clock_buffer       BUFx12_ASAP7_75t_L
-set lane_macro_clock_buffer_delay 75
-set lane_macro_clock_reach        50
+set lane_macro_clock_clearance    1.0
+set lane_macro_clock_buffer_delay 90
+set lane_macro_clock_reach        80
 set lane_macro_clock_tolerance    8
 set lane_macro_clock_passes       6
+
+# Feed buffer sizes tried for each macro, the first while feeds are chosen
+set lane_macro_feed_buffers {
+  BUFx8_ASAP7_75t_L
+  BUFx4_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -43,6 +70,11 @@ set lane_macro_clock_passes       6
 # lane-r6). The scan enable's delay chain keeps the larger margin.
 set lane_setup_margin             10
 set lane_hold_margin              4
+
+# The last hold repair at global route keeps back what the detailed route
+# takes, 4.9 ps at FF in lane-r18, since hold buffers added after routing
+# did not route clean in this lane (lane-r18)
+set lane_route_hold_margin        10
 set lane_enable_hold_margin       10
 set lane_hold_share_limit         0.08
 

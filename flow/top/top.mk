@@ -185,7 +185,11 @@ top-image: $(TOP_BUILD)/3_3_place.odb
 # exist, else views written here from the lane after its tree.
 TOP_LANE_TREE_ODB    ?= $(TOP_LANE_BUILD)/4_3_cts_repair.odb
 TOP_LANE_TREE        := $(TOP_BUILD)/lane_tree
+ifeq ($(TOP_ROUTED_VIEWS),)
 TOP_LANE_CLOCK_REPORT ?= $(TOP_LANE_BUILD)/reports/cts_clock_corners.txt
+else
+TOP_LANE_CLOCK_REPORT ?= $(TOP_LANE_BUILD)/reports/routed_clock_corners.txt
+endif
 
 ifeq ($(TOP_ROUTED_VIEWS),)
 TOP_BACK_LIB_SS := $(TOP_LANE_TREE)/pcl_lane_ss.lib
