@@ -299,3 +299,120 @@ M2 and M3, and it was not routed in detail, so it was not kept. Holding the
 clock nets to M4 and M5 in global routing, or estimating them with the
 resistance of the layers that they take, comes first.
 
+
+9 Run lane-r18
+==============
+
+Lane-r18 keeps the RTL, floorplan and tree of lane-r17 and changes four
+stages. The macro grid adds M5 straps at 1.8 um over every macro and makes
+them supply pins, since the level-6 register file, 6 um wide, was crossed
+by one core strap of each net and fed each of its M4 rails through a single
+cut. Hold is repaired again after the full global route. The post-route
+ECO reads the extracted SPEF alone (runs/correlation.rst) and may add a
+few hold buffers. The ECO route removes the wires of every net in a router
+violation and routes again, and the stage fails if any violation is left.
+
+The full global route took setup at SS from -10.9 ps on the incremental
+routes to -58.7 ps, on the read index's fanout from
+``ring_out_index[0]_reg`` across the lane. That first try was stopped in
+detailed routing, and setup is now repaired on the full route as well.
+
+.. code-block:: text
+
+   slack after the full route
+     ss   setup WNS    -58.7 ps  TNS     -237.7 ps  hold WNS     -5.0 ps
+     ff   setup WNS    115.3 ps  TNS        0.0 ps  hold WNS    -19.3 ps
+   slack after repair at global route
+     ss   setup WNS      6.8 ps  TNS        0.0 ps  hold WNS     18.8 ps
+     ff   setup WNS    132.7 ps  TNS        0.0 ps  hold WNS      3.9 ps
+
+Detailed routing ended without a violation in 1,695 s. It left -12.5 ps
+of setup at SS and -1.0 ps of hold at FF. The ECO swapped 2 cells and
+added 17 hold buffers, which met both in its own session (+5.3 ps, +2.1 ps),
+and ``make lane-timing`` on the result gave the same figures. Its route did
+not end clean. The router stopped on a scan enable pin without access
+(DRT-1231) on a net that the patch did not touch, and after that net was
+routed again it kept 31 violations (19 shorts) for all its rounds. Three
+more rounds of routing the violating nets again, and a second try that
+gave each new cell a free site on each side, left 31 and 34. Lane-r18 was
+therefore not signed off, and its later stages were overwritten by a
+make run on the newer RTL.
+
+10 Run lane-r19
+===============
+
+Lane-r19 takes the RTL change of the read index (specification, section
+3.4) and a new clock tree, on top of the stages of lane-r18. Each table
+group has its own copy of the head's index, so no register drives the read
+selects across the lane. Synthesis gives 30,023 cells (1,961 more than
+lane-r17), and the outline fixed at RTL freeze is kept by the floorplan,
+which now only reports the size that the netlist asks for (196.560 x
+110.160 um). The placed lane measures 53.50% utilization.
+
+The tree stage copies a clock gate for each macro side that its flops
+stand on (22 copies), feeds sinks beyond a macro from a buffer above it
+(18 buffers for 82 sinks), feeds 61 branches again from the tree net that
+brings their flops nearest the mean, and gives every macro a clock buffer
+beside its pins on a short leaf net, fed from a buffer beside the tree.
+The global router holds only branch nets to M4 and M5, and a net with a
+register's clock pin counts as a leaf, which it routes on the signal
+layers. Long clock wires are therefore branch nets, and leaf nets short.
+
+.. code-block:: text
+
+   slack at global route
+     ss   setup WNS   -284.0 ps  TNS    -1016.0 ps  hold WNS     12.8 ps
+     ff   setup WNS     90.1 ps  TNS        0.0 ps  hold WNS     -2.0 ps
+   slack after the full route
+     ss   setup WNS      5.4 ps  TNS        0.0 ps  hold WNS     17.6 ps
+     ff   setup WNS    142.0 ps  TNS        0.0 ps  hold WNS      1.3 ps
+   slack after repair at global route
+     ss   setup WNS     10.6 ps  TNS        0.0 ps  hold WNS     18.7 ps
+     ff   setup WNS    144.3 ps  TNS        0.0 ps  hold WNS      3.9 ps
+
+The full route no longer costs setup. The clock figures at global route,
+from ``tests/clock/lane_tree.tcl`` on the global-route estimate, compare
+with lane-r17's below.
+
+====================================  ==============  ==============
+Figure (global route, after repair)   lane-r17        lane-r19
+====================================  ==============  ==============
+Clock pins over 60 ps at TT           90 of 8,011     0 of 8,111
+Worst clock pin slew, TT              276.4 ps        44.0 ps
+Flop spread, SS                       74.4 ps         42.6 ps
+Flop spread, FF                       58.6 ps         31.6 ps
+Macros early, SS (each)               -44.5 to 47.7   24.8 to 36.8 ps
+Macros early, FF (each)               -68.7 to 21.1   16.6 to 24.0 ps
+Hold buffers                          6.44%           5.12%
+====================================  ==============  ==============
+
+Detailed routing ended without a violation in 1,513 s, with +14.5 ps of
+setup at SS and -5.4 ps of hold at FF, all on scan links into SI pins
+(``u_ring.west_macro_word[19]_reg/SI`` worst). The global route had left
++3.9 ps there, so the detailed route took 9.3 ps of hold from the scan
+links. The ECO added 11 hold buffers.
+The ECO route ended without a violation, and ``make lane-timing`` gave
++14.8 ps of setup at SS and 0.0 ps of hold at FF.
+
+The full sign-off run of lane-r19 passed 23 checks and failed five, as
+below. Every clock pin met 60 ps of slew at TT, and setup met at SS, so the
+pending rows for those two no longer matched a failure.
+
+===========  =================================================================
+Check        lane-r19 sign-off
+===========  =================================================================
+slack        hold -0.007 ps at FF, one scan link (``u_src_port.bound[865]_reg/SI``)
+electrical   slew up to 400 ps on the SE pins of 22 copied clock gates, limit 320 ps
+grid         the macros' own straps and their pins formed islands apart from the
+             core grid, so VDD and VSS were not in one piece
+ir           not measured, since the grid was not in one piece
+record       setup slack and synthesis cell count changed from the recorded run
+clocks       passed, apart from the stale pending row
+===========  =================================================================
+
+Routed, the lane's flops spread over 45.1 ps at SS and 33.4 ps at FF (71.2
+and 62.5 ps in lane-r17), and the macros run 28.3 ps early at SS and
+19.0 ps at FF (``flow/lane/clock_routed.tcl``). Lane-r20 takes three fixes
+from these. The core M5 straps run at 2.7 um over the whole lane in place
+of a macro grid of straps, the enable nets are repaired with the scan
+enable's case taken off, and the ECO keeps a hold margin of 2 ps.

@@ -427,7 +427,7 @@ foreach inst [$block getInsts] {
   foreach net $nets {
     dict set excluded [$net getName] 1
   }
-  dict set branches $name [list $input $flops $excluded {*}[center_of_box [$inst getBBox]]]
+  dict set branches $name [list $input $flops $excluded {*}[center_of_box [$inst getBBox]] $output]
   dict set branch_feeds $name [$input getNet]
 }
 
@@ -437,7 +437,11 @@ for {set pass 0} {$pass < $lane_branch_passes} {incr pass} {
   set candidates [tree_candidates $clock_net]
   set errors {}
   dict for {name branch} $branches {
-    dict set errors $name [expr {[mean_arrival [lindex $branch 1] ss] - $mean}]
+    set arrival [mean_arrival [lindex $branch 1] ss]
+    if {$arrival eq ""} {
+      error "cts: no clock arrival at the flops of branch $name"
+    }
+    dict set errors $name [expr {$arrival - $mean}]
   }
 
   set moved 0
@@ -462,6 +466,13 @@ for {set pass 0} {$pass < $lane_branch_passes} {incr pass} {
       if {$feed_driver eq "NULL"} continue
       set feed_time [arrival_at [get_pins [[$feed_driver getInst] getName]/[[$feed_driver getMTerm] getName]] ss]
     }
+    # Feeds move within a pass, so the nets below the branch are taken as
+    # they stand now. With the set from before the passes, two branches
+    # were fed from each other's subtree and closed a loop (lane-r20).
+    set excluded {}
+    foreach net [lindex [tree_below [lindex $branch 5]] 1] {
+      dict set excluded [$net getName] 1
+    }
     set allowed {}
     foreach candidate $candidates {
       set net [lindex $candidate 0]
@@ -484,7 +495,8 @@ set moved 0
 dict for {name branch} $branches {
   set input [lindex $branch 0]
   lassign [dict get $branch_best $name] best_net error
-  if {[$input getNet] ne $best_net} {
+  set below [lmap net [lindex [tree_below [lindex $branch 5]] 1] {$net getName}]
+  if {[$input getNet] ne $best_net && [$best_net getName] ni $below} {
     $input disconnect
     $input connect $best_net
   }

@@ -87,7 +87,8 @@ foreach net [$block getNets] {
 set setup_margin 5
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint \
   -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 0 -setup_margin $setup_margin \
+# A margin of 0 left one scan link at -0.007 ps in sign-off (lane-r19)
+repair_timing -hold -hold_margin 2 -setup_margin $setup_margin \
   -max_buffer_percent 0.5 -max_utilization 75
 
 report_corner_slacks "repaired"

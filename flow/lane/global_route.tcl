@@ -76,7 +76,12 @@ report_corner_slacks "at global route"
 # The margins leave room for the final full route, after which nothing is
 # repaired: in lane-r16 a BUFx3 that drove 100 um of wire across the lane
 # reached 457 ps at SS against the 320 ps limit.
+# The scan enable is constant in the functional constraints, so its nets
+# are repaired with the case taken off. Clock gates copied to a macro's far
+# side hung on one enable net and read 400 ps of slew on SE (run lane-r19).
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
