@@ -1771,6 +1771,7 @@ package pcl_bench_pkg;
       wait_response(id);
       $display("FIGURE busy_lane_write_chain_cycles %0d", cycle - response_taken[first]);
       flop_rewrite();
+      flop_reads_behind_posted();
       read_back(16);
     endtask
 
@@ -1848,6 +1849,100 @@ package pcl_bench_pkg;
       end
       $display("INFO port intervals reached by lookups: %0d of %0d", reached, 2 * LANES * (PORT_BOUNDARIES + 1));
       tick(6 * (PORT_BOUNDARIES + 1));
+      stop_headers();
+    endtask
+
+    // ========================================================================
+    // Flop-table reads behind a posted write
+    // ========================================================================
+
+    function logic [127:0] distinct_value(int table_id, int entry, logic [127:0] taken [$]);
+      logic [127:0] value;
+      for (int tries = 0; tries < 64; tries++) begin
+        value = random_value(table_id, entry, 0) & entry_mask(table_id, entry);
+        if (!(value inside {taken})) return value;
+      end
+      fail($sformatf("bench: no distinct value for table %0d entry %0d", table_id, entry));
+      return value;
+    endfunction
+
+    // One command pair, a posted write that leaves the lane's pending
+    // register full and a flop-table read right behind it. The write puts
+    // back the word that the entry holds, so lookups see no change.
+    task read_behind_posted(int lane, int table_id, int index, int pp_entry, output longint latency);
+      int id;
+      void'(send_write(PP, pp_entry, model[lane].pp[pp_entry], lane, 0));
+      id = send_read(table_id, index, lane);
+      wait_response(id);
+      latency = response_latency[id];
+    endtask
+
+    // Every flop table is read at an even and an odd index in every lane,
+    // with each read held at the head of the lane's buffer behind a full
+    // pending register. The held read must still use its own index, so the
+    // entries around it are first written to distinct values. Headers run
+    // at 90% so that the pending register waits a few cycles for an idle
+    // slot at the crossproduct stage.
+    task flop_reads_behind_posted();
+      int           first [8];
+      int           low;
+      int           high;
+      int           pp_entry;
+      int           reads;
+      int           waited;
+      longint       latency;
+      longint       idle_latency;
+      logic [127:0] window [$];
+      logic [127:0] value;
+      stop_headers();
+      wait_settled();
+
+      // windows of four entries around an even index
+      for (int table_id = SA_TREE; table_id <= TAG_MAP; table_id++) begin
+        low   = table_id <= DA_TREE ? 1 : 0;
+        high  = table_id <= DA_TREE ? 31 : table_entries(table_id) - 1;
+        first[table_id] = 2 * rng.between((low + 1) / 2, (high - 1) / 2);
+        window.delete();
+        for (int entry = first[table_id] - 1; entry <= first[table_id] + 2; entry++) begin
+          if (entry < low || entry > high) continue;
+          value = distinct_value(table_id, entry, window);
+          window.push_back(value);
+          broadcast_entry(table_id, entry, value);
+        end
+      end
+      wait_settled();
+
+      // the same pairs on idle lanes give the latency of a read that does
+      // not wait
+      idle_latency = 0;
+      for (int table_id = SA_TREE; table_id <= TAG_MAP; table_id++) begin
+        pp_entry = reachable_entry(PP);
+        read_behind_posted(rng.below(LANES), table_id, first[table_id] + rng.below(2), pp_entry, latency);
+        if (latency > idle_latency) idle_latency = latency;
+      end
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        header_mode[lane] = HEADERS_RANDOM;
+        header_rate[lane] = 90;
+        key_mode[lane]    = KEYS_RANDOM;
+      end
+      tick(LOOKUP_LATENCY);
+
+      reads  = 0;
+      waited = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        pp_entry = reachable_entry(PP);
+        for (int table_id = SA_TREE; table_id <= TAG_MAP; table_id++) begin
+          for (int parity = 0; parity < 2; parity++) begin
+            read_behind_posted(lane, table_id, first[table_id] + parity, pp_entry, latency);
+            reads++;
+            if (latency > idle_latency) waited++;
+          end
+        end
+      end
+      $display("INFO flop reads behind a posted write: %0d of %0d held (idle latency %0d cycles)",
+               waited, reads, idle_latency);
+      if (2 * waited < reads) fail("bench: too few flop reads were held behind the pending register");
       stop_headers();
     endtask
 
