@@ -14,8 +14,9 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding below has a failing case, a fix and the test or run that
 covers it. Rows DR1 to DR10 come from the first review of the plan, and rows
-DR11 to DR14 from a second review of the plan and the requirements, and rows
-DR15 and DR16 from the first routed runs of both levels.
+DR11 to DR14 from a second review of the plan and the requirements, rows
+DR15 and DR16 from the first routed runs of both levels, and rows DR17 to
+DR24 from the sign-off runs of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +165,76 @@ DR15 and DR16 from the first routed runs of both levels.
      - The lane pads hold at its header inputs against -50 ps (specification,
        section 6.1).
      - top sign-off hold on the ``hdr_*`` inputs, and flat timing
+   * - DR17
+     - The lane's post-route ECO met setup by 8.4 ps in its own session and
+       sign-off found -8.2 ps on the database that it wrote, because the
+       resizer timed every net that it touched on placement estimates
+       loaded ahead of the extracted SPEF.
+     - high
+     - The ECO reads the extracted SPEF alone. The flow's last timing
+       sessions read one mode and corner each, with the SDC after the SPEF,
+       as sign-off does.
+     - ``tests/flat/correlate.py`` and the correlation tables of both levels
+       (run records)
+   * - DR18
+     - The lane's tree builder draws clock wires straight across the macros
+       and the router takes them round, and the router puts every net with a
+       register clock pin on the signal layers, while the estimates use M5.
+       Gated branches reached 169.3 ps of slew at TT against 60 ps.
+     - high
+     - A clock gate is copied for each macro side of its flops, sinks beyond
+       a macro are fed from above it, and long clock wires are kept on
+       branch nets, which the router holds to M4 and M5.
+     - lane sign-off clocks check (lane-r19 and later)
+   * - DR19
+     - Hold was repaired on the incremental global routes, and the full
+       route that follows them left -34.7 ps at FF that no later stage
+       repaired, while hold buffers added to the routed lane did not route
+       clean.
+     - high
+     - Setup and hold are repaired again on the full route, hold with 10 ps
+       kept back for the detailed route, and the ECO adds at most a few
+       hold buffers, each with a free site on either side, and fails on any
+       router violation.
+     - lane sign-off slack check
+   * - DR20
+     - A 6 um wide register file was crossed by one M5 strap of each net, so
+       each of its M4 pin rails took about 0.9 mA through one via and 2 um
+       of M4, and the lane's drop reached 2.2% against its 1% share.
+     - medium
+     - Core M5 straps at 2.7 um over the whole lane. Straps of a macro grid
+       of their own formed islands apart from the core grid.
+     - lane sign-off grid and ir checks
+   * - DR21
+     - One register drove the read selects of every table across the lane,
+       through six buffers, and missed setup at SS.
+     - medium
+     - Each table group keeps its own copy of the command's index
+       (specification, section 3.4).
+     - lane sign-off slack check, bench and mutant runs
+   * - DR22
+     - The H-tree's column nets ran on M2 to M5 at minimum width, because
+       the router takes the lane clock pins as register pins, and the
+       H-tree rule's 0.064 um spacing on M6 was below the kit's 0.072 um
+       for wires of its width.
+     - medium
+     - Column net guides on M6 and M7 down to a via stack at each lane
+       clock pin, and 0.072 um spacing in the H-tree rule.
+     - top sign-off routing check
+   * - DR23
+     - The top's decks saw the lane as a black box, and its levels check
+       never asked for the lane's passing run.
+     - medium
+     - The lane's GDS is given with its abstract and views, so the top's
+       decks judge the merged layout.
+     - top sign-off levels, drc and lvs checks
+   * - DR24
+     - The top's flops spread over 81.3 ps at SS against a 30 ps share, from
+       single flops left on branch nets a level early, delay lines set in
+       whole buffers of about 25 ps, and a leaf at the far end of one
+       column.
+     - medium
+     - Stray flops join a leaf, late leaves get a branch buffer of their
+       own, wide leaves are split, and each delay line puts the port
+       registers at the lanes' mean, finished by LVT to SLVT swaps.
+     - ``make top-clock-report`` on the routed top

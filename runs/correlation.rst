@@ -43,6 +43,23 @@ All figures are in ps. The SPEF of the flow and the one that sign-off
 extracted carry the same resistances on every net, so the via resistances
 that sign-off sets before extraction change nothing on this layout.
 
+The same comparison on lane-r19 (commit 12e9278) agrees to 0.1 ps as well.
+
+======  ======  ==========  ==========  ==========  ==========
+Mode    Corner  Setup flow  Setup s/o   Hold flow   Hold s/o
+======  ======  ==========  ==========  ==========  ==========
+func    SS      14.8        14.8        15.8        15.8
+func    TT      102.8       102.8       6.5         6.5
+func    FF      143.5       143.5       -0.0        -0.0
+shift   SS      6721.4      6721.4      15.8        15.8
+shift   TT      6926.1      6926.1      6.5         6.5
+shift   FF      7032.9      7032.9      -0.0        -0.0
+======  ======  ==========  ==========  ==========  ==========
+
+On lane-r19 the ECO's own session reported +14.5 ps of setup at SS and
+0.0 ps of hold at FF before routing its 11 hold buffers, and the routed and
+extracted result gave +14.8 ps and -0.007 ps.
+
 3 Top
 =====
 

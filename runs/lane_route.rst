@@ -416,3 +416,43 @@ and 62.5 ps in lane-r17), and the macros run 28.3 ps early at SS and
 from these. The core M5 straps run at 2.7 um over the whole lane in place
 of a macro grid of straps, the enable nets are repaired with the scan
 enable's case taken off, and the ECO keeps a hold margin of 2 ps.
+
+11 Run lane-r20
+===============
+
+Lane-r20 runs the flow of commit 5a86658 from the power grid on, with the
+RTL of lane-r19: core M5 straps at 2.7 um, the enable nets repaired with
+the scan enable's case taken off, a hold margin of 2 ps in the ECO, and
+10 ps at the last hold repair of the global route. The first try stopped
+in the tree stage, where two branches were fed from each other's subtree,
+and the tree stage now takes the nets below a branch as they stand.
+
+.. code-block:: text
+
+   slack after the full route
+     ss   setup WNS    -35.6 ps  TNS    -1326.0 ps  hold WNS     12.4 ps
+     ff   setup WNS    105.2 ps  TNS        0.0 ps  hold WNS     -1.5 ps
+   slack after repair at global route
+     ss   setup WNS     -1.5 ps  TNS       -1.5 ps  hold WNS     16.2 ps
+     ff   setup WNS    135.0 ps  TNS        0.0 ps  hold WNS      6.6 ps
+
+The denser straps cost setup on the full route, and the larger hold margin
+took the hold buffers from 5.12% to 9.27% of the cell area (7,976 cells).
+Detailed routing ended without a violation, with -8.5 ps of setup at SS and
+-6.7 ps of hold at FF, again on scan links, so it took 13.3 ps of hold from
+the global route's figure. The ECO swapped 4 cells and added 9 hold
+buffers. Its route stopped on a scan enable pin without access (DRT-1231),
+as in lane-r18, and it was stopped there. The lane was finished with the 4
+swaps alone, for which ``make lane-timing`` gives -8.6 ps of setup at SS
+and -7.2 ps of hold at FF. The ECO's own session had reported +4.5 ps of
+setup with its hold buffers in place. A hold buffer that splits a register's
+output net drops that net's extracted parasitics in the session, so the
+ECO's setup figure with new buffers is not to be trusted. Routed, the
+lane's flops spread over 53.4 ps at SS and 39.9 ps at FF, and the macros
+run 27.3 ps and 17.1 ps early.
+
+The margin of 10 ps did not keep hold through the detailed route and broke
+the hold buffer share, so the flow goes back to 4 ps. The lane's open
+points after this run are the loss of hold on scan links from global to
+detailed route, the ECO route's pin access on scan enable pins, and the
+setup cost of the denser straps.

@@ -33,6 +33,9 @@ lane-r14  pcl_lane  global route         -1.0        -1.0       -7.1 FF     0   
 lane-r15  pcl_lane  global route         -36.3       -760       -38.8 FF    -           -      -             lane_route.rst
 lane-r16  pcl_lane  sign-off             -39.2       -775       -11.1 FF    0           2      12,035.2      lane_route.rst
 lane-r17  pcl_lane  sign-off             -8.2        -28.0      -14.8 FF    0           0      12,136.1      lane_route.rst
+lane-r18  pcl_lane  ECO route            -12.5       -12.9      -1.0 FF     0           31     12,073.1      lane_route.rst
+lane-r19  pcl_lane  sign-off             +14.8       0          -0.0 FF     0           0      12,130.7      lane_route.rst
+lane-r20  pcl_lane  sign-off             -8.6        -          -7.2 FF     0           0      12,424.5      lane_route.rst
 top-r1    pcl       detailed placement   +0.6        0          -           -           -      -             top_place.rst
 top-r2    pcl       detailed placement   +43.8       0          -           -           -      -             top_place.rst
 top-r3    pcl       detailed placement   +42.0       0          -           -           -      -             top_place.rst
@@ -46,6 +49,7 @@ top-r10   pcl       global route         -106.6      -337.3     -24.8 FF    0   
 top-r11   pcl       sign-off             -22.5       -34.6      -25.8       0           0      184,275.5     top_back_end.rst
 top-r12   pcl       detailed route, ECO  +11.6       0          -23.3 FF    0           0      184,235.0     top_back_end.rst
 top-r13   pcl       detailed route, ECO  +10.7       0          +2.4 FF     0           0      184,298.0     top_back_end.rst
+top-r14   pcl       ECO route            +14.4       0          -21.9       0           0      -             top_back_end.rst
 ========  ========  ===================  ==========  =========  ==========  ==========  =====  ============  ===========================
 
 Lane-r1 and lane-r2 used 31 port boundaries, and every later lane run uses
@@ -60,6 +64,13 @@ not routed. The DRC column of both counts the router's markers, and the
 KLayout deck's markers are in top_back_end.rst. Top-r10, the first full top
 run on the routed lane's views, gives its figures at global route before
 the repair, which stopped in the router.
+
+Lane-r18 to lane-r20 give the figures of the routed lane before its ECO,
+except lane-r19 and lane-r20, whose figures come from ``make lane-timing``
+on the final database. The DRC column of lane-r18 counts the ECO route's
+violations, and lane-r18 stopped there. Top-r14 is timed on the views of
+lane-r19 and gives the routed figures before its ECO, whose route had not
+ended when it was recorded.
 
 Top-r11 is timed on the views of lane-r16, top-r12 on those of lane-r17,
 whose bus groups were written again after the run had placed and routed

@@ -872,3 +872,34 @@ The following were not run or not judged.
   leaves for the global router and run on M2 to M5 at minimum width, not on
   M6 and M7.
 * The lane's own flop spread is over the 30 ps of a level.
+
+16 Run top-r14
+==============
+
+Top-r14 runs the flow of commit 5a32141 on the views of lane-r19. The
+spine trees take the fixes of the top's clock tree: single flops left on
+branch nets join a leaf, late leaves get a branch buffer of their own,
+leaves wider than 30 um are split, each column's delay line puts the port
+registers at the lanes' mean and is trimmed by LVT to SLVT swaps, and the
+H-tree rule spaces M6 and M7 at 0.072 um. The column nets of the H-tree get
+guides on M6 and M7 down to each lane clock pin. The spine trees are
+balanced to the routed lane's flop insertion (246.9 ps at SS).
+
+.. code-block:: text
+
+   column 0: 5 delay buffers, 4 of them SLVT, port registers -0.2 ps from the lanes (+6.1 before)
+   column 1: 6 delay buffers, 6 of them SLVT, port registers +0.0 ps from the lanes (+0.0 before)
+   column 2: 6 delay buffers, 6 of them SLVT, port registers +3.9 ps from the lanes (+3.9 before)
+   column 3: 6 delay buffers, 2 of them SLVT, port registers +2.0 ps from the lanes (+2.0 before)
+   slack at global route, repaired
+     ss   setup WNS     12.6 ps  TNS        0.0 ps  hold WNS      2.9 ps
+     ff   setup WNS    139.0 ps  TNS        0.0 ps  hold WNS      3.6 ps
+
+Global routing had no overflow, and detailed routing ended without a
+violation after 2,542 s at 8 threads. The routed top left -21.9 ps of hold
+at SS and -21.6 ps at FF, which its ECO repaired in its own session with
+317 new cells (+9.3 ps at SS, +4.1 ps at FF, setup +19.2 ps). The ECO's
+route had not ended when this record was written, so top-r14 has no GDS,
+no ``make top-timing`` and no sign-off run. Columns 1 and 2 used every
+delay buffer's SLVT swap, so their trim range is spent. Column 2 still
+sits 3.9 ps late.

@@ -71,10 +71,11 @@ set lane_macro_feed_buffers {
 set lane_setup_margin             10
 set lane_hold_margin              4
 
-# The last hold repair at global route keeps back what the detailed route
-# takes, 4.9 ps at FF in lane-r18, since hold buffers added after routing
-# did not route clean in this lane (lane-r18)
-set lane_route_hold_margin        10
+# Margin of the last hold repair at global route. The detailed route took
+# 4.9 to 13.3 ps of hold from scan links at FF (lane-r18 to lane-r20), and
+# a margin of 10 in lane-r20 still lost 13.3 ps there while it took the
+# hold buffers from 5.12% to 9.27% of the cell area, so the margin is 4.
+set lane_route_hold_margin        4
 set lane_enable_hold_margin       10
 set lane_hold_share_limit         0.08
 

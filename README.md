@@ -10,7 +10,7 @@ through the lanes. The block holds about 232,000 cells and 80 SRAM macros.
 
 ![routed lane](runs/pcl_lane_routed.png)
 
-The routed lane of run lane-r17: the final banks at the west end, the
+The routed lane of run lane-r20: the final banks at the west end, the
 crossproduct tables at the east end, level 8 of both address fields back to
 back on the center line and levels 6 and 7 beside the end pairs, with the
 search logic in the band along the spine edge (north).
@@ -18,94 +18,114 @@ search logic in the band along the spine edge (north).
 ## Status
 
 The design is not signed off. The RTL passes its testbench, coverage and
-mutant checks. The lane (run lane-r17) is routed to GDS with its hand-off
-views, and its full `signoff run` ends SIGNOFF OPEN with three checks open:
-setup -8.2 ps at SS, hold -14.8 ps at FF, clock slew on gated branches, and
-an IR drop of 2.2% against 1%. Every miss stands in `signoff/pending`.
+mutant checks, and the lane and the top are routed, but neither level's
+`signoff run` ends SIGNOFF PASS. Every miss stands in `signoff/pending`.
 
-The top is routed to GDS on the routed lane's views. Top-r11, on the views
-of lane-r16, ran the full `signoff run`, which passed 25 checks and missed
-slack only (setup -22.5 ps on two lane scan inputs, hold -25.8 ps on bus
-inputs). Routing and the deck failed there only on pending rows of top-r8
-that no longer failed. Top-r12, on the views of lane-r17, ran it too, with `--record`, and
-ended SIGNOFF OPEN: 25 checks pass, the deck among them, and slack,
-routing and clocks are open as `signoff/pending` lists them. It
-meets setup and misses hold by up to 23.3 ps on the lanes' result outputs,
-because those views had lost the lane's output arcs while top-r12 was
-placed and routed. Top-r13 repeats the flow on the corrected views and
-meets setup and hold at every corner in `make top-timing` (+10.7 ps setup
-at SS, +2.4 ps hold at FF), with 8.41% of its cell area in hold buffers;
-its sign-off run has not been made. Flat timing across both levels on
-top-r13 with lane-r17's netlist and SPEF leaves only the lane's own misses
-(setup -8.2 ps at SS, hold -14.8 ps at FF).
+The lane's best run is lane-r19 (commit 12e9278): routed and repaired
+without a violation, it meets setup (+14.8 ps at SS), every clock pin
+meets 60 ps of slew at TT, the macros run early at both corners and the
+flops spread over 45.1 ps at SS. Its full `signoff run` passed 23 checks.
+It missed hold by 0.007 ps on one scan link, 22 copied clock gates read
+400 ps of slew on their scan enable pins, and the macros' own strap grid
+left islands, so the grid check failed and the IR drop was not measured.
+Lane-r20 (commit 5a86658) fixes the grid and the enable slew, but its hold
+repair margin took the hold buffers to 9.27% of the cell area, its denser
+straps cost setup, and its ECO's hold buffers did not route.
+Its full `signoff run` passed 24 checks. The grid is in one piece, the IR
+drop is 0.69% on VDD and 0.66% on VSS against the lane's 1% share (an
+estimate), and clock slew, routing, the deck, LVS and gate-level simulation
+pass. It fails slack (setup -8.6 ps at SS from `ring_out_ready`, hold
+-7.2 ps at FF from `scan_in[23]`), signal slew on 2 pins (435 ps), and the
+record, whose figures date from lane-r17. The flow at the head of main
+goes back to lane-r19's hold margin of 4 ps at the last repair of the
+global route, keeping lane-r20's other fixes, and that flow has not been
+run yet.
 
-**RTL freeze.** The RTL is frozen at commit dbefbd4. The lane outline is
-202.176 x 112.320 um (core 197.856 x 108.000 um) and the die is 841.32 x
-284.04 um, derived from the measured areas at 53% lane utilization in the
-specification, section 7.1 (runs lane-r16 and top-r9). Later RTL changes need
-a reason from a report, a review or a failing test.
+The flow's last timing sessions now agree with sign-off to 0.1 ps at every
+mode and corner on the same database, at both levels (runs/correlation.rst).
 
-The targets below are measured on the RTL of commit dbefbd4, in the run that
-each row names. The lane's figures come from the flow of commit 2a51394
-(lane-r17), and the top's from the runs that runs/top_back_end.rst
-describes (top-r11 and top-r12 from the flow of commit 8676795, top-r13
-and the lane views that top-r12 was timed on from commit 013d3e0).
+The top's clock tree was rebuilt: at global route its flops spread over
+27.6 ps at SS (81.3 ps routed in top-r13), hold buffers take 5.76% of its
+cell area, and the H-tree's column nets have guides on M6 and M7. Top-r14,
+on the views of lane-r19, routed without a violation. Its ECO's route had
+not ended when this status was written, so top-r14 has no sign-off run.
+The last top sign-off is that of top-r12 (25 checks pass; `signoff/pending`
+lists its misses).
+
+**RTL freeze.** The RTL was frozen at commit dbefbd4 and changed once since,
+at commit 12e9278, where each table group of the lane got its own copy of
+the read index (report line: setup -8.2 ps at SS from
+`ring_out_index[2]_reg` to `proto_map_word[50]_reg`, lane-r17 sign-off).
+The lane outline stays at 202.176 x 112.320 um (core 197.856 x 108.000 um)
+and the die at 841.32 x 284.04 um (specification, section 7.1). Later RTL
+changes need a reason from a report, a review or a failing test.
+
+The targets below are measured in the run that each row names. Lane-r19 is
+the flow and RTL of commit 12e9278, lane-r20 that of commit 5a86658, and
+top-r14 that of commit 5a32141 on lane-r19's views. Older rows name their
+runs, which runs/runs.rst dates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lookup rate, slowest lane | at least 1190 Mlps | 1191 Mlps | bench `test=workload` |
 | Lookup latency | fixed, at most 26 cycles | 19 to 19 cycles | bench `test=workload` |
 | Bus latency | exactly 3 cycles | 3 cycles | bench `test=workload` |
-| Line and branch coverage, lane | 90% each | 100% and 98.0% | lane-r17 sign-off |
-| Mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | lane-r17 sign-off |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | top-r11 sign-off |
-| Lane cells | about 27,000 | 28,052 (synthesis) | lane-r17 |
-| Lane utilization | 53% within one point | 52.85% | lane-r16, lane-r17 |
-| Lane global route | no overflow | 0 (was 96 in lane-r10) | lane-r17 |
-| Lane routed setup at SS | 0 ps | -8.2 ps (protocol map read) | lane-r17 sign-off |
-| Lane routed hold at FF | 0 ps | -14.8 ps (a final bank's address) | lane-r17 sign-off |
-| Lane DRC, LVS | clean | deck passes on 51 of 252 windows, no short | lane-r17 sign-off |
-| Lane port skew | at most 41.65 ps | passes | lane-r17 sign-off |
-| Lane clock slew at TT | at most 60 ps | 169.3 ps on gated branches | lane-r17 sign-off |
-| Lane flop clock spread | 30 ps share | 71.2 ps SS, 62.5 ps FF | lane-r17 (extracted) |
-| Static IR drop, lane | 1% share | 2.10% VDD, 2.22% VSS (estimate) | lane-r17 sign-off |
-| Hold buffers, lane | under 8% of cell area | 6.44% | lane-r17 |
-| SLVT share, lane | at most 28% | 1.0% | lane-r17 |
-| Scan chains, lane | at most 400 flops | 24 chains of 322 to 323, shift simulation passes | lane-r17 |
-| Top routed setup at SS | 0 ps | +10.7 ps (+11.6 ps in top-r12) | top-r13, `make top-timing` |
-| Top routed hold | 0 ps | +7.2 ps SS, +2.4 ps FF (-23.3 ps FF in top-r12) | top-r13, `make top-timing` |
-| Flat timing, both levels | 0 ps | setup -8.2 ps and hold -14.8 ps FF, both inside a lane; the top meets both | top-r13 with lane-r17, `make flat-timing` |
+| Line and branch coverage, lane | 90% each | 100% and 99.4% | bench at commit 4316046 |
+| Mutants caught, lane | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | bench at commit 4316046 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | bench at commit 4316046 |
+| Lane cells | about 27,000 | 30,013 (synthesis) | lane-r19 sign-off |
+| Lane utilization | 53% within one point | 53.50% | lane-r19, lane-r20 |
+| Lane global route | no overflow | 0 | lane-r19, lane-r20 |
+| Lane routed setup at SS | 0 ps | +14.8 ps (lane-r20: -8.6 ps) | lane-r19 sign-off |
+| Lane routed hold at FF | 0 ps | -0.007 ps on one scan link (lane-r20: -7.2 ps) | lane-r19 sign-off |
+| Lane DRC, LVS | clean | deck passes on 51 of 252 windows, LVS passes | lane-r19 sign-off |
+| Lane port skew | at most 41.65 ps | passes | lane-r19 sign-off |
+| Lane clock slew at TT | at most 60 ps | passes | lane-r19 sign-off |
+| Lane signal slew | at most 320 ps | 400 ps on 22 copied clock gates' SE pins | lane-r19 sign-off |
+| Lane flop clock spread | 30 ps share | 45.1 ps SS, 33.4 ps FF | lane-r19 (extracted) |
+| Lane macros early | 0 to 40 ps | 28.3 ps SS, 19.0 ps FF | lane-r19 (extracted) |
+| Static IR drop, lane | 1% share | 0.69% VDD, 0.66% VSS (estimate; 2.22% in lane-r17) | lane-r20 sign-off |
+| Hold buffers, lane | under 8% of cell area | 5.12% (lane-r20: 9.27%) | lane-r19 |
+| Scan chains, lane | at most 400 flops | 24 chains, shift simulation passes | lane-r17 |
+| Flow against sign-off timing | within 2 ps | 0.1 ps at every mode and corner | lane-r17, lane-r19, top-r12 |
+| Top routed setup at SS | 0 ps | +14.4 ps before the ECO | top-r14 |
+| Top routed hold | 0 ps | -21.9 ps SS before the ECO, +9.3 ps in the ECO's session | top-r14 |
+| Top flop spread | 30 ps share | 27.6 ps SS, 21.4 ps FF at global route | top-r14 flow, on lane-r17's views |
+| Hold buffers, top | under 8% of cell area | 5.76% at global route | top-r14 flow, on lane-r17's views |
+| Flat timing, both levels | 0 ps | setup -8.2 ps and hold -14.8 ps FF, both inside a lane; the top meets both | top-r13 with lane-r17 |
 | Top DRC, LVS | clean | deck passes on 493 of 2,465 windows; router and LVS clean | top-r11 sign-off |
-| Top routing rules | no marker | 1 M6 spacing marker between two clock nets | top-r12 sign-off |
-| Top clock slew at TT | at most 60 ps | 72 ps on 4 of 3,538 pins | top-r12 sign-off |
+| Top routing rules | no marker | 1 M6 spacing marker (spacing rule corrected since) | top-r12 sign-off |
+| Top clock slew at TT | at most 60 ps | 72 ps on 4 of 3,538 pins (leaves split since) | top-r12 sign-off |
 | Clock insertion, pin to any sink | at most 595 ps | 485.5 ps at SS | top-r13 clock report |
-| Lane tap arrivals | within 20 ps | 5.2 ps SS, 4.6 ps FF | top-r13 clock report |
-| Skew, all sinks | at most 100 ps | 82.4 ps SS, 65.0 ps FF | top-r13 clock report |
-| Skew, top flops | 30 ps share | 81.3 ps SS, 53.6 ps FF | top-r13 clock report |
-| Hold buffers, top | under 8% of cell area | 8.41% (5.59% in top-r12) | top-r13 |
-| Static IR drop, top | 2.0% share | 1.21% (estimate) | top-r11 sign-off |
+| Static IR drop, top | 2.0% share | 1.46% with no lane power (estimate) | top-r12 sign-off |
 
 Every macro has a typical-only view, so the figures that pass through a
 macro, and the power and IR figures, are estimates.
 
 ## Open
 
-- The full sign-off run on top-r13, which meets the top's timing in the
-  project's own scripts, and its hold buffer share of 8.41% against 8%.
-  Top-r12's hold misses on the lanes' result outputs come from views that
-  lacked those arcs during its flow.
-- The top's ECO repairs hold against the port budgets' reference register
-  as it sees it. A different choice after routing cost bus inputs of
-  top-r11 about 36 ps of reconvergence credit.
-- The lane's sign-off misses (signoff/pending, runs/lane_route.rst): setup
-  on the protocol map's read, hold at FF after the final route, clock slew
-  on gated branches whose wires the router takes round a macro, and IR
-  drop at the level-6 register file near the south edge.
-- The skew share within each level (lane flops 71.2 ps, top flops 81.3 ps
-  at SS), and the macros' early clock at FF.
-- Mutant survivors: 26 of the lane's draw and 5 of the top's (an inverted
-  gated clock of one port class word), and 26 of the top's (a ring state
-  decode), which no bench run tells apart.
+- Lane hold: the detailed route takes 5 to 13 ps of hold from scan links
+  at FF, and hold buffers added after routing route clean only some of the
+  time (lane-r19 yes, lane-r18 and lane-r20 no, on a scan enable pin
+  without access).
+- Lane setup with the denser straps of lane-r20 (-8.6 ps at SS), and the
+  lane's flop spread (45.1 ps at SS) over its 30 ps share.
+- Lane signal slew: 435 ps on two pins left by the repairs that follow the
+  last design repair at global route (lane-r20).
+- The top on the final lane: top-r14's ECO route, its timing, its full
+  sign-off with the lane's GDS, its levels check (which needs the lane's
+  passing run) and flat timing across both levels. The top's IR analysis
+  of top-r12 gave the lanes no power; with the lane as a hardened block,
+  each lane counts with its own run's power.
+- The ECO's setup figure is optimistic once it adds hold buffers, because
+  a buffer that splits a net drops that net's extracted parasitics.
+- Mutant survivors: 28 of the lane's draw and 5 of the top's (an inverted
+  gated clock of one port class word), proven equivalent by
+  `formal/pcl_class_gate_phase.sby`; 18 and 100 of the lane's draw (the
+  ring buffer's head loading while empty), which change only ring output
+  fields that the interface leaves free.
+- The scan output budget between the lane and the top is not settled in
+  the specification.
 
 ## Use
 
