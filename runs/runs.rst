@@ -49,7 +49,7 @@ top-r10   pcl       global route         -106.6      -337.3     -24.8 FF    0   
 top-r11   pcl       sign-off             -22.5       -34.6      -25.8       0           0      184,275.5     top_back_end.rst
 top-r12   pcl       detailed route, ECO  +11.6       0          -23.3 FF    0           0      184,235.0     top_back_end.rst
 top-r13   pcl       detailed route, ECO  +10.7       0          +2.4 FF     0           0      184,298.0     top_back_end.rst
-top-r14   pcl       ECO route            +14.4       0          -21.9       0           0      -             top_back_end.rst
+top-r14   pcl       detailed route, ECO  +18.0       0          -10.7 FF    0           0      -             top_back_end.rst
 ========  ========  ===================  ==========  =========  ==========  ==========  =====  ============  ===========================
 
 Lane-r1 and lane-r2 used 31 port boundaries, and every later lane run uses
@@ -69,8 +69,8 @@ Lane-r18 to lane-r20 give the figures of the routed lane before its ECO,
 except lane-r19 and lane-r20, whose figures come from ``make lane-timing``
 on the final database. The DRC column of lane-r18 counts the ECO route's
 violations, and lane-r18 stopped there. Top-r14 is timed on the views of
-lane-r19 and gives the routed figures before its ECO, whose route had not
-ended when it was recorded.
+lane-r19, and its figures come from ``make top-timing`` on its routed
+ECO.
 
 Top-r11 is timed on the views of lane-r16, top-r12 on those of lane-r17,
 whose bus groups were written again after the run had placed and routed

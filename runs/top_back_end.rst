@@ -899,7 +899,19 @@ Global routing had no overflow, and detailed routing ended without a
 violation after 2,542 s at 8 threads. The routed top left -21.9 ps of hold
 at SS and -21.6 ps at FF, which its ECO repaired in its own session with
 317 new cells (+9.3 ps at SS, +4.1 ps at FF, setup +19.2 ps). The ECO's
-route had not ended when this record was written, so top-r14 has no GDS,
-no ``make top-timing`` and no sign-off run. Columns 1 and 2 used every
+route ended without a violation, and ``make top-timing`` on the result
+gives the figures below.
+
+.. code-block:: text
+
+   top func ss: setup WNS 18.0 ps, hold WNS -6.3 ps TNS -17.9 ps, 3 endpoints below 0
+   top func tt: setup WNS 99.4 ps, hold WNS -8.2 ps TNS -27.7 ps, 10 endpoints below 0
+   top func ff: setup WNS 140.8 ps, hold WNS -10.7 ps TNS -67.5 ps, 13 endpoints below 0
+
+The worst hold path runs from ``pbus_in[235]`` to
+``u_pbus_stage0.out_data[235]_reg``, a bus input timed against the port
+budgets' reference register, so the ECO's session, which read 4.1 ps at
+FF, and the routed result differ by about 15 ps on these inputs, as in
+top-r11. Top-r14 has no sign-off run. Columns 1 and 2 used every
 delay buffer's SLVT swap, so their trim range is spent. Column 2 still
 sits 3.9 ps late.

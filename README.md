@@ -47,8 +47,10 @@ mode and corner on the same database, at both levels (runs/correlation.rst).
 The top's clock tree was rebuilt: at global route its flops spread over
 27.6 ps at SS (81.3 ps routed in top-r13), hold buffers take 5.76% of its
 cell area, and the H-tree's column nets have guides on M6 and M7. Top-r14,
-on the views of lane-r19, routed without a violation. Its ECO's route had
-not ended when this status was written, so top-r14 has no sign-off run.
+on the views of lane-r19, routed with its ECO without a violation and
+meets setup (+18.0 ps at SS), but misses hold by up to 10.7 ps at FF on
+bus inputs (`pbus_in[235]`), which its ECO's session read as met. It has
+no sign-off run.
 The last top sign-off is that of top-r12 (25 checks pass; `signoff/pending`
 lists its misses).
 
@@ -88,8 +90,8 @@ runs, which runs/runs.rst dates.
 | Hold buffers, lane | under 8% of cell area | 5.12% (lane-r20: 9.27%) | lane-r19 |
 | Scan chains, lane | at most 400 flops | 24 chains, shift simulation passes | lane-r17 |
 | Flow against sign-off timing | within 2 ps | 0.1 ps at every mode and corner | lane-r17, lane-r19, top-r12 |
-| Top routed setup at SS | 0 ps | +14.4 ps before the ECO | top-r14 |
-| Top routed hold | 0 ps | -21.9 ps SS before the ECO, +9.3 ps in the ECO's session | top-r14 |
+| Top routed setup at SS | 0 ps | +18.0 ps | top-r14, `make top-timing` |
+| Top routed hold | 0 ps | -6.3 ps SS, -10.7 ps FF on bus inputs | top-r14, `make top-timing` |
 | Top flop spread | 30 ps share | 27.6 ps SS, 21.4 ps FF at global route | top-r14 flow, on lane-r17's views |
 | Hold buffers, top | under 8% of cell area | 5.76% at global route | top-r14 flow, on lane-r17's views |
 | Flat timing, both levels | 0 ps | setup -8.2 ps and hold -14.8 ps FF, both inside a lane; the top meets both | top-r13 with lane-r17 |
@@ -112,8 +114,9 @@ macro, and the power and IR figures, are estimates.
   lane's flop spread (45.1 ps at SS) over its 30 ps share.
 - Lane signal slew: 435 ps on two pins left by the repairs that follow the
   last design repair at global route (lane-r20).
-- The top on the final lane: top-r14's ECO route, its timing, its full
-  sign-off with the lane's GDS, its levels check (which needs the lane's
+- The top's hold on bus inputs after its ECO (-10.7 ps at FF in top-r14),
+  which depends on the port budgets' reference register.
+- The top on the final lane: its full sign-off with the lane's GDS, its levels check (which needs the lane's
   passing run) and flat timing across both levels. The top's IR analysis
   of top-r12 gave the lanes no power; with the lane as a hardened block,
   each lane counts with its own run's power.
