@@ -140,10 +140,12 @@ off.
 
 | Command | What it does |
 |---|---|
-| `bash tests/ci.sh` | the test command: function checks, mutants, coverage, latency proof, four-state check, lane flow through placement, early constraint checks |
+| `bash tests/ci.sh` | the test command: function checks, mutants, coverage, latency and gate phase proofs, four-state check, lane flow through placement, early constraint checks |
 | `make lane-place`, `make lane-route` | lane synthesis to placement, and scan, clock tree, routing, fill and the post-route ECO |
 | `make lane-gds`, `make lane-views` | the lane's GDS and hand-off views (LEF, Liberty at SS, TT and FF, SDC; netlist and SPEF from routing) |
 | `signoff run signoff/pcl_lane.toml` | the sign-off of the lane partition |
+| `make lane-timing`, `make top-timing` | each level timed as sign-off times it, one mode and corner a session |
+| `python3 tests/flat/correlate.py lane LOGS REPORT` | the flow's slack against a sign-off report, within 2 ps |
 | `make top-place`, `make top-route`, `make top-gds` | the same for the top |
 | `make top-clock-report`, `make flat-timing` | clock measurements and flat timing |
 | `bash tests/scan/run.sh lane` (or `top`) | scan shift simulation through every chain |
