@@ -192,20 +192,17 @@ $(LANE_STAMPS)/5_3_fill.sha: stamp-always
 $(LANE_BUILD)/5_3_fill.odb: $(LANE_BUILD)/5_2_detail_route.odb $(LANE_STAMPS)/5_3_fill.sha
 	$(call lane_run,$(LANE_ENV) $(OPENROAD) flow/lane/fill.tcl,5_3_fill)
 
-# Repair on the extracted layout, written as a patch of the filled lane,
-# which the last stage routes, fills and extracts again
-$(LANE_STAMPS)/5_4_eco.sha: stamp-always
-	$(call lane_stamp,flow/lane/eco.tcl $(LANE_BACK_END))
-
-$(LANE_BUILD)/5_4_eco_patch.tcl: $(LANE_BUILD)/5_3_fill.odb $(LANE_STAMPS)/5_4_eco.sha
-	$(call lane_run,$(LANE_ENV) $(OPENROAD) flow/lane/eco.tcl,5_4_eco)
-	@grep -A2 -E '^slack (routed|repaired)' $(LANE_LOGS)/5_4_eco.log
+# Repair on the extracted layout in rounds, each written as a patch of the
+# last round's layout, routed, filled and extracted again
+LANE_ECO_ROUNDS ?= 3
 
 $(LANE_STAMPS)/6_final.sha: stamp-always
-	$(call lane_stamp,flow/lane/eco_route.tcl $(LANE_BACK_END))
+	$(call lane_stamp,flow/lane/eco_rounds.sh flow/lane/eco.tcl flow/lane/eco_route.tcl flow/lane/eco_finish.tcl \
+	  $(LANE_BACK_END))
 
-$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_4_eco_patch.tcl $(LANE_STAMPS)/6_final.sha
-	$(call lane_run,$(LANE_ENV) $(OPENROAD) flow/lane/eco_route.tcl,6_final)
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_3_fill.odb $(LANE_STAMPS)/6_final.sha
+	$(call lane_run,$(LANE_ENV) LANE_ECO_ROUNDS=$(LANE_ECO_ROUNDS) flow/lane/eco_rounds.sh,6_final)
+	@grep -E '^(round|register|final)' $(LANE_LOGS)/6_final.log
 
 $(LANE_STAMPS)/routed_image.sha: stamp-always
 	$(call lane_stamp,flow/lane/routed_image.tcl flow/common/open.tcl)
@@ -301,3 +298,4 @@ lane-clean:
 	  $(LANE_LOGS) $(LANE_BUILD)/reports
 
 -include flow/top/top.mk
+-include flow/handoff.mk

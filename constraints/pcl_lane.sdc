@@ -51,8 +51,10 @@ set ring_outputs [get_ports -filter "direction == output" {ring_out_* ring_in_re
 set_output_delay {*}$outside -max 400 $ring_outputs
 set_output_delay {*}$outside -min 0   $ring_outputs
 
-# Test ports take half a period each way
-set_input_delay  {*}$outside -max [expr {$period / 2.0}] [get_ports {scan_en scan_in*}]
+# Test ports. Of the half period inside the block, the lane takes 0.4 of
+# the period and the top's wiring to its own pin the other 0.1.
+set scan_outside [expr {0.6 * $period}]
+set_input_delay  {*}$outside -max $scan_outside [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max [expr {$period / 2.0}] [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_outside [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

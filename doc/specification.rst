@@ -515,3 +515,10 @@ Each lane has ``LANE_SCAN_CHAINS`` chains, which come out to top-level
 (lower row) edge. The top's own chains come out on the east edge. In ``func``,
 ``scan_en`` is held at 0. In ``shift`` it is a timed input and the clock is
 100 MHz.
+
+In ``func`` the top's scan ports have half a period outside the block, like
+their neighbours'. Of the half period inside, a lane's scan path between its
+register and its pin takes 0.4 of the period, and the top's wiring between
+the lane pin and the top pin the remaining 0.1. The lane's constraints
+therefore set 0.6 of the period outside its ``scan_in`` and ``scan_out``
+pins.

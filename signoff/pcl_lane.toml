@@ -43,11 +43,13 @@ output_ns = [0.0, 0.400]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
 
+# Of the top's half period inside the block, the lane takes 0.4 of the
+# period (specification, section 9)
 [[timing.port]]
 name       = "scan_*"
 modes      = ["func"]
-input_pct  = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
 driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 10
 

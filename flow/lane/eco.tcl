@@ -10,9 +10,11 @@ source flow/lane/settings_back_end.tcl
 
 set build $::env(LANE_BUILD)
 set reports $build/reports
+set eco_in $::env(LANE_ECO_IN)
+set eco_patch $::env(LANE_ECO_PATCH)
 set ::clock_tree_built 1
 read_corner_liberty {ss ff}
-read_db $build/5_3_fill.odb
+read_db $build/$eco_in.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -37,7 +39,7 @@ foreach net [$block getNets] {
 # until the lane is extracted again after the ECO route.
 source $kit_dir/setRC.tcl
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/5_3_fill.spef
+  read_spef -corner $corner $build/$eco_in.spef
 }
 
 # The SDC takes its reference register from the arrivals that it sees, so it
@@ -48,6 +50,26 @@ set_routing_layers -signal $lane_min_layer-$lane_max_layer -clock $lane_clock_mi
 report_corner_slacks "routed, before the ECO"
 report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $reports/eco_before_setup_ss.txt
 report_checks -path_delay min -scenes ff -group_path_count 20 -format end > $reports/eco_before_hold_ff.txt
+
+# A round that finds nothing to repair writes an empty patch and ends the
+# rounds. Slew is counted with the scan enable's case taken off, as the
+# design repair at global route sees it, and is not repaired here.
+proc worst_slack_ps {scene path} {
+  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $path]
+}
+set worst_setup [worst_slack_ps ss max]
+set worst_hold [expr {min([worst_slack_ps ss min], [worst_slack_ps ff min])}]
+unset_case_analysis [get_ports scan_en]
+set slew_violations [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+puts [format "ECO input %s: setup %.1f ps, hold %.1f ps, %d slew violations" $eco_in $worst_setup $worst_hold \
+  $slew_violations]
+if {$worst_setup >= 0 && $worst_hold >= 0} {
+  set patch [open $build/$eco_patch w]
+  puts $patch "# ECO patch of $eco_in.odb, written by flow/lane/eco.tcl: nothing to repair"
+  close $patch
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Cells and nets before the repair
@@ -84,12 +106,18 @@ foreach net [$block getNets] {
 # repaired on the final global route, and they are routed incrementally
 # into the filled lane by flow/lane/eco_route.tcl. An ECO that placed 317
 # of them left about 100 router violations (run lane-r16).
+# A round whose new cells did not route is run again with swaps alone.
+# Design repair is left to the global route, since its wire buffers across
+# the routed lane left 136 violations in the ECO route (lane-r20 patched).
+set swaps_only [expr {[info exists ::env(LANE_ECO_SWAPS_ONLY)] && $::env(LANE_ECO_SWAPS_ONLY)}]
 set setup_margin 5
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint \
   -repair_tns 100 -max_utilization 75
 # A margin of 0 left one scan link at -0.007 ps in sign-off (lane-r19)
-repair_timing -hold -hold_margin 2 -setup_margin $setup_margin \
-  -max_buffer_percent 0.5 -max_utilization 75
+if {!$swaps_only} {
+  repair_timing -hold -hold_margin 2 -setup_margin $setup_margin \
+    -max_buffer_percent 0.5 -max_utilization 75
+}
 
 report_corner_slacks "repaired"
 report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $reports/eco_setup_ss.txt
@@ -128,8 +156,8 @@ check_placement -verbose
 # Patch
 # ----------------------------------------------------------------------------
 
-set patch [open $build/5_4_eco_patch.tcl.partial w]
-puts $patch "# ECO patch of 5_3_fill.odb, written by flow/lane/eco.tcl"
+set patch [open $build/$eco_patch.partial w]
+puts $patch "# ECO patch of $eco_in.odb, written by flow/lane/eco.tcl"
 
 set unroute [dict create]
 set counts [dict create new 0 resized 0 moved 0 removed 0 nets 0]
@@ -190,7 +218,7 @@ dict for {name kept} $unroute {
   puts $patch [list [expr {$kept ? "eco_unroute" : "eco_remove_net"}] $name]
 }
 close $patch
-file rename -force $build/5_4_eco_patch.tcl.partial $build/5_4_eco_patch.tcl
+file rename -force $build/$eco_patch.partial $build/$eco_patch
 
 puts "ECO patch: [dict get $counts new] new cells, [dict get $counts resized] resized,\
   [dict get $counts moved] moved, [dict get $counts removed] removed, [dict get $counts nets] nets rewired,\

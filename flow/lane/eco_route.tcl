@@ -8,8 +8,11 @@ source flow/lane/settings_back_end.tcl
 
 set build $::env(LANE_BUILD)
 set reports $build/reports
+set eco_in $::env(LANE_ECO_IN)
+set eco_patch $::env(LANE_ECO_PATCH)
+set eco_out $::env(LANE_ECO_OUT)
 read_kit_liberty
-read_db $build/5_3_fill.odb
+read_db $build/$eco_in.odb
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -87,7 +90,7 @@ foreach {layer adjustment} $lane_route_adjustment {
 
 # A patch of flavour swaps alone keeps every wire and filler, so it is
 # applied without routing, and the nets of the swapped cells keep theirs
-set handle [open $build/5_4_eco_patch.tcl]
+set handle [open $build/$eco_patch]
 set patch_text [read $handle]
 close $handle
 set swaps_only 1
@@ -105,11 +108,11 @@ if {$swaps_only} {
     }
   }
   check_placement -verbose
-  write_stage $build/6_final.odb
-  write_def $build/6_final.def
-  write_verilog $build/pcl_lane_final.v
+  write_stage $build/$eco_out.odb
+  write_def $build/$eco_out.def
+  write_verilog $build/$eco_out.v
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef $build/6_final.spef
+  write_spef $build/$eco_out.spef
   puts "ECO patch of flavour swaps applied without routing"
   exit
 }
@@ -118,7 +121,7 @@ if {$swaps_only} {
 # router follows the patch's edits, so only the changed nets get new guides.
 remove_fillers
 global_route -start_incremental
-source $build/5_4_eco_patch.tcl
+source $build/$eco_patch
 global_connect
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
@@ -146,7 +149,9 @@ proc unroute_violations {report} {
 # Nets left with a violation by the first detailed route are routed again
 # too. In lane-r16 two shorts on one register file's write data stayed
 # through every round of that route.
-puts "nets with violations routed again: [unroute_violations $reports/detail_route_drc.rpt]"
+if {$eco_in eq "5_3_fill"} {
+  puts "nets with violations routed again: [unroute_violations $reports/detail_route_drc.rpt]"
+}
 
 proc count_violations {report} {
   set handle [open $report]
@@ -218,11 +223,11 @@ filler_placement [concat $lane_fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75
 global_connect
 check_placement -verbose
 
-write_stage $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/pcl_lane_final.v
+write_stage $build/$eco_out.odb
+write_def $build/$eco_out.def
+write_verilog $build/$eco_out.v
 
 # Parasitics of the routed lane for flat timing at the top, extracted after
 # the database is written, because extraction drops the router's patches
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
+write_spef $build/$eco_out.spef

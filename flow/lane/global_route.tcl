@@ -123,11 +123,24 @@ report_corner_slacks "after the full route"
 # first try of lane-r18 it took setup at SS from -10.9 to -58.7 ps on the
 # read index's fanout across the lane. Setup and hold are repaired once
 # more on it, and only the nets that the repair changed are routed again.
+# Design is repaired first, since the setup and hold repairs after the
+# first design repair left 435 ps of slew against 320 ps at
+# final_select[1]_reg/D (lane-r20).
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $lane_setup_margin -repair_tns 100 -max_utilization 75
+# The scan inputs' minimum delay is lowered for this repair alone, which
+# pads their paths by lane_scan_in_hold_extra more; the SDC's own value is
+# set again after it. The reference is the SDC's own (outside, set by
+# constraints/pcl_lane.sdc).
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$::outside -min [expr {-$lane_scan_in_hold_extra}] $scan_inputs
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $lane_route_hold_margin -setup_margin $lane_setup_margin \
   -max_buffer_percent 25 -max_utilization 75
 set_case_analysis 0 [get_ports scan_en]
+set_input_delay {*}$::outside -min 0 $scan_inputs
 file delete -force $reports/congestion_hold.rpt
 global_route -start_incremental
 detailed_placement

@@ -37,7 +37,11 @@ set lane_branch_passes            6
 set lane_branch_slew_limit        45
 set lane_leaf_delay_tolerance     10
 set lane_leaf_delay_buffer        BUFx2_ASAP7_75t_L
-set lane_leaf_delay_passes        2
+# Two passes left 140 of 888 leaves still early in the second (lane-r20),
+# and the ring output registers among them 21 ps before the flops' mean at
+# SS, which cost setup from ring_out_ready against the mean-referenced
+# budget
+set lane_leaf_delay_passes        4
 
 # The macros are clocked early by this much (ps) at SS, and by the same
 # share of the flops' insertion at FF, so that the rest of their 50 ps hold
@@ -77,6 +81,12 @@ set lane_hold_margin              4
 # hold buffers from 5.12% to 9.27% of the cell area, so the margin is 4.
 set lane_route_hold_margin        4
 set lane_enable_hold_margin       10
+# Extra hold margin (ps) on the scan inputs' paths at the last repair at
+# global route. Their delay chains stand in the crowded rows by the port
+# edge, where the detailed route took 17 ps of hold from scan_in[23] to
+# final_select[0]_reg/SI (lane-r20), and the ECO's hold buffers there did
+# not route.
+set lane_scan_in_hold_extra       15
 set lane_hold_share_limit         0.08
 
 # ----------------------------------------------------------------------------
