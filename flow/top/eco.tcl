@@ -3,7 +3,9 @@
 # ============================================================================
 
 set ::clock_tree_built 1
-read_db $::env(TOP_BUILD)/5_3_fill.odb
+set eco_in $::env(TOP_ECO_IN)
+set eco_patch $::env(TOP_ECO_PATCH)
+read_db $::env(TOP_BUILD)/$eco_in.odb
 source flow/top/corners.tcl
 source flow/top/parasitics.tcl
 set reports $build/reports
@@ -28,12 +30,12 @@ foreach net [$block getNets] {
   }
 }
 
-# The fill stage extracted the layout after writing it, since extraction
-# drops the router's patches. Nets that the repair makes or changes are
-# estimated from placement.
-estimate_parasitics -placement
+# Parasitics come from the extracted layout alone, as sign-off reads them.
+# With placement estimates loaded first, the resizer timed the nets that it
+# touched on the estimate. Nets that the repair adds have no parasitics
+# until the next round extracts the routed patch.
 foreach corner $corner_names {
-  read_spef -corner $corner $build/5_3_fill.spef
+  read_spef -corner $corner $build/$eco_in.spef
 }
 
 # The SDC picks its reference register from the arrivals it sees, so it is
@@ -41,6 +43,21 @@ foreach corner $corner_names {
 read_sdc $::env(TOP_SDC)
 set_dont_use $dont_use_cells
 report_corner_slacks "routed, before the ECO"
+
+# A round that finds nothing to repair writes an empty patch and ends the
+# rounds
+proc worst_slack_ps {scene path} {
+  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $path]
+}
+set worst_setup [worst_slack_ps ss max]
+set worst_hold [expr {min([worst_slack_ps ss min], [worst_slack_ps ff min])}]
+puts [format "ECO input %s: setup %.1f ps, hold %.1f ps" $eco_in $worst_setup $worst_hold]
+if {$worst_setup >= 0 && $worst_hold >= 0} {
+  set patch [open $build/$eco_patch w]
+  puts $patch "# ECO patch of [file tail $build]/$eco_in.odb, written by flow/top/eco.tcl: nothing to repair"
+  close $patch
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Cells and nets before the repair
@@ -105,8 +122,8 @@ check_placement -verbose
 # Patch
 # ----------------------------------------------------------------------------
 
-set patch [open $build/5_4_eco_patch.tcl w]
-puts $patch "# ECO patch of [file tail $build]/5_3_fill.odb, applied by flow/top/eco_route.tcl"
+set patch [open $build/$eco_patch.partial w]
+puts $patch "# ECO patch of [file tail $build]/$eco_in.odb, applied by flow/top/eco_route.tcl"
 
 set unroute [dict create]
 set counts [dict create new 0 resized 0 moved 0 removed 0 nets 0]
@@ -167,8 +184,9 @@ dict for {name kept} $unroute {
   puts $patch [list [expr {$kept ? "eco_unroute" : "eco_remove_net"}] $name]
 }
 close $patch
+file rename -force $build/$eco_patch.partial $build/$eco_patch
 
-utl::info FLW 60 "ECO patch: [dict get $counts new] new cells, [dict get $counts resized] resized,\
+puts "ECO patch: [dict get $counts new] new cells, [dict get $counts resized] resized,\
   [dict get $counts moved] moved, [dict get $counts removed] removed, [dict get $counts nets] nets rewired,\
   [dict size $unroute] nets to route again"
 

@@ -8,8 +8,12 @@ set platform $kit_dir
 set build    $::env(TOP_BUILD)
 set reports  $build/reports
 
+set eco_in    $::env(TOP_ECO_IN)
+set eco_patch $::env(TOP_ECO_PATCH)
+set eco_out   $::env(TOP_ECO_OUT)
+
 set_thread_count 4
-read_db $build/5_3_fill.odb
+read_db $build/$eco_in.odb
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -85,6 +89,40 @@ foreach {layer adjustment} {M2 0.30 M3 0.20 M4 0.10 M5 0.10 M6 0.05 M7 0.05} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+proc write_round {} {
+  write_db      $::build/$::eco_out.odb
+  write_def     $::build/$::eco_out.def
+  write_verilog $::build/$::eco_out.v
+
+  # Parasitics for timing, after the database is written, because the
+  # extraction drops the router's patches
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/$::eco_out.spef
+}
+
+# A patch of flavour swaps alone keeps every wire and filler
+set handle [open $build/$eco_patch]
+set patch_text [read $handle]
+close $handle
+set swaps_only 1
+foreach line [split $patch_text \n] {
+  if {[string trim $line] ne "" && ![string match "#*" $line]
+      && ![string match "eco_swap *" $line] && ![string match "eco_unroute *" $line]} {
+    set swaps_only 0
+  }
+}
+if {$swaps_only} {
+  foreach line [split $patch_text \n] {
+    if {[string match "eco_swap *" $line]} {
+      eval $line
+    }
+  }
+  check_placement -verbose
+  write_round
+  puts "ECO patch of flavour swaps applied without routing"
+  exit
+}
+
 # The repair was legalised without fillers, so they go first here too.
 # The global router follows the patch's edits, so that only the changed
 # nets get new guides and every other net keeps its guides and wires.
@@ -93,7 +131,7 @@ set incremental [expr {![catch {global_route -start_incremental} message]}]
 if {!$incremental} {
   utl::warn FLW 62 "no incremental global route ($message), every net gets new guides"
 }
-source $build/5_4_eco_patch.tcl
+source $build/$eco_patch
 global_connect
 check_placement -verbose
 if {$incremental} {
@@ -103,25 +141,53 @@ if {$incremental} {
   global_route -congestion_iterations 100 -congestion_report_file $reports/5_4_eco_congestion.rpt
 }
 
+# The router's output is kept, since its error names the pin only in the
+# text before it
 proc route {} {
-  detailed_route \
-    -output_drc      $::reports/5_4_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose         1
+  sta::with_output_to_variable ::route_output {
+    detailed_route \
+      -output_drc      $::reports/5_4_eco_drc.rpt \
+      -droute_end_iter 64 \
+      -verbose         1
+  }
+  puts -nonewline $::route_output
+  if {[regexp {\[ERROR ([A-Z]+-[0-9]+)\]} $::route_output - code]} {
+    error $code
+  }
 }
 
 # The router can stop on a pin without access on a net that the patch did
-# not touch (DRT-1231). Every signal net is then routed afresh on the same
+# not touch (DRT-1231). That net loses its wires and the route is run
+# again, a few times, before every signal net is routed afresh on the same
 # guides.
 set_thread_count 6
-if {[catch route message]} {
+set attempt 0
+while {[catch route message]} {
+  incr attempt
+  set net "NULL"
+  if {[regexp {Pin (\S+) does not have access point} $::route_output - pin_name]} {
+    set separator [string last / $pin_name]
+    set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$separator - 1}]]]]
+    if {$inst ne "NULL"} {
+      set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+    }
+  }
+  if {$attempt <= 3 && $net ne "NULL"} {
+    puts "ECO route stopped at $pin_name, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    continue
+  }
+  if {$attempt > 4} {
+    error "ECO route failed: $message"
+  }
   utl::warn FLW 61 "ECO route stopped ($message), routing every signal net again"
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  route
 }
 set_thread_count 4
 
@@ -133,11 +199,4 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 global_connect
 check_placement -verbose
 
-write_db      $build/6_final.odb
-write_def     $build/6_final.def
-write_verilog $build/pcl_final.v
-
-# Parasitics for timing, after the database is written, because the
-# extraction drops the router's patches
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
+write_round

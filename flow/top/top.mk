@@ -216,6 +216,26 @@ endif
 TOP_BACK_ENV = $(TOP_ENV) LANE_LIB=$(TOP_BACK_LIB_SS) LANE_LIB_SS=$(TOP_BACK_LIB_SS) LANE_LIB_FF=$(TOP_BACK_LIB_FF) \
                LANE_CLOCK_REPORT=$(TOP_LANE_CLOCK_REPORT)
 
+# The ECO, the layout and the timing checks read the final lane's views.
+# A top may be placed and routed on an earlier lane run's views, provided
+# that its abstract is the final lane's, which the ECO checks.
+TOP_FINAL_LANE_BUILD ?= $(TOP_LANE_BUILD)
+ifeq ($(TOP_FINAL_LANE_BUILD),$(TOP_LANE_BUILD))
+TOP_FINAL_LIB_SS := $(TOP_BACK_LIB_SS)
+TOP_FINAL_LIB_TT := $(TOP_BACK_LIB_TT)
+TOP_FINAL_LIB_FF := $(TOP_BACK_LIB_FF)
+TOP_FINAL_LEF    := $(TOP_LANE_LEF)
+TOP_FINAL_CLOCK_REPORT := $(TOP_LANE_CLOCK_REPORT)
+else
+TOP_FINAL_LIB_SS := $(TOP_FINAL_LANE_BUILD)/pcl_lane_ss.lib
+TOP_FINAL_LIB_TT := $(TOP_FINAL_LANE_BUILD)/pcl_lane_tt.lib
+TOP_FINAL_LIB_FF := $(TOP_FINAL_LANE_BUILD)/pcl_lane_ff.lib
+TOP_FINAL_LEF    := $(TOP_FINAL_LANE_BUILD)/pcl_lane.lef
+TOP_FINAL_CLOCK_REPORT := $(TOP_FINAL_LANE_BUILD)/reports/routed_clock_corners.txt
+endif
+TOP_FINAL_ENV = env LANE_LIB=$(TOP_FINAL_LIB_SS) LANE_LIB_SS=$(TOP_FINAL_LIB_SS) LANE_LIB_FF=$(TOP_FINAL_LIB_FF) \
+                LANE_CLOCK_REPORT=$(TOP_FINAL_CLOCK_REPORT)
+
 # Back-end stage run with its log, the tail shown on failure
 define top_back_run
 	@mkdir -p $(TOP_LOGS) $(TOP_BUILD)/reports
@@ -262,7 +282,7 @@ top-clock-report:
 	@mkdir -p $(TOP_LOGS)
 	@status=0; \
 	for corner in ss ff; do \
-	  $(TOP_BACK_ENV) TOP_ODB=$(TOP_CLOCK_ODB) CLOCK_CORNER=$$corner $(TOP_OPENROAD) tests/clock/clock_report.tcl \
+	  $(TOP_BACK_ENV) $(TOP_FINAL_ENV) TOP_ODB=$(TOP_CLOCK_ODB) CLOCK_CORNER=$$corner $(TOP_OPENROAD) tests/clock/clock_report.tcl \
 	    > $(TOP_LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|MISS|clock)' $(TOP_LOGS)/clock_report_$$corner.log; \
 	done; \
@@ -293,20 +313,23 @@ $(TOP_STAMPS)/5_3_fill.sha: flow/top/fill.tcl $(TOP_BACK_COMMON) $(TOP_BUILD)/5_
 $(TOP_BUILD)/5_3_fill.odb: $(TOP_STAMPS)/5_3_fill.sha
 	$(call top_back_run,$(TOP_OPENROAD) flow/top/fill.tcl,5_3_fill)
 
-# The ECO repairs setup and hold on the filled layout's extracted
-# parasitics and writes its changes as a patch, which the next stage
-# applies to the filled database and routes.
-$(TOP_STAMPS)/5_4_eco.sha: flow/top/eco.tcl $(TOP_BACK_COMMON) $(TOP_BUILD)/5_3_fill.odb top-always
-	$(call top_stamp)
-$(TOP_BUILD)/5_4_eco_patch.tcl: $(TOP_STAMPS)/5_4_eco.sha
-	$(call top_back_run,$(TOP_OPENROAD) flow/top/eco.tcl,5_4_eco)
-	@grep -A2 -E '^slack (routed|repaired)' $(TOP_LOGS)/5_4_eco.log
+# The ECO repairs setup and hold on the extracted layout in rounds, each
+# written as a patch of the last round's layout, which is routed, filled
+# and extracted again before the next round times it.
+TOP_ECO_ROUNDS ?= 2
 
-$(TOP_STAMPS)/6_final.sha: flow/top/eco_route.tcl flow/common/kit.tcl $(TOP_BUILD)/5_3_fill.odb \
-                           $(TOP_BUILD)/5_4_eco_patch.tcl top-always
-	$(call top_stamp)
+$(TOP_STAMPS)/6_final.sha: flow/top/eco_rounds.sh flow/top/eco.tcl flow/top/eco_route.tcl \
+                           flow/top/setup.tcl flow/top/corners.tcl flow/top/parasitics.tcl flow/top/clock.tcl \
+                           flow/common/kit.tcl flow/common/report.tcl $(TOP_SDC) \
+                           $(TOP_FINAL_LIB_SS) $(TOP_FINAL_LIB_FF) $(TOP_FINAL_LEF) $(TOP_BUILD)/5_3_fill.odb top-always
+	$(call top_stamp,$(TOP_ECO_ROUNDS))
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/6_final.sha
-	$(call top_back_run,$(TOP_OPENROAD) flow/top/eco_route.tcl,6_final)
+	@cmp -s <(sed '/^ *OBS/,/^ *END/d' $(TOP_LANE_LEF)) <(sed '/^ *OBS/,/^ *END/d' $(TOP_FINAL_LEF)) || \
+	  { echo "the final lane's pins in $(TOP_FINAL_LEF) differ from $(TOP_LANE_LEF), which the top was placed with"; exit 1; }
+	@cmp -s $(TOP_LANE_LEF) $(TOP_FINAL_LEF) || \
+	  echo "note: the final lane's obstructions differ from those the top was routed against; the decks judge the merged layout"
+	$(call top_back_run,$(TOP_FINAL_ENV) TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) flow/top/eco_rounds.sh,6_final)
+	@grep -E '^(round|final)' $(TOP_LOGS)/6_final.log
 
 top-eco: $(TOP_BUILD)/6_final.odb
 
@@ -318,9 +341,9 @@ top-route: $(TOP_BUILD)/6_final.odb $(TOP_ROUTED_IMAGE)
 
 TOP_KIT       := $(FLOW_HOME)/platforms/asap7
 TOP_GDS       := $(TOP_BUILD)/6_final.gds
-TOP_LANE_GDS  := $(TOP_LANE_BUILD)/pcl_lane.gds
+TOP_LANE_GDS  := $(TOP_FINAL_LANE_BUILD)/pcl_lane.gds
 TOP_GDS_LEFS  := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(TOP_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-                 $(TOP_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(abspath $(TOP_LANE_LEF))
+                 $(TOP_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(abspath $(TOP_FINAL_LEF))
 TOP_CELL_GDS  := $(TOP_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # The lane's layout is merged once the lane flow has streamed it. Until
@@ -351,8 +374,8 @@ top-timing:
 	@status=0; \
 	for run in func:ss func:tt func:ff shift:ss shift:tt shift:ff; do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
-	  env TOP_MODE=$$mode TOP_CORNER=$$corner TOP_BUILD=$(TOP_BUILD) LANE_LIB_SS=$(TOP_BACK_LIB_SS) \
-	    LANE_LIB_TT=$(TOP_BACK_LIB_TT) LANE_LIB_FF=$(TOP_BACK_LIB_FF) \
+	  env TOP_MODE=$$mode TOP_CORNER=$$corner TOP_BUILD=$(TOP_BUILD) LANE_LIB_SS=$(TOP_FINAL_LIB_SS) \
+	    LANE_LIB_TT=$(TOP_FINAL_LIB_TT) LANE_LIB_FF=$(TOP_FINAL_LIB_FF) \
 	    $(TOP_OPENROAD) tests/flat/top_sta.tcl > $(TOP_LOGS)/top_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|top)' $(TOP_LOGS)/top_$${mode}_$$corner.log; \
 	done; \
@@ -365,7 +388,7 @@ flat-timing:
 	@status=0; \
 	for run in func:ss func:ff shift:ss shift:ff; do \
 	  mode=$${run%:*}; corner=$${run#*:}; \
-	  env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(TOP_BUILD) FLAT_LANE=$(TOP_LANE_BUILD) \
+	  env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(TOP_BUILD) FLAT_LANE=$(TOP_FINAL_LANE_BUILD) \
 	    sta -no_init -no_splash -exit tests/flat/flat_sta.tcl > $(TOP_LOGS)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|flat)' $(TOP_LOGS)/flat_$${mode}_$$corner.log; \
 	done; \
@@ -374,8 +397,8 @@ flat-timing:
 # Sign-off reads the views that the layout was made with. Once the routed
 # lane's views exist, both folders are the lane's own.
 TOP_SIGNOFF_VIEWS = -D top=$(TOP_BUILD) \
-                    -D lane_abstract=$(patsubst %/,%,$(dir $(TOP_LANE_LEF))) \
-                    -D lane_views=$(patsubst %/,%,$(dir $(TOP_BACK_LIB_SS)))
+                    -D lane_abstract=$(patsubst %/,%,$(dir $(TOP_FINAL_LEF))) \
+                    -D lane_views=$(patsubst %/,%,$(dir $(TOP_FINAL_LIB_SS)))
 
 top-signoff: $(TOP_BUILD)/6_final.odb $(TOP_GDS)
 	signoff run signoff/pcl.toml -j 4 $(TOP_SIGNOFF_VIEWS) --out build/signoff/pcl
