@@ -12,19 +12,48 @@ canorous-pcl integration notes
 ``pcl`` is delivered as one hard block with eight copies of the hardened lane
 ``pcl_lane`` inside it. Its ports, edges and budgets are those of the
 interface document, section 1. The block has one clock, ``clk``, at 1.2 GHz,
-and one synchronous reset, ``rst_n``.
+and one synchronous reset, ``rst_n``. Its views, and the runs that made
+them, are described in the hand-off document.
 
-2 Requirements on the neighbouring blocks
-=========================================
+The die measures 841.32 x 284.04 um, with two rows of four lanes of
+202.176 x 112.320 um around a spine of 50.76 um (specification, section
+7.1). Its signals are routed on M1 to M7, and its supply is carried on M8
+and M9 to the bump pads of section 6.
 
-The block's port budgets count from the mean clock arrival at its port
+2 Clock
+=======
+
+The clock enters on the north edge at the center of the die and is
+distributed by an H-tree to the lanes and to the spine's own trees. The
+block's port budgets count from the mean clock arrival at its port
 registers, not from the ``clk`` pin (specification, section 6). A neighbour
-must therefore launch ``hdr_*``, ``pbus_in`` and ``cfg_in_*`` and capture
-``res_*``, ``pbus_out`` and ``cfg_out_*`` against a clock that arrives with
-the same insertion delay. The insertion at SS and FF and its spread come with
-the block's tap-arrival table, which is written when the clock tree is built.
-A neighbour that launches against the ``clk`` pin instead can change
-``pbus_in`` before the first bus stage has captured the previous word.
+must therefore launch ``hdr_*``, ``pbus_in`` and ``cfg_in_*``, and capture
+``res_*``, ``pbus_out`` and ``cfg_out_*``, against a clock that arrives
+with the same insertion delay. A neighbour that launches against the
+``clk`` pin instead can change ``pbus_in`` before the first bus stage has
+captured the previous word.
+
+The insertion delay to that mean arrival, and the spread of the arrivals
+around it, are therefore a requirement on the neighbouring blocks at each
+corner. The hand-off document, section 6.2, gives them with the runs that
+measured them. The released run's own figures come with its tap arrival
+table and its sign-off run, and replace those.
+
+The lane tap arrivals lay between 222.3 and 232.3 ps at SS and between
+153.1 and 159.7 ps at FF in top-r12 (tap arrival table). The insertion
+stays within the specification's 595 ps at SS, and the tap spread within
+its 20 ps. The top's own flops spread over 55.8 ps at SS in top-r12 and
+81.3 ps in top-r13, against a share of 30 ps.
+
+3 Port timing
+=============
+
+The block's port budgets are given in the hand-off document, section 6.2,
+and stated in its constraints. Each input is timed with the driving cell
+``BUFx4_ASAP7_75t_L`` and each output with a load of 10 fF. The minimum
+delay is 0 ps on every port, so a neighbour's data must not change before
+the block's mean clock arrival. In ``shift`` every port has 2,000 ps each
+way at the period of 10 ns.
 
 The header source must leave at least one cycle without ``hdr_valid[k]`` in
 every 126 consecutive cycles of each lane. This is the line rate of the
@@ -36,7 +65,7 @@ ring, without limit.
 ``pbus_in`` has no ready. The bus delays every word by exactly 3 cycles in
 every cycle, including during reset.
 
-3 Reset
+4 Reset
 =======
 
 ``rst_n`` must be held low for at least 8 consecutive rising edges. The block
@@ -49,7 +78,7 @@ A reset aborts partial packets. After a reset the configuration source must
 start again with the first beat of a packet, and the receiver of
 ``cfg_out`` must drop a response whose last beat it has not seen.
 
-4 Configuration software
+5 Configuration software
 ========================
 
 Software configures the tables with the packets of the specification, section
@@ -71,20 +100,87 @@ rules below follow from the lane's execution order (specification, sections
 - A command that was in flight when the block was reset gets no response and
   may or may not have taken effect. Software rewrites it.
 
-5 Hand-off views
-================
+6 Power
+=======
 
-The views below are built by the flow from a clean checkout. The lane's
-views come from its routed database, and the top reads them.
+The supply is VDD and VSS at 0.7 V, fed from bump pads on the top's M9
+straps. Each rail has 85 pads of 16 um on a 50 um grid, in 17 columns and 5
+rows, and each pad feeds its strap at three points 6 um apart. The pad
+centers are given below in um from the die's lower left corner.
 
-=======================  ==================================================
-View                     Contents
-=======================  ==================================================
-GDS                      the top with the lane layouts merged
-Netlists                 final netlists of the top and of the lane
-LEF                      the lane's abstract
-Liberty                  the lane's timing views at SS, TT and FF
-SPEF                     extracted parasitics of each level
-SDC                      the constraints of each level, by mode
-Tap arrivals             lane clock tap arrivals at SS and FF
-=======================  ==================================================
+=====  ===================  ================  =========
+Rail   x                    y                 Pads
+=====  ===================  ================  =========
+VDD    20.388 + 50 i        30 + 50 j         85
+VSS    32.888 + 50 i        55 + 50 j         85
+=====  ===================  ================  =========
+
+Here i runs from 0 to 16 and j from 0 to 4. The current of each rail
+follows from the power of the workload run at TT, 32.3 mW for the top
+(top-r12 sign-off) and 72.5 mW a lane (lane-r20 sign-off), 53.2 mW of
+which is the macros'. The block then draws 32.3 + 8 x 72.5 = 612 mW, or
+0.87 A on each rail at 0.7 V, about 10.3 mA a pad.
+
+The static drop is budgeted at 3% of the supply, 1.0% in the lane and 2.0%
+at the top (specification, section 8). The figures below are estimates,
+because the macros' power is only what their typical views state and the
+activity comes from a simulation without cell delays.
+
+=====  ==========  ==========  ==========  ==============================================
+Rail   Lane        Top         Limit       Run
+=====  ==========  ==========  ==========  ==============================================
+VDD    0.69%       1.46%       1% / 2%     lane-r20 sign-off, top-r12 sign-off
+VSS    0.66%       1.51%       1% / 2%     lane-r20 sign-off, top-r12 sign-off
+=====  ==========  ==========  ==========  ==============================================
+
+The top's figures of top-r12 leave the lanes' power out, since that run
+gave each lane no power. With the lane as a hardened block, each copy
+counts with its own run's power, and that run has not been made.
+
+7 Test
+======
+
+Scan is full, and every clock gate's test enable is on ``scan_en``. In
+``func`` ``scan_en`` is held at 0. In ``shift`` it is a timed input, and the
+clock runs at 100 MHz. The chains are listed below.
+
+============  ===================  =========================  ===========  ==========================
+Chains        Ports                Edge                       Flops        Run
+============  ===================  =========================  ===========  ==========================
+Lane k, c     ``scan_in[24k+c]``,  north for lanes 0 to 3,    326 or 327   lane-r19 scan stitch
+(c < 24)      ``scan_out[24k+c]``  south for lanes 4 to 7
+Top, c        ``scan_in[192+c]``,  east                       294 or 295   top-r7 scan stitch
+(c < 12)      ``scan_out[192+c]``
+============  ===================  =========================  ===========  ==========================
+
+Each chain runs from its ``scan_in`` port through a port buffer to the
+first flop, and from the last flop through a port buffer to its
+``scan_out`` port. The flops are ``SDFHx1``, whose only output is QN, so
+every stage inverts, and the scan chain tables of the release count the
+inversions of each chain. The flop order of every chain is in those
+tables, which are traced on the routed databases.
+
+8 Open points
+=============
+
+The following are not closed.
+
+* Neither level's ``signoff run`` ends SIGNOFF PASS. Every miss stands in
+  ``signoff/pending``.
+* Top-r14, on the views of lane-r19, misses hold by 6.3 ps at SS and
+  10.7 ps at FF on bus inputs (``pbus_in[235]``, ``make top-timing``), and
+  has no sign-off run. Its clock figures are not in the run records, so
+  section 2 and the hand-off document give those of top-r12 and top-r13.
+* Lane-r19 misses hold by 0.007 ps at FF on one scan link and reads up to
+  400 ps of slew on the enable pins of 22 copied clock gates. Lane-r20
+  fixes the slew and the grid but misses setup by 8.6 ps at SS and hold by
+  7.2 ps at FF.
+* The top's drop of section 6 leaves out the lanes' power.
+* The lane's flops spread over 45.1 ps at SS (lane-r19) and the top's over
+  81.3 ps (top-r13), against the 30 ps share of a level.
+* ``make flat-timing`` was last run on top-r13 with lane-r17's netlist and
+  SPEF, where it missed setup by 8.2 ps at SS and hold by 14.8 ps at FF,
+  both inside a lane.
+* The lane's constraints give its scan ports 0.4 of the period inside the
+  lane and the top's wiring 0.1, a share of the block's half period that
+  the specification does not yet state.

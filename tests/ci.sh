@@ -51,6 +51,9 @@ step lane_ci make lane-ci
 # Top synthesis and its early sign-off run against the lane's views
 step top_early bash -c 'make top-synth top-lane-views && signoff run signoff/pcl.toml --early build/pcl/1_synth.v -D lane_abstract=build/pcl/lane_placed -D lane_views=build/pcl/lane_placed --out build/ci/early_pcl'
 
+# Hand-off checks on good and broken inputs
+step handoff_checks bash tests/handoff/run.sh
+
 # Four-state check on the synthesised netlists of both levels
 step xcheck_netlist bash tests/xcheck/run.sh netlist
 

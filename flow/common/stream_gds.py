@@ -21,11 +21,26 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 
+# Soft placement blockages have no layer in the platform's map, and the
+# reader would give them one of its own (31/0 in lane-r19)
+options.lefdef_config.produce_placement_blockages = False
+
 layout = pya.Layout()
 layout.read(in_def, options)  # noqa: F821
 top = layout.cell(design_name)  # noqa: F821
 if top is None:
     print(f"stream: no cell {design_name} in {in_def}")  # noqa: F821
+    sys.exit(1)
+
+mapped = set(re.findall(r"(\d+)/(\d+)", options.lefdef_config.layer_map.to_string()))
+unmapped = []
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if (str(info.layer), str(info.datatype)) not in mapped and not layout.is_free_layer(index):
+        if any(not layout.cell(cell).shapes(index).is_empty() for cell in range(layout.cells())):
+            unmapped.append(f"{info.layer}/{info.datatype}")
+if unmapped:
+    print(f"stream: shapes on layers outside the platform's map: {', '.join(unmapped)}")
     sys.exit(1)
 
 # Cells as the LEF abstracts drew them are emptied and taken from the GDS
