@@ -15,8 +15,9 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding below has a failing case, a fix and the test or run that
 covers it. Rows DR1 to DR10 come from the first review of the plan, and rows
 DR11 to DR14 from a second review of the plan and the requirements, rows
-DR15 and DR16 from the first routed runs of both levels, and rows DR17 to
-DR24 from the sign-off runs of both levels.
+DR15 and DR16 from the first routed runs of both levels, rows DR17 to
+DR24 from the sign-off runs of both levels, and rows DR25 to DR29 from the
+routed ECOs and the scan budget.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +239,52 @@ DR24 from the sign-off runs of both levels.
        own, wide leaves are split, and each delay line puts the port
        registers at the lanes' mean, finished by LVT to SLVT swaps.
      - ``make top-clock-report`` on the routed top
+   * - DR25
+     - An ECO session cannot time a net whose pins its own repair changed,
+       since that net drops its extracted parasitics. The lane's ECO read
+       +4.5 ps of setup with hold buffers in place (lane-r20, -8.6 ps
+       routed) and +9.8 ps after pin swaps (lane-r21, -11.2 ps routed).
+     - high
+     - The ECO runs in rounds, each timed afresh on the last round's
+       extraction until a round finds nothing to repair or three rounds
+       have run, and ends with register swaps that keep every wire, which
+       its session times exactly. Pin swaps in the rounds remain a source
+       of error.
+     - round lines of the final stage's log, lane and top sign-off slack
+       checks
+   * - DR26
+     - The top's ECO loaded placement estimates ahead of the extracted
+       parasitics, the fault that the lane's ECO had shown (DR17), and its
+       patch's route took 15 ps of hold from ``pbus_in[235]``, whose path
+       the session had timed at +5.0 ps (top-r14).
+     - medium
+     - The top's ECO reads the extraction alone and runs in rounds like the
+       lane's.
+     - top sign-off slack check
+   * - DR27
+     - The lane's constraints gave its scan paths the whole half period
+       inside the block, so the top's wiring between a lane pin and a top
+       pin had no budget.
+     - low
+     - The lane takes 0.4 of the period and the top 0.1 (specification,
+       section 9). The lane's SDC sets 0.6 of the period outside.
+     - lane sign-off sdc check
+   * - DR28
+     - The detailed route took 13 to 17 ps of hold from the scan inputs'
+       delay chains in the rows by the port edge, and the ECO's hold
+       buffers there did not route (lane-r20).
+     - medium
+     - The last hold repair at global route pads the scan inputs' paths by
+       15 ps more.
+     - lane sign-off slack check (lane-r21: hold +2.0 ps at FF)
+   * - DR29
+     - The ring ports feed the head's load enables through about ten
+       levels within their 433 ps inside the lane, and the detailed route
+       took 7 to 11 ps of setup from them after the global route had left
+       -0.2 ps (lane-r21).
+     - medium
+     - After the ECO's rounds, the capture register of each endpoint within
+       3 ps of a setup miss is swapped to its SLVT twin, which takes about
+       5 ps less setup time at SS. The paths' own loss in the detailed
+       route is not fixed at its cause.
+     - lane sign-off slack check

@@ -96,3 +96,34 @@ copy and is not run lane-r17's result.
 The top's ECO still loads placement estimates for the nets that its hold
 buffers make. Its own figures are therefore not taken as evidence, and each
 top run is judged by ``make top-timing`` on the routed ECO.
+
+5 ECO rounds
+============
+
+Lane-r21 and top-r15 repair in rounds, each of which times the previous
+round's extraction before it repairs. The table gives, for each round, the
+figure that the round's session reported after its repair and the figure
+that the next round read on the routed, extracted result (setup at SS,
+hold at the worse of SS and FF, in ps). The ECOs' sessions load SS and FF
+together.
+
+=========  =====  ====================  ====================  ====================================
+Run        Round  Session, repaired     Next round, routed    Repair
+=========  =====  ====================  ====================  ====================================
+lane-r21   1      setup +8.7, hold 2.0  setup -6.5, hold 2.0  46 hold buffers, 5 swaps, pin swaps
+lane-r21   2      setup +9.8, hold 2.0  setup -11.2, hold 2.0 1 buffer, 1 swap, pin swaps
+lane-r21   3      setup +9.9, hold 2.0  setup -2.2, hold 2.0  pin swaps on 2 nets
+lane-r21   finish setup +2.0, hold 2.0  sign-off +2.7, +2.0   9 registers to SLVT
+top-r15    1      setup +18.8, hold 4.0 setup +18.3, hold -9.9 332 hold buffers
+=========  =====  ====================  ====================  ====================================
+
+Only a swap keeps the figure: the finishing step's +2.0 ps became +2.7 ps
+in sign-off, and the 0.7 ps between them is that of sessions with both
+corners loaded, whose reference register can differ from a one-corner
+session's. Pin swaps and new cells leave the session optimistic, since a
+net whose pins change drops its extracted parasitics. The routes also
+move nets that no patch names. Compared wire by wire with the filled
+layout, the route of lane-r21's first round changed 13 such nets. At the
+top, the route of the first round shortened ``net1161`` from 24.9 fF to
+11.9 fF, which took 23 ps of hold from ``pbus_in[270]``, a path that the
+session had timed at +12.8 ps and left alone.

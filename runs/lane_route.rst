@@ -456,3 +456,92 @@ the hold buffer share, so the flow goes back to 4 ps. The lane's open
 points after this run are the loss of hold on scan links from global to
 detailed route, the ECO route's pin access on scan enable pins, and the
 setup cost of the denser straps.
+
+12 Run lane-r21
+===============
+
+Lane-r21 runs the flow of commit 05158f0 from scan stitching on, with
+the RTL of lane-r19 and four changes. The tree stage delays early leaves in
+four passes in place of two, since lane-r20's second pass still found 140
+of 888 leaves early. The last repair at global route repairs design first
+and pads the scan inputs' paths by 15 ps more than the rest. The lane's
+scan ports take 0.6 of the period outside the lane (specification,
+section 9). The ECO runs in rounds, each timed afresh on the previous
+round's extraction, and finishes by swapping the capture registers of the
+last setup misses to SLVT.
+
+.. code-block:: text
+
+   leaf pass 3: flop mean 252.7 ps at SS, 13 of 884 leaves delayed, 0 taken back
+   slack after the full route
+     ss   setup WNS     -2.5 ps  TNS       -4.5 ps  hold WNS     12.4 ps
+     ff   setup WNS    127.9 ps  TNS        0.0 ps  hold WNS     -4.2 ps
+   slack after repair at global route
+     ss   setup WNS     -0.2 ps  TNS       -0.2 ps  hold WNS     19.2 ps
+     ff   setup WNS    127.9 ps  TNS        0.0 ps  hold WNS      2.9 ps
+   round 1: ECO input 5_3_fill: setup -23.1 ps, hold -0.7 ps, 10 slew violations
+   round 1: ECO patch: 46 new cells, 5 resized, 0 moved, 0 removed, 98 nets rewired, 113 nets to route again
+   round 2: ECO input 5_4_eco_round1: setup -6.5 ps, hold 2.0 ps, 0 slew violations
+   round 2: ECO patch: 1 new cells, 1 resized, 0 moved, 0 removed, 12 nets rewired, 14 nets to route again
+   round 3: ECO input 5_4_eco_round2: setup -11.2 ps, hold 2.0 ps, 0 slew violations
+   round 3: ECO patch: 0 new cells, 0 resized, 0 moved, 0 removed, 2 nets rewired, 2 nets to route again
+
+The scan inputs kept their hold through the detailed route: the routed lane
+missed hold by 0.7 ps on one scan link, and the first round's 46 hold
+buffers routed without a violation and without a pin access stop. Setup
+is the open class. The detailed route took 23 ps from ``pending_word`` and
+7 to 11 ps from the ring ports' paths (``ring_out_ready`` and
+``ring_in_valid`` to the head's load enables), whose logic is SLVT
+throughout. The ECO's session read +9.8 ps after its second round's pin
+swaps, which routed to -11.2 ps, because a net whose pins change drops
+its extracted parasitics. The rounds make this visible but do not close
+it.
+
+The lane as the rounds left it (build/signoff/pcl_lane_r21, a copy of the
+configuration pointing at that folder) passed every sign-off check but
+slack, which missed setup at SS by 1.5 ps on one endpoint:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.00154 ns (at least 0), ring_out_ready to ring_out_data[31]_reg/D;
+        1 of 16841 endpoints miss, by 0.00154 ns in all
+
+Hold, signal slew, clock slew, grid, IR drop, routing, the deck and LVS
+passed. Routed, the flops spread over 41.3 ps at SS and 33.7 ps at FF, the
+macros run 29.4 ps and 19.5 ps early, and hold buffers take 5.44% of the
+cell area.
+
+The finishing step (``flow/lane/eco_finish.tcl``) swaps the capture
+register of each endpoint within 3 ps of a setup miss to its SLVT twin,
+which keeps every wire, so its session times the swap exactly, and takes
+back a swap that costs hold. On the rounds' layout it swapped 9 registers
+and took back one, for +2.0 ps of setup at SS in its session.
+
+The finished lane ends SIGNOFF PASS in its full ``signoff run`` with
+``--record`` (build/signoff/pcl_lane):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 553 s
+   SIGNOFF PASS pcl_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.002673 hold_slack_ns=0.002004 cell_area_um2=6034.3 power_mw=72.325
+
+==========================  ================  ================  ================
+Figure                      lane-r19          lane-r20          lane-r21
+==========================  ================  ================  ================
+Setup at SS (ps)            +14.8             -8.6              +2.7
+Hold at FF (ps)             -0.007            -7.2              +2.0
+Signal slew misses          22 pins           2 pins            0
+IR drop VDD / VSS           not measured      0.69% / 0.66%     0.69% / 0.66%
+Flop spread SS / FF (ps)    45.1 / 33.4       53.4 / 39.9       41.3 / 33.7
+Macros early SS / FF (ps)   28.3 / 19.0       27.3 / 17.1       29.4 / 19.5
+Hold buffers                5.12%             9.27%             5.44%
+Sign-off                    23 pass           24 pass           SIGNOFF PASS
+==========================  ================  ================  ================
+
+The lane's flops still spread over 41.3 ps at SS against their 30 ps
+share, which the sign-off checks do not bound, and the ring ports' paths
+meet setup by swapping their capture registers rather than at the cause
+of their loss in the detailed route. The 0.7 ps margin between the flow's
+two-corner sessions and sign-off also means that the finishing step keeps
+3 ps of margin.

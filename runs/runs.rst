@@ -36,6 +36,7 @@ lane-r17  pcl_lane  sign-off             -8.2        -28.0      -14.8 FF    0   
 lane-r18  pcl_lane  ECO route            -12.5       -12.9      -1.0 FF     0           31     12,073.1      lane_route.rst
 lane-r19  pcl_lane  sign-off             +14.8       0          -0.0 FF     0           0      12,130.7      lane_route.rst
 lane-r20  pcl_lane  sign-off             -8.6        -          -7.2 FF     0           0      12,424.5      lane_route.rst
+lane-r21  pcl_lane  SIGNOFF PASS         +2.7        0          +2.0 FF     0           0      12,263.3      lane_route.rst
 top-r1    pcl       detailed placement   +0.6        0          -           -           -      -             top_place.rst
 top-r2    pcl       detailed placement   +43.8       0          -           -           -      -             top_place.rst
 top-r3    pcl       detailed placement   +42.0       0          -           -           -      -             top_place.rst
@@ -65,6 +66,7 @@ KLayout deck's markers are in top_back_end.rst. Top-r10, the first full top
 run on the routed lane's views, gives its figures at global route before
 the repair, which stopped in the router.
 
+Lane-r21's figures are sign-off's on the finished lane, which passed.
 Lane-r18 to lane-r20 give the figures of the routed lane before its ECO,
 except lane-r19 and lane-r20, whose figures come from ``make lane-timing``
 on the final database. The DRC column of lane-r18 counts the ECO route's

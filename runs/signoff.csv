@@ -34,15 +34,15 @@ pcl_lane,bench_lookup_rate_mlps,1191
 pcl_lane,bench_other_lane_latency_max_cycles,16
 pcl_lane,bench_pbus_latency_cycles,3
 pcl_lane,bench_ready_low_cycles,2790
-pcl_lane,cell_area_um2,5907.15
+pcl_lane,cell_area_um2,6034.31
 pcl_lane,core_area_um2,21368.4
 pcl_lane,die_area_um2,22708.4
 pcl_lane,excepted_endpoints,0
 pcl_lane,exceptions,1
-pcl_lane,hold_slack_ns,-0.014844
+pcl_lane,hold_slack_ns,0.002004
 pcl_lane,period_ns,0.833
-pcl_lane,power_mw,72.123
-pcl_lane,setup_slack_ns,-0.008213
-pcl_lane,synth_cells,28052
-pcl_lane,timed_endpoints,41635
-pcl_lane,wire_length_um,346329
+pcl_lane,power_mw,72.325
+pcl_lane,setup_slack_ns,0.002673
+pcl_lane,synth_cells,30013
+pcl_lane,timed_endpoints,42082
+pcl_lane,wire_length_um,343730
