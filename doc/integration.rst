@@ -117,9 +117,9 @@ VSS    32.888 + 50 i        55 + 50 j         85
 
 Here i runs from 0 to 16 and j from 0 to 4. The current of each rail
 follows from the power of the workload run at TT, 32.3 mW for the top
-(top-r12 sign-off) and 72.5 mW a lane (lane-r20 sign-off), 53.2 mW of
-which is the macros'. The block then draws 32.3 + 8 x 72.5 = 612 mW, or
-0.87 A on each rail at 0.7 V, about 10.3 mA a pad.
+(top-r12 sign-off) and 72.3 mW a lane (lane-r21 sign-off). The block
+then draws about 32.3 + 8 x 72.3 = 611 mW, or 0.87 A on each rail at
+0.7 V, about 10.3 mA a pad.
 
 The static drop is budgeted at 3% of the supply, 1.0% in the lane and 2.0%
 at the top (specification, section 8). The figures below are estimates,
@@ -129,13 +129,14 @@ activity comes from a simulation without cell delays.
 =====  ==========  ==========  ==========  ==============================================
 Rail   Lane        Top         Limit       Run
 =====  ==========  ==========  ==========  ==============================================
-VDD    0.69%       1.46%       1% / 2%     lane-r20 sign-off, top-r12 sign-off
-VSS    0.66%       1.51%       1% / 2%     lane-r20 sign-off, top-r12 sign-off
+VDD    0.69%       4.76%       1% / 2%     lane-r21 sign-off, top-r15 sign-off
+VSS    0.66%       4.79%       1% / 2%     lane-r21 sign-off, top-r15 sign-off
 =====  ==========  ==========  ==========  ==============================================
 
-The top's figures of top-r12 leave the lanes' power out, since that run
-gave each lane no power. With the lane as a hardened block, each copy
-counts with its own run's power, and that run has not been made.
+The top's figures of top-r15 count each lane with the power of its passing
+run, and miss the top's share at the lanes' supply pins. The top's grid
+is to be designed again for that current. Earlier top runs left the lanes'
+power out and read 1.46% (top-r12).
 
 7 Test
 ======
@@ -165,22 +166,14 @@ tables, which are traced on the routed databases.
 
 The following are not closed.
 
-* Neither level's ``signoff run`` ends SIGNOFF PASS. Every miss stands in
-  ``signoff/pending``.
-* Top-r14, on the views of lane-r19, misses hold by 6.3 ps at SS and
-  10.7 ps at FF on bus inputs (``pbus_in[235]``, ``make top-timing``), and
-  has no sign-off run. Its clock figures are not in the run records, so
-  section 2 and the hand-off document give those of top-r12 and top-r13.
-* Lane-r19 misses hold by 0.007 ps at FF on one scan link and reads up to
-  400 ps of slew on the enable pins of 22 copied clock gates. Lane-r20
-  fixes the slew and the grid but misses setup by 8.6 ps at SS and hold by
-  7.2 ps at FF.
-* The top's drop of section 6 leaves out the lanes' power.
-* The lane's flops spread over 45.1 ps at SS (lane-r19) and the top's over
-  81.3 ps (top-r13), against the 30 ps share of a level.
-* ``make flat-timing`` was last run on top-r13 with lane-r17's netlist and
-  SPEF, where it missed setup by 8.2 ps at SS and hold by 14.8 ps at FF,
-  both inside a lane.
-* The lane's constraints give its scan ports 0.4 of the period inside the
-  lane and the top's wiring 0.1, a share of the block's half period that
-  the specification does not yet state.
+* The lane ends SIGNOFF PASS (lane-r21). The top does not: top-r15's ECO
+  and sign-off read lane-r21's views from before the lane's finishing
+  register swaps, so the top's levels check has no passing lane run on
+  the layout that it merges. ``signoff/pending`` lists the top's misses.
+* ``make flat-timing`` on top-r15 with lane-r21 misses hold by 6.5 ps at
+  SS and 5.9 ps at FF on three bus inputs of the first stage
+  (``pbus_in[145]``), and meets setup (+11.1 ps at SS).
+* The lane's flops spread over 41.3 ps at SS (lane-r21), against the
+  30 ps share of a level.
+* The figures of sections 2 and 6 come from earlier top runs where named,
+  and are estimates where they pass through a macro or rest on power.

@@ -51,6 +51,7 @@ top-r11   pcl       sign-off             -22.5       -34.6      -25.8       0   
 top-r12   pcl       detailed route, ECO  +11.6       0          -23.3 FF    0           0      184,235.0     top_back_end.rst
 top-r13   pcl       detailed route, ECO  +10.7       0          +2.4 FF     0           0      184,298.0     top_back_end.rst
 top-r14   pcl       detailed route, ECO  +18.0       0          -10.7 FF    0           0      -             top_back_end.rst
+top-r15   pcl       sign-off (stopped)   +18.8       0          -9.9 FF     0           0      184,282.9     top_back_end.rst
 ========  ========  ===================  ==========  =========  ==========  ==========  =====  ============  ===========================
 
 Lane-r1 and lane-r2 used 31 port boundaries, and every later lane run uses
@@ -73,6 +74,10 @@ on the final database. The DRC column of lane-r18 counts the ECO route's
 violations, and lane-r18 stopped there. Top-r14 is timed on the views of
 lane-r19, and its figures come from ``make top-timing`` on its routed
 ECO.
+
+Top-r15 is placed and routed on a stand-in for lane-r21's views and timed
+by sign-off on lane-r21's views. Its figures are sign-off's, whose run was
+stopped before the deck check ended.
 
 Top-r11 is timed on the views of lane-r16, top-r12 on those of lane-r17,
 whose bus groups were written again after the run had placed and routed

@@ -6,7 +6,7 @@
 set -euo pipefail
 
 build=$TOP_BUILD
-rounds=${TOP_ECO_ROUNDS:-2}
+rounds=${TOP_ECO_ROUNDS:-3}
 openroad="openroad -no_init -no_splash -exit"
 input=5_3_fill
 rm -f "$build"/5_4_eco_round*.* "$build"/5_4_eco_patch*.tcl

@@ -315,8 +315,10 @@ $(TOP_BUILD)/5_3_fill.odb: $(TOP_STAMPS)/5_3_fill.sha
 
 # The ECO repairs setup and hold on the extracted layout in rounds, each
 # written as a patch of the last round's layout, which is routed, filled
-# and extracted again before the next round times it.
-TOP_ECO_ROUNDS ?= 2
+# and extracted again before the next round times it. Two rounds left
+# three bus inputs up to 5.9 ps short of hold at FF after the second
+# round's route (top-r15, flat timing).
+TOP_ECO_ROUNDS ?= 3
 
 $(TOP_STAMPS)/6_final.sha: flow/top/eco_rounds.sh flow/top/eco.tcl flow/top/eco_route.tcl \
                            flow/top/setup.tcl flow/top/corners.tcl flow/top/parasitics.tcl flow/top/clock.tcl \

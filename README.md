@@ -25,11 +25,21 @@ repairs in rounds on fresh extractions and finishes by swapping nine
 capture registers of the ring ports' paths to SLVT (runs/lane_route.rst,
 section 12).
 
-**The top is not signed off.** Top-r15 was placed and routed on lane-r20's
-abstract with lane-r19's timing views (the same pins, and the lanes' clock
-insertion within 2.5 ps of lane-r21's), and its ECO reads lane-r21's views
-as the rounds left them, before the finishing swaps. Its state is given
-below and in `signoff/pending`.
+**The top is not signed off.** Top-r15 (commit 1bb9ca4) was placed and
+routed on a stand-in for lane-r21's views (lane-r20's abstract, with the
+same pins, and lane-r19's timing views, whose clock insertion lies within
+2.5 ps of lane-r21's), and its ECO, layout and sign-off read lane-r21's
+views from before the lane's finishing swaps. It routed and repaired
+without a router violation, and its full `signoff run` passed clocks,
+LVS, grid, power, constraints and the function checks. It misses hold by
+up to 9.9 ps at FF on five bus inputs of the first stage
+(`pbus_in[145]`), 47 pins of one 92-load net exceed 320 ps of slew
+(350 ps at SS), the lane's LEF differs in its obstructions from the one
+that the layout was made with, and its levels check cannot pass, since the
+lane's passing run is that of the finished lane. Its deck check did not
+finish within the session. Flat timing of top-r15 with the lane meets
+setup (+11.1 ps at SS) and misses hold by 5.9 ps at FF on the same bus
+inputs; the lanes' own paths and the ring hops meet hold.
 
 **RTL freeze.** The RTL was frozen at commit dbefbd4 and changed once since,
 at commit 12e9278, where each table group of the lane got its own copy of
@@ -67,16 +77,17 @@ lane-r19's views. Older rows name their runs, which runs/runs.rst dates.
 | Hold buffers, lane | under 8% of cell area | 5.44% | lane-r21 |
 | Scan chains, lane | at most 400 flops | 24 chains of 326 or 327 flops, traced on the routed lane | lane-r19 |
 | Flow against sign-off timing | within 2 ps | 0.1 ps at every mode and corner; 0.7 ps in the ECO's two-corner sessions | lane-r17, lane-r19, top-r12; lane-r21 |
-| Top routed setup at SS | 0 ps | +18.0 ps | top-r14, `make top-timing` |
-| Top routed hold | 0 ps | -6.3 ps SS, -10.7 ps FF on bus inputs | top-r14, `make top-timing` |
+| Top routed setup at SS | 0 ps | +18.8 ps | top-r15 sign-off |
+| Top routed hold | 0 ps | -3.8 ps SS, -9.9 ps FF on 5 bus inputs | top-r15 sign-off |
 | Top flop spread | 30 ps share | 27.6 ps SS, 21.4 ps FF at global route | top-r14 flow, on lane-r17's views |
 | Hold buffers, top | under 8% of cell area | 5.76% at global route | top-r14 flow, on lane-r17's views |
-| Flat timing, both levels | 0 ps | setup -8.2 ps and hold -14.8 ps FF, both inside a lane; the top meets both | top-r13 with lane-r17 |
-| Top DRC, LVS | clean | deck passes on 493 of 2,465 windows; router and LVS clean | top-r11 sign-off |
-| Top routing rules | no marker | 1 M6 spacing marker (spacing rule corrected since) | top-r12 sign-off |
-| Top clock slew at TT | at most 60 ps | 72 ps on 4 of 3,538 pins (leaves split since) | top-r12 sign-off |
+| Flat timing, both levels | 0 ps | setup +11.1 ps SS; hold -6.5 ps SS, -5.9 ps FF on 3 bus inputs; lanes and ring hops met | top-r15 with lane-r21 |
+| Top DRC, LVS | clean | LVS passes; router clean; the deck did not finish | top-r15 sign-off |
+| Top routing rules | no marker | no marker | top-r14 sign-off (stopped before its deck) |
+| Top clock slew at TT | at most 60 ps | passes | top-r15 sign-off |
+| Top signal slew | at most 320 ps | 350 ps on 47 loads of one 92-load net | top-r15 sign-off |
 | Clock insertion, pin to any sink | at most 595 ps | 485.5 ps at SS | top-r13 clock report |
-| Static IR drop, top | 2.0% share | 1.46% with no lane power (estimate) | top-r12 sign-off |
+| Static IR drop, top | 2.0% share | 4.76% VDD, 4.79% VSS with the lanes' power (estimate) | top-r15 sign-off |
 
 Every macro has a typical-only view, so the figures that pass through a
 macro, and the power and IR figures, are estimates.
@@ -92,12 +103,23 @@ macro, and the power and IR figures, are estimates.
   round's extraction. Hold buffers added after routing routed clean in
   lane-r19 and lane-r21 but stopped on scan enable pins without access in
   lane-r18 and lane-r20.
-- The top's hold on bus inputs after its ECO (-10.7 ps at FF in top-r14),
-  which depends on the port budgets' reference register.
-- The top on the final lane: its full sign-off with the lane's GDS, its levels check (which needs the lane's
-  passing run) and flat timing across both levels. The top's IR analysis
-  of top-r12 gave the lanes no power; with the lane as a hardened block,
-  each lane counts with its own run's power.
+- The top on the finished lane: top-r15's ECO and views are those of
+  lane-r21 before its finishing swaps, so its levels check cannot pass.
+  The next top run takes the finished lane's views from its floorplan on.
+- Top hold on bus inputs of the first stage: each ECO round's route moves
+  nets that its patch does not name, and two rounds left -9.9 ps at FF
+  (top-r15); the top now runs three rounds, not yet run.
+- Top IR drop: with each lane's 72.3 mW counted, the top's grid drops
+  4.76% on VDD and 4.79% on VSS at the lanes' supply pins against its 2%
+  share (estimates). The grid needs a new design.
+- Top signal slew: one BUFx10 drives 92 loads with up to 350 ps of slew
+  (top-r15).
+- The top's deck check (493 windows, about 3 a minute) did not finish in
+  top-r15's sign-off run, and its routing, levels and record checks did
+  not report.
+- Hand-off and release 1.0: `make handoff` and `make signoff` are written
+  and their checks tested on broken inputs, but no release set has been
+  made, since the top is not signed off.
 - Mutant survivors: 28 of the lane's draw and 5 of the top's (an inverted
   gated clock of one port class word), proven equivalent by
   `formal/pcl_class_gate_phase.sby`; 18 and 100 of the lane's draw (the
@@ -124,8 +146,13 @@ off.
 | `make top-clock-report`, `make flat-timing` | clock measurements and flat timing |
 | `bash tests/scan/run.sh lane` (or `top`) | scan shift simulation through every chain |
 | `signoff run signoff/pcl.toml`, `make top-signoff` | the sign-off of the top level (`-D top=` names another build folder) |
+| `make top-route TOP_FINAL_LANE_BUILD=...` | the top's ECO, layout and timing checks on another lane run's views than those it was placed with (the pins must agree) |
+| `make handoff HANDOFF_LANE_RUN=... HANDOFF_TOP_RUN=...` | the hand-off views and the release set in `handoff/`, with its manifest |
+| `make signoff HANDOFF_LANE_RUN=... HANDOFF_TOP_RUN=...` | both flows, both sign-off runs, the clock report, flat timing and the hand-off from a clean checkout |
+| `bash tests/handoff/run.sh` | the hand-off checks on good and broken inputs |
 
 The documents are in `doc/`: the specification (`doc/specification.rst`),
 the interfaces (`doc/interface.rst`), the integration notes
-(`doc/integration.rst`) and the design review (`doc/design_review.rst`). Run
+(`doc/integration.rst`), the hand-off views (`doc/handoff.rst`) and the
+design review (`doc/design_review.rst`). Run
 records are in `runs/`, with the table of runs in `runs/runs.rst`.
