@@ -314,7 +314,7 @@ The views carry the limits below.
   command adds it to every arc. The arcs carry the lane's own clock
   insertion. Sign-off does not judge the Liberty against the layout, and
   ``make flat-timing`` on both netlists and SPEF files is the cross-check.
-* The constraints take their reference register from a helper of the
+* The constraints take their reference register from a procedure of the
   sign-off tool (``at_mean_arrival``), which a reader without the tool must
   replace by a clock latency or a reference pin of its own.
 * The SPEF files hold one extraction with the kit's single RC set, so the
