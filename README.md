@@ -34,8 +34,10 @@ without a router violation, and its full `signoff run` passed clocks,
 LVS, grid, power, constraints and the function checks. It misses hold by
 up to 9.9 ps at FF on five bus inputs of the first stage
 (`pbus_in[145]`), 47 pins of one 92-load net exceed 320 ps of slew
-(350 ps at SS), the lane's LEF differs in its obstructions from the one
-that the layout was made with, and its levels check cannot pass, since the
+(350 ps at SS), its grid drops 4.76% on VDD and 4.79% on VSS at the
+lanes' supply pins against its 2% share once each lane's 72.3 mW counts
+(estimates), the lane's LEF differs in its obstructions from the one that
+the layout was made with, and its levels check cannot pass, since the
 lane's passing run is that of the finished lane. Its deck check did not
 finish within the session. Flat timing of top-r15 with the lane meets
 setup (+11.1 ps at SS) and misses hold by 5.9 ps at FF on the same bus
