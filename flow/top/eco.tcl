@@ -51,8 +51,11 @@ proc worst_slack_ps {scene path} {
 }
 set worst_setup [worst_slack_ps ss max]
 set worst_hold [expr {min([worst_slack_ps ss min], [worst_slack_ps ff min])}]
-puts [format "ECO input %s: setup %.1f ps, hold %.1f ps" $eco_in $worst_setup $worst_hold]
-if {$worst_setup >= 0 && $worst_hold >= 0} {
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts [format "ECO input %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+  $eco_in $worst_setup $worst_hold $slew_misses $cap_misses]
+if {$worst_setup >= 0 && $worst_hold >= 0 && $slew_misses == 0 && $cap_misses == 0} {
   set patch [open $build/$eco_patch w]
   puts $patch "# ECO patch of [file tail $build]/$eco_in.odb, written by flow/top/eco.tcl: nothing to repair"
   close $patch
@@ -87,6 +90,14 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+
+# Detailed routing can lengthen a wide net past the slew limit that
+# the repair at global route met (350 ps on 92 loads in top-r15).
+if {$slew_misses || $cap_misses} {
+  with_scan_enable_free {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+}
 
 set setup_margin 5
 set hold_margin  4
