@@ -16,8 +16,9 @@ hazards. Each finding below has a failing case, a fix and the test or run that
 covers it. Rows DR1 to DR10 come from the first review of the plan, and rows
 DR11 to DR14 from a second review of the plan and the requirements, rows
 DR15 and DR16 from the first routed runs of both levels, rows DR17 to
-DR24 from the sign-off runs of both levels, and rows DR25 to DR29 from the
-routed ECOs and the scan budget.
+DR24 from the sign-off runs of both levels, rows DR25 to DR29 from the
+routed ECOs and the scan budget, and row DR30 from the top's first IR
+analysis with the lanes' power.
 
 .. list-table::
    :header-rows: 1
@@ -288,3 +289,16 @@ routed ECOs and the scan budget.
        5 ps less setup time at SS. The paths' own loss in the detailed
        route is not fixed at its cause.
      - lane sign-off slack check
+   * - DR30
+     - With each lane's 72.3 mW counted, the top dropped 4.76% on VDD and
+       4.79% on VSS at the lanes against its 2.0% share (top-r15). The
+       solver draws a hardened block's current at the middle of each of
+       its supply pin shapes, so the current ran along the lane's 0.12 um
+       M5 pins to the nearest M6 strap, and the M8 and M9 mesh was sized
+       for the top's own cells.
+     - high
+     - M8 and M9 as dense as the wide-metal spacing allows, three M9
+       straps of a rail under each bump pad, the lanes' own M6 and M7
+       straps with M7 twice as dense, and a pair of M6 straps on each
+       lane's center line.
+     - top sign-off ir check

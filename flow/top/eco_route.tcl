@@ -159,8 +159,9 @@ proc route {} {
 # The router can stop on a pin without access on a net that the patch did
 # not touch (DRT-1231). That net loses its wires and the route is run
 # again, a few times, before every signal net is routed afresh on the same
-# guides.
-set_thread_count 6
+# guides. The route revisits the whole die however small the patch (about
+# 50 minutes a round at 6 threads on top-r15), so it takes 12 threads.
+set_thread_count 12
 set attempt 0
 while {[catch route message]} {
   incr attempt
