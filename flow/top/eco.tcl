@@ -103,6 +103,47 @@ set setup_margin 5
 set hold_margin  4
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
+# The resizer leaves a net that a port drives as it is. Where such a net
+# runs far to its one load and its path misses setup, a repeater halfway
+# along it halves the wire's delay. In top-r16 the scan inputs of u_lane6
+# ran 120 um up a channel on M3 (78 ps, -13.2 ps of setup).
+set dbu [$block getDbUnitsPerMicron]
+set repeated {}
+set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set index 0
+foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 200 -slack_max 0] {
+  set start [get_property $path startpoint]
+  if {![$start is_top_level_port]} continue
+  set bterm [$block findBTerm [get_full_name $start]]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {[llength [$net getITerms]] != 1 || [lsearch $repeated [$net getName]] >= 0} continue
+  set load [lindex [$net getITerms] 0]
+  set pin_box [$bterm getBBox]
+  set load_box [[$load getInst] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set load_x [expr {([$load_box xMin] + [$load_box xMax]) / 2.0 / $dbu}]
+  set load_y [expr {([$load_box yMin] + [$load_box yMax]) / 2.0 / $dbu}]
+  set length [expr {abs($pin_x - $load_x) + abs($pin_y - $load_y)}]
+  set x [expr {($pin_x + $load_x) / 2}]
+  set y [expr {($pin_y + $load_y) / 2}]
+  if {$length < 80} continue
+  while {[$block findInst eco_repeater_$index] ne "NULL" || [$block findNet eco_repeater_net_$index] ne "NULL"} {
+    incr index
+  }
+  set repeater [odb::dbInst_create $block $repeater_master eco_repeater_$index]
+  set repeated_net [odb::dbNet_create $block eco_repeater_net_$index]
+  $load disconnect
+  $load connect $repeated_net
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $repeated_net
+  $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $repeater setPlacementStatus PLACED
+  lappend repeated [$net getName]
+  puts [format "ECO repeater on %s, %.0f um from its port to its load, at (%.1f, %.1f) um" [$net getName] $length $x $y]
+}
+
 repair_hold_two_passes $hold_margin $setup_margin
 report_corner_slacks "repaired, before routing"
 report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $reports/5_4_eco_setup_ss.rpt
