@@ -9,7 +9,7 @@ build=$TOP_BUILD
 rounds=${TOP_ECO_ROUNDS:-3}
 openroad="openroad -no_init -no_splash -exit"
 input=5_3_fill
-rm -f "$build"/5_4_eco_round*.* "$build"/5_4_eco_patch*.tcl
+rm -f "$build"/5_4_eco_round*.* "$build"/5_4_eco_finish.* "$build"/5_4_eco_patch*.tcl
 
 # Each round is timed afresh on the previous round's extraction. On top-r14
 # the patch's route took 15 ps of hold from pbus_in[235], whose unchanged
@@ -28,7 +28,16 @@ for round in $(seq 1 "$rounds"); do
   fi
 done
 
-# The last round's layout is the final top
+# Flavour swaps for the last misses, timed exactly and applied without
+# routing
+TOP_ECO_IN=$input TOP_ECO_PATCH=5_4_eco_patch_finish.tcl \
+  $openroad flow/top/eco_finish.tcl > "$build/logs/5_4_eco_finish.log" 2>&1
+grep -E '^finishing swaps' "$build/logs/5_4_eco_finish.log"
+TOP_ECO_IN=$input TOP_ECO_PATCH=5_4_eco_patch_finish.tcl TOP_ECO_OUT=5_4_eco_finish \
+  $openroad flow/top/eco_route.tcl > "$build/logs/6_final_finish.log" 2>&1
+input=5_4_eco_finish
+
+# The finished layout is the final top
 for suffix in odb def spef; do
   cp "$build/$input.$suffix" "$build/6_final.$suffix.partial"
 done
