@@ -115,6 +115,20 @@ foreach path [sta::find_timing_paths -path_delay max -group_path_count 1000 -end
   }
 }
 
+# The lane's views give its scan outputs up to 215 ps less delay than the
+# lane's own timing (scan_out[22]: 305.5 ps from u_lane0/clk in the view,
+# 519.7 ps in flat timing, top-r16), so this session cannot judge the scan
+# outputs' paths, and flat timing missed setup on scan_out[22] by 7.1 ps.
+# Every buffer that drives a scan output port is swapped.
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      try_swap [$iterm getInst] "drives [$bterm getName]"
+    }
+  }
+}
+
 puts [format "finishing swaps: %d made, %d taken back for hold; setup %.1f to %.1f ps, hold %.1f to %.1f ps, slew misses %d to %d" \
   [dict size $swaps] $kept_back $setup_before [worst_slack_ps ss max] $hold_before [worst_hold_ps] \
   $slew_before [sta::max_slew_violation_count]]
