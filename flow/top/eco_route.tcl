@@ -89,7 +89,12 @@ foreach {layer adjustment} {M2 0.30 M3 0.20 M4 0.10 M5 0.10 M6 0.05 M7 0.05} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Grids made before the sliver check get it here, as the routed top's
+# supply is written again
+source flow/top/grid_slivers.tcl
+
 proc write_round {} {
+  remove_sliver_vias
   write_db      $::build/$::eco_out.odb
   write_def     $::build/$::eco_out.def
   write_verilog $::build/$::eco_out.v

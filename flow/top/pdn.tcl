@@ -121,5 +121,7 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 pdngen
+source flow/top/grid_slivers.tcl
+remove_sliver_vias
 
 write_db $build/2_4_pdn.odb

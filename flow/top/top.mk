@@ -123,7 +123,7 @@ $(TOP_STAMPS)/2_3_tapcell.sha: flow/top/tapcell.tcl $(TOP_COMMON) $(TOP_BUILD)/2
 $(TOP_BUILD)/2_3_tapcell.odb: $(TOP_STAMPS)/2_3_tapcell.sha
 	$(call top_run,$(TOP_OPENROAD) flow/top/tapcell.tcl,2_3_tapcell)
 
-$(TOP_STAMPS)/2_4_pdn.sha: flow/top/pdn.tcl $(TOP_COMMON) $(TOP_BUILD)/2_3_tapcell.odb top-always
+$(TOP_STAMPS)/2_4_pdn.sha: flow/top/pdn.tcl flow/top/grid_slivers.tcl $(TOP_COMMON) $(TOP_BUILD)/2_3_tapcell.odb top-always
 	$(call top_stamp)
 $(TOP_BUILD)/2_4_pdn.odb: $(TOP_STAMPS)/2_4_pdn.sha
 	$(call top_run,$(TOP_OPENROAD) flow/top/pdn.tcl,2_4_pdn)
@@ -320,7 +320,7 @@ $(TOP_BUILD)/5_3_fill.odb: $(TOP_STAMPS)/5_3_fill.sha
 # round's route (top-r15, flat timing).
 TOP_ECO_ROUNDS ?= 3
 
-$(TOP_STAMPS)/6_final.sha: flow/top/eco_rounds.sh flow/top/eco.tcl flow/top/eco_route.tcl flow/top/eco_finish.tcl \
+$(TOP_STAMPS)/6_final.sha: flow/top/eco_rounds.sh flow/top/eco.tcl flow/top/eco_route.tcl flow/top/eco_finish.tcl flow/top/grid_slivers.tcl \
                            flow/top/setup.tcl flow/top/corners.tcl flow/top/parasitics.tcl flow/top/clock.tcl \
                            flow/common/kit.tcl flow/common/report.tcl $(TOP_SDC) \
                            $(TOP_FINAL_LIB_SS) $(TOP_FINAL_LIB_FF) $(TOP_FINAL_LEF) $(TOP_BUILD)/5_3_fill.odb top-always
