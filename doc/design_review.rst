@@ -17,8 +17,8 @@ covers it. Rows DR1 to DR10 come from the first review of the plan, and rows
 DR11 to DR14 from a second review of the plan and the requirements, rows
 DR15 and DR16 from the first routed runs of both levels, rows DR17 to
 DR24 from the sign-off runs of both levels, rows DR25 to DR29 from the
-routed ECOs and the scan budget, and row DR30 from the top's first IR
-analysis with the lanes' power.
+routed ECOs and the scan budget, row DR30 from the top's first IR
+analysis with the lanes' power, and row DR31 from flat timing of top-r16.
 
 .. list-table::
    :header-rows: 1
@@ -302,3 +302,15 @@ analysis with the lanes' power.
        straps with M7 twice as dense, and a pair of M6 straps on each
        lane's center line.
      - top sign-off ir check
+   * - DR31
+     - The lane's timing views give its scan outputs less delay than the
+       lane's own timing: 305.5 ps from ``u_lane0/clk`` to
+       ``scan_out[22]`` in the view against 519.7 ps in flat timing
+       (top-r16). The top's flow and its sign-off time these paths with
+       the views, met them with 205 ps to spare, and flat timing missed
+       setup on ``scan_out[22]`` by 7.1 ps at SS.
+     - high
+     - Every top buffer that drives a scan output is swapped to SLVT in
+       the ECO's finishing step. Why the views' arcs are short is not
+       found, so flat timing stays the judge of paths from the lanes.
+     - make flat-timing (top-r16)

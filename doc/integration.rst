@@ -39,11 +39,14 @@ corner. The hand-off document, section 6.2, gives them with the runs that
 measured them. The released run's own figures come with its tap arrival
 table and its sign-off run, and replace those.
 
-The lane tap arrivals lay between 222.3 and 232.3 ps at SS and between
-153.1 and 159.7 ps at FF in top-r12 (tap arrival table). The insertion
-stays within the specification's 595 ps at SS, and the tap spread within
-its 20 ps. The top's own flops spread over 55.8 ps at SS in top-r12 and
-81.3 ps in top-r13, against a share of 30 ps.
+In top-r16 the mean arrival at the port registers is 469.5 ps at SS,
+361.5 ps at TT and 299.7 ps at FF, and the port registers lie within
+24.0 ps of it at SS (sign-off). The lane tap arrivals lie between 220.6
+and 235.7 ps at SS and between 149.8 and 163.6 ps at FF (tap arrival
+table). The insertion to the latest sink, 510.2 ps at SS, stays within
+the specification's 595 ps, and the tap spread within its 20 ps. The
+top's own flops spread over 42.3 ps at SS and 33.9 ps at FF, against a
+share of 30 ps.
 
 3 Port timing
 =============
@@ -105,8 +108,10 @@ rules below follow from the lane's execution order (specification, sections
 
 The supply is VDD and VSS at 0.7 V, fed from bump pads on the top's M9
 straps. Each rail has 85 pads of 16 um on a 50 um grid, in 17 columns and 5
-rows, and each pad feeds its strap at three points 6 um apart. The pad
-centers are given below in um from the die's lower left corner.
+rows. The M9 straps of a rail are 1.5 um wide and 5 um apart, so each pad
+covers three of them (two for the last VSS column), and sign-off feeds each
+at three points 6 um apart. The pad centers are given below in um from the
+die's lower left corner.
 
 =====  ===================  ================  =========
 Rail   x                    y                 Pads
@@ -129,14 +134,18 @@ activity comes from a simulation without cell delays.
 =====  ==========  ==========  ==========  ==============================================
 Rail   Lane        Top         Limit       Run
 =====  ==========  ==========  ==========  ==============================================
-VDD    0.69%       4.76%       1% / 2%     lane-r21 sign-off, top-r15 sign-off
-VSS    0.66%       4.79%       1% / 2%     lane-r21 sign-off, top-r15 sign-off
+VDD    0.69%       1.18%       1% / 2%     lane-r21 sign-off, top-r16 sign-off
+VSS    0.66%       1.37%       1% / 2%     lane-r21 sign-off, top-r16 sign-off
 =====  ==========  ==========  ==========  ==============================================
 
-The top's figures of top-r15 count each lane with the power of its passing
-run, and miss the top's share at the lanes' supply pins. The top's grid
-is to be designed again for that current. Earlier top runs left the lanes'
-power out and read 1.46% (top-r12).
+The top's figures count each lane with the power of its passing run. The
+top's worst drop lies at the lanes' supply pins, where sign-off's solver
+draws each lane's current at the middle of the lane's M5 supply straps.
+The top feeds that line with a pair of M6 straps over each lane, and its
+M8 and M9 mesh is as dense as the wide-metal spacing allows, with three
+M9 straps of a rail under each bump pad. The lane and the top together
+drop at most 0.69% + 1.18% on VDD and 0.66% + 1.37% on VSS, within the
+3% of the requirement.
 
 7 Test
 ======
@@ -164,15 +173,17 @@ tables, which are traced on the routed databases.
 8 Open points
 =============
 
-The following are not closed.
+Both levels end SIGNOFF PASS (lane-r21, top-r16), and ``make
+flat-timing`` on top-r16 with lane-r21 meets setup (+11.1 ps at SS) and
+hold (+0.0 ps at SS, +1.2 ps at FF) in both modes. The following are not
+closed.
 
-* The lane ends SIGNOFF PASS (lane-r21). The top does not: top-r15's ECO
-  and sign-off read lane-r21's views from before the lane's finishing
-  register swaps, so the top's levels check has no passing lane run on
-  the layout that it merges. ``signoff/pending`` lists the top's misses.
-* ``make flat-timing`` on top-r15 with lane-r21 misses hold by 6.5 ps at
-  SS and 5.9 ps at FF on three bus inputs of the first stage
-  (``pbus_in[145]``), and meets setup (+11.1 ps at SS).
+* No release set has been made from these runs, and top-r16 was finished
+  by hand with the committed scripts rather than by one run of make.
+* The lane's timing views give its scan outputs up to 215 ps less delay
+  than the lane's own timing. A block that times paths from
+  ``scan_out`` with those views must leave that margin, or time them
+  flat.
 * The lane's flops spread over 41.3 ps at SS (lane-r21), against the
   30 ps share of a level.
 * The figures of sections 2 and 6 come from earlier top runs where named,

@@ -52,6 +52,7 @@ top-r12   pcl       detailed route, ECO  +11.6       0          -23.3 FF    0   
 top-r13   pcl       detailed route, ECO  +10.7       0          +2.4 FF     0           0      184,298.0     top_back_end.rst
 top-r14   pcl       detailed route, ECO  +18.0       0          -10.7 FF    0           0      -             top_back_end.rst
 top-r15   pcl       sign-off (stopped)   +18.8       0          -9.9 FF     0           0      184,282.9     top_back_end.rst
+top-r16   pcl       SIGNOFF PASS         +9.3        0          +4.4 FF     0           0      184,071.7     top_back_end.rst
 ========  ========  ===================  ==========  =========  ==========  ==========  =====  ============  ===========================
 
 Lane-r1 and lane-r2 used 31 port boundaries, and every later lane run uses
@@ -78,6 +79,10 @@ ECO.
 Top-r15 is placed and routed on a stand-in for lane-r21's views and timed
 by sign-off on lane-r21's views. Its figures are sign-off's, whose run was
 stopped before the deck check ended.
+
+Top-r16 is placed, routed and finished on the finished lane-r21's views,
+and its figures are sign-off's. Its area counts the top's cells without taps
+(2,404.4 um2) and the eight lanes.
 
 Top-r11 is timed on the views of lane-r16, top-r12 on those of lane-r17,
 whose bus groups were written again after the run had placed and routed

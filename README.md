@@ -25,23 +25,21 @@ repairs in rounds on fresh extractions and finishes by swapping nine
 capture registers of the ring ports' paths to SLVT (runs/lane_route.rst,
 section 12).
 
-**The top is not signed off.** Top-r15 (commit 1bb9ca4) was placed and
-routed on a stand-in for lane-r21's views (lane-r20's abstract, with the
-same pins, and lane-r19's timing views, whose clock insertion lies within
-2.5 ps of lane-r21's), and its ECO, layout and sign-off read lane-r21's
-views from before the lane's finishing swaps. It routed and repaired
-without a router violation, and its full `signoff run` passed clocks,
-LVS, grid, power, constraints and the function checks. It misses hold by
-up to 9.9 ps at FF on five bus inputs of the first stage
-(`pbus_in[145]`), 47 pins of one 92-load net exceed 320 ps of slew
-(350 ps at SS), its grid drops 4.76% on VDD and 4.79% on VSS at the
-lanes' supply pins against its 2% share once each lane's 72.3 mW counts
-(estimates), the lane's LEF differs in its obstructions from the one that
-the layout was made with, and its levels check cannot pass, since the
-lane's passing run is that of the finished lane. Its deck check did not
-finish within the session. Flat timing of top-r15 with the lane meets
-setup (+11.1 ps at SS) and misses hold by 5.9 ps at FF on the same bus
-inputs; the lanes' own paths and the ring hops meet hold.
+**The top is signed off.** Top-r16 ends SIGNOFF PASS in a full `signoff
+run signoff/pcl.toml --record` on the finished lane-r21 (layout of the
+flow of commit 5f6467a, finished with the scripts of commit 344639a; see
+runs/top_back_end.rst, section 18). It is the first top placed and routed
+on the finished lane's views, with the lane's GDS merged and its levels
+check passing. Its grid was redesigned for the lanes' 72.3 mW each and
+drops 1.18% on VDD and 1.37% on VSS (estimates, against 4.76% and 4.79%
+in top-r15). Flat timing of top-r16 with the lane meets setup and hold at
+both corners in both modes (setup +11.1 ps at SS, hold +0.0 ps at SS and
++1.2 ps at FF), after a finishing swap of the top's scan output buffers
+to SLVT: the lane's timing views give its scan outputs less delay than
+flat timing does, which the top's own timing cannot see. Top-r16 is not
+exactly what make builds from one commit: its first ECO round ran before
+the repeater step was added, and its finishing step and GDS were run by
+hand with the committed scripts.
 
 **RTL freeze.** The RTL was frozen at commit dbefbd4 and changed once since,
 at commit 12e9278, where each table group of the lane got its own copy of
@@ -54,7 +52,9 @@ changes need a reason from a report, a review or a failing test.
 The targets below are measured in the run that each row names. Lane-r21 is
 the flow of commit 05158f0 with the RTL of commit 12e9278, lane-r19 the
 flow and RTL of commit 12e9278, and top-r14 the flow of commit 5a32141 on
-lane-r19's views. Older rows name their runs, which runs/runs.rst dates.
+lane-r19's views. Top-r16 is the layout of the flow of commit 5f6467a on
+lane-r21, finished with the scripts of commit 344639a. Older rows name
+their runs, which runs/runs.rst dates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -79,17 +79,17 @@ lane-r19's views. Older rows name their runs, which runs/runs.rst dates.
 | Hold buffers, lane | under 8% of cell area | 5.44% | lane-r21 |
 | Scan chains, lane | at most 400 flops | 24 chains of 326 or 327 flops, traced on the routed lane | lane-r19 |
 | Flow against sign-off timing | within 2 ps | 0.1 ps at every mode and corner; 0.7 ps in the ECO's two-corner sessions | lane-r17, lane-r19, top-r12; lane-r21 |
-| Top routed setup at SS | 0 ps | +18.8 ps | top-r15 sign-off |
-| Top routed hold | 0 ps | -3.8 ps SS, -9.9 ps FF on 5 bus inputs | top-r15 sign-off |
-| Top flop spread | 30 ps share | 27.6 ps SS, 21.4 ps FF at global route | top-r14 flow, on lane-r17's views |
-| Hold buffers, top | under 8% of cell area | 5.76% at global route | top-r14 flow, on lane-r17's views |
-| Flat timing, both levels | 0 ps | setup +11.1 ps SS; hold -6.5 ps SS, -5.9 ps FF on 3 bus inputs; lanes and ring hops met | top-r15 with lane-r21 |
-| Top DRC, LVS | clean | LVS passes; router clean; the deck did not finish | top-r15 sign-off |
-| Top routing rules | no marker | no marker | top-r14 sign-off (stopped before its deck) |
-| Top clock slew at TT | at most 60 ps | passes | top-r15 sign-off |
-| Top signal slew | at most 320 ps | 350 ps on 47 loads of one 92-load net | top-r15 sign-off |
-| Clock insertion, pin to any sink | at most 595 ps | 485.5 ps at SS | top-r13 clock report |
-| Static IR drop, top | 2.0% share | 4.76% VDD, 4.79% VSS with the lanes' power (estimate) | top-r15 sign-off |
+| Top routed setup at SS | 0 ps | +9.3 ps | top-r16 sign-off |
+| Top routed hold | 0 ps | +6.9 ps SS, +4.4 ps FF | top-r16 sign-off |
+| Top flop spread | 30 ps share | 42.3 ps SS, 33.9 ps FF (port registers 24.0 ps SS, limit 41.65 ps) | top-r16 clock report, sign-off |
+| Hold buffers, top | under 8% of cell area | 7.88% | top-r16 clock report |
+| Flat timing, both levels | 0 ps | setup +11.1 ps SS; hold +0.0 ps SS, +1.2 ps FF; ring hops 90.1 to 186.1 ps at FF | top-r16 with lane-r21 |
+| Top DRC, LVS | clean | deck and LVS pass | top-r16 sign-off |
+| Top routing rules | no marker | no marker | top-r16 sign-off |
+| Top clock slew at TT | at most 60 ps | 23.2 ps | top-r16 sign-off |
+| Top signal slew | at most 320 ps | 287.2 ps | top-r16 sign-off |
+| Clock insertion, pin to any sink | at most 595 ps | 510.2 ps at SS | top-r16 clock report |
+| Static IR drop, top | 2.0% share | 1.18% VDD, 1.37% VSS with the lanes' power (estimate) | top-r16 sign-off |
 
 Every macro has a typical-only view, so the figures that pass through a
 macro, and the power and IR figures, are estimates.
@@ -105,23 +105,23 @@ macro, and the power and IR figures, are estimates.
   round's extraction. Hold buffers added after routing routed clean in
   lane-r19 and lane-r21 but stopped on scan enable pins without access in
   lane-r18 and lane-r20.
-- The top on the finished lane: top-r15's ECO and views are those of
-  lane-r21 before its finishing swaps, so its levels check cannot pass.
-  The next top run takes the finished lane's views from its floorplan on.
-- Top hold on bus inputs of the first stage: each ECO round's route moves
-  nets that its patch does not name, and two rounds left -9.9 ps at FF
-  (top-r15); the top now runs three rounds, not yet run.
-- Top IR drop: with each lane's 72.3 mW counted, the top's grid drops
-  4.76% on VDD and 4.79% on VSS at the lanes' supply pins against its 2%
-  share (estimates). The grid needs a new design.
-- Top signal slew: one BUFx10 drives 92 loads with up to 350 ps of slew
-  (top-r15).
-- The top's deck check (493 windows, about 3 a minute) did not finish in
-  top-r15's sign-off run, and its routing, levels and record checks did
-  not report.
+- Top flop spread: the top's flops spread over 42.3 ps at SS and 33.9 ps
+  at FF against their 30 ps share (top-r16 clock report); sign-off bounds
+  only the port registers, which meet their skew limit.
+- The lane's timing views give its scan outputs up to 215 ps less delay
+  than the lane's own timing, so only flat timing judges those paths. The
+  top swaps its scan output buffers to SLVT, and the cause in the views
+  is not found.
+- Reproduction: top-r16 was finished by hand with the committed scripts,
+  and its first ECO round ran without the repeater step. The top's ECO
+  rounds each route the whole die, about 36 minutes a round at 12
+  threads.
+- The top's deck check runs 493 of its 2,465 windows, as sign-off draws
+  them.
 - Hand-off and release 1.0: `make handoff` and `make signoff` are written
-  and their checks tested on broken inputs, but no release set has been
-  made, since the top is not signed off.
+  and their checks tested on broken inputs. No release set has been made
+  yet, `make signoff` has not been run from a clean checkout, and
+  `signoff run --release` has not been run.
 - Mutant survivors: 28 of the lane's draw and 5 of the top's (an inverted
   gated clock of one port class word), proven equivalent by
   `formal/pcl_class_gate_phase.sby`; 18 and 100 of the lane's draw (the
