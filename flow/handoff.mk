@@ -144,8 +144,10 @@ SIGNOFF_TOP_TOML  ?= signoff/pcl.toml
 handoff-signoff-lane:
 	signoff run $(SIGNOFF_LANE_TOML) -j 4 --out $(HANDOFF_SIGNOFF_LANE)
 
+# The top's deck check draws 493 windows: at 4 jobs it took about 2.5 h,
+# at 12 about 35 min. The clock report and flat timing run beside it.
 handoff-signoff-top:
-	signoff run $(SIGNOFF_TOP_TOML) -j 4 -D top=$(TOP_BUILD) -D lane_abstract=$(HANDOFF_LANE) \
+	signoff run $(SIGNOFF_TOP_TOML) -j 12 -D top=$(TOP_BUILD) -D lane_abstract=$(HANDOFF_LANE) \
 	  -D lane_views=$(HANDOFF_LANE) --out $(HANDOFF_SIGNOFF_TOP)
 
 # ----------------------------------------------------------------------------

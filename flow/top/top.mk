@@ -403,7 +403,7 @@ TOP_SIGNOFF_VIEWS = -D top=$(TOP_BUILD) \
                     -D lane_views=$(patsubst %/,%,$(dir $(TOP_FINAL_LIB_SS)))
 
 top-signoff: $(TOP_BUILD)/6_final.odb $(TOP_GDS)
-	signoff run signoff/pcl.toml -j 4 $(TOP_SIGNOFF_VIEWS) --out build/signoff/pcl
+	signoff run signoff/pcl.toml -j 12 $(TOP_SIGNOFF_VIEWS) --out build/signoff/pcl
 
 # The early run reads the lane views with the lane's clock tree, as the
 # full run does.
