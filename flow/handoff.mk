@@ -141,13 +141,17 @@ handoff:
 SIGNOFF_LANE_TOML ?= signoff/pcl_lane.toml
 SIGNOFF_TOP_TOML  ?= signoff/pcl.toml
 
+# The release's sign-off runs apply the release bars and write their
+# figures to runs/signoff.csv
+SIGNOFF_RELEASE ?= --release --record
+
 handoff-signoff-lane:
-	signoff run $(SIGNOFF_LANE_TOML) -j 4 --out $(HANDOFF_SIGNOFF_LANE)
+	signoff run $(SIGNOFF_LANE_TOML) -j 4 $(SIGNOFF_RELEASE) --out $(HANDOFF_SIGNOFF_LANE)
 
 # The top's deck check draws 493 windows: at 4 jobs it took about 2.5 h,
 # at 12 about 35 min. The clock report and flat timing run beside it.
 handoff-signoff-top:
-	signoff run $(SIGNOFF_TOP_TOML) -j 12 -D top=$(TOP_BUILD) -D lane_abstract=$(HANDOFF_LANE) \
+	signoff run $(SIGNOFF_TOP_TOML) -j 12 $(SIGNOFF_RELEASE) -D top=$(TOP_BUILD) -D lane_abstract=$(HANDOFF_LANE) \
 	  -D lane_views=$(HANDOFF_LANE) --out $(HANDOFF_SIGNOFF_TOP)
 
 # ----------------------------------------------------------------------------
