@@ -276,6 +276,7 @@ top-cts: $(TOP_BUILD)/4_3_cts_repair.odb
 
 # Always run, one session a corner, on the routed top once it exists.
 # It builds nothing, and each script fails on a miss.
+TOP_TAP_TABLE ?= runs/tap_arrivals.rst
 TOP_CLOCK_ODB ?= $(firstword $(wildcard $(TOP_BUILD)/6_final.odb) $(TOP_BUILD)/4_3_cts_repair.odb)
 
 top-clock-report:
@@ -286,8 +287,16 @@ top-clock-report:
 	    > $(TOP_LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|MISS|clock)' $(TOP_LOGS)/clock_report_$$corner.log; \
 	done; \
-	$(TOP_BACK_ENV) python3 tests/clock/tap_table.py $(TOP_BUILD)/reports/taps_ss.txt $(TOP_BUILD)/reports/taps_ff.txt \
-	  runs/tap_arrivals.rst || status=1; \
+	for corner in ss tt ff; do \
+	  lib=$(TOP_FINAL_LIB_SS); \
+	  [ $$corner = tt ] && lib=$(TOP_FINAL_LIB_TT); \
+	  [ $$corner = ff ] && lib=$(TOP_FINAL_LIB_FF); \
+	  $(TOP_BACK_ENV) TOP_ODB=$(TOP_CLOCK_ODB) CLOCK_CORNER=$$corner LANE_LIB=$$lib $(TOP_OPENROAD) tests/clock/tap_arrivals.tcl \
+	    > $(TOP_LOGS)/tap_arrivals_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(TOP_LOGS)/tap_arrivals_$$corner.log; \
+	done; \
+	$(TOP_BACK_ENV) python3 tests/clock/tap_table.py $(foreach corner,ss tt ff,$(TOP_BUILD)/reports/tap_arrivals_$(corner).txt) \
+	  $(TOP_FINAL_CLOCK_REPORT) $(TOP_TAP_TABLE) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -110,6 +110,57 @@ for {set index 0} {$index < [llength $lanes] - 1} {incr index} {
 }
 close $hops
 
+# ----------------------------------------------------------------------------
+# Lane port groups
+# ----------------------------------------------------------------------------
+
+# Worst slack through each port group of the lanes, all eight together.
+# These are the figures of the hand-off's port budget table. A group that
+# has no timed path in this mode is written as such.
+set groups {
+  hdr_*          in
+  res_*          out
+  rst_n          in
+  ring_in_*      in
+  ring_out_ready in
+  ring_out_*     out
+  ring_in_ready  out
+  scan_en        in
+  scan_in*       in
+  scan_out*      out
+}
+set ports [open $reports/flat_${mode}_${corner}_lane_ports.txt w]
+puts $ports [format "%-16s %-4s %12s %12s  %s" "ports" "dir" "setup (ps)" "hold (ps)" "worst hold path"]
+foreach {group direction} $groups {
+  set pins {}
+  foreach pin [get_pins u_lane*/$group] {
+    if {[get_property $pin direction] eq "${direction}put"} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    puts "FAIL flat $mode $corner: no lane pin matches $group"
+    exit 1
+  }
+  set slacks {}
+  set where "-"
+  foreach path_delay {max min} {
+    set paths [sta::find_timing_paths -path_delay $path_delay -through $pins \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      lappend slacks "untimed"
+      continue
+    }
+    set path [lindex $paths 0]
+    lappend slacks [format %.1f [sta::time_sta_ui [$path slack]]]
+    if {$path_delay eq "min"} {
+      set where [get_full_name [[$path path] pin]]
+    }
+  }
+  puts $ports [format "%-16s %-4s %12s %12s  %s" $group $direction {*}$slacks $where]
+}
+close $ports
+
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -52,6 +52,19 @@ expect top_crossed   fail "not lane 0 chain 0"          $chains $cases/top_cross
                                                           --block pcl_lane=$work/lane_scan.txt --block-chains 2
 
 # ----------------------------------------------------------------------------
+# Tap arrival table
+# ----------------------------------------------------------------------------
+
+taps="python3 tests/clock/tap_table.py"
+good_taps="$cases/taps_good.txt $cases/taps_good.txt $cases/taps_good.txt"
+expect taps_good       pass ""                          $taps $good_taps $cases/lane_clock.txt $work/taps.rst
+expect taps_short      fail "holds 7 lane taps"          $taps $cases/taps_short.txt $cases/taps_good.txt \
+                                                          $cases/taps_good.txt $cases/lane_clock.txt $work/taps_short.rst
+expect taps_garbled    fail "line 4 not understood"      $taps $cases/taps_good.txt $cases/taps_good.txt \
+                                                          $cases/taps_garbled.txt $cases/lane_clock.txt $work/taps_garbled.rst
+expect taps_lane_ff    fail "no ff flop row"             $taps $good_taps $cases/lane_clock_no_ff.txt $work/taps_no_ff.rst
+
+# ----------------------------------------------------------------------------
 # Layouts, drawn here because no GDS is kept in the repository
 # ----------------------------------------------------------------------------
 
