@@ -11,12 +11,13 @@
 set data_inputs [all_inputs -no_clocks]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
-set_load 10 [all_outputs]
 
-# A timing model written from this file must leave the clock driver out,
-# because write_timing_model adds it to every arc of the view.
+# A timing model written from this file must leave the clock driver and the
+# port load out. write_timing_model adds the clock driver to every arc, and
+# with SPEF it adds the top's load to arrivals that already hold this one.
 if {![info exists ::lane_timing_model] || !$::lane_timing_model} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+  set_load 10 [all_outputs]
 }
 
 # ----------------------------------------------------------------------------

@@ -23,7 +23,10 @@ set ::lane_timing_model 1
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
 
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+# extract_parasitics alone fills the database and leaves the timer without
+# wires, so the routed lane's SPEF is read instead.
+read_spef $build/6_final.spef
+report_parasitic_annotation
 report_worst_slack -max
 report_worst_slack -min
 
