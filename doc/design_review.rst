@@ -310,7 +310,12 @@ analysis with the lanes' power, and row DR31 from flat timing of top-r16.
        the views, met them with 205 ps to spare, and flat timing missed
        setup on ``scan_out[22]`` by 7.1 ps at SS.
      - high
-     - Every top buffer that drives a scan output is swapped to SLVT in
-       the ECO's finishing step. Why the views' arcs are short is not
-       found, so flat timing stays the judge of paths from the lanes.
-     - make flat-timing (top-r16)
+     - The views were written after ``extract_parasitics`` alone, which
+       fills the database but gives the timer no wires (40,685 drivers
+       without parasitics), so every output arc was 96 to 282 ps short at
+       SS. The view sessions now read the routed lane's SPEF and leave the
+       lane's own 10 fF port load out, which the view's tables would add a
+       second time. Every top buffer that drives a scan output stays
+       swapped to SLVT in the ECO's finishing step.
+     - make flat-timing (top-r16); views of lane-r21 written both ways,
+       compared port by port with the lane's own timing

@@ -48,7 +48,7 @@ pcl.sdc                 top constraints, ``func``                         commit
 pcl_shift.sdc           top constraints, ``shift``                        committed
 pcl.spef                parasitics of the top                             ``signoff run``, extraction
 pcl_lane.spef           parasitics of the lane                            ``signoff run``, extraction
-tap_arrivals.rst        clock arrival at each lane's ``clk`` pin          ``make top-clock-report``
+tap_arrivals.rst        clock arrival at each lane and spine tap          ``make top-clock-report``, tests/clock/tap_table.py
 MANIFEST                file, sha256, size, generator, run and commit     flow/handoff/release.py
 ======================  ================================================  ==============================================
 
@@ -66,6 +66,14 @@ inverters to the next SI pin, a lane's ``scan_in`` pin or a ``scan_out``
 port. Each table gives each chain's ports, its length, its count of
 inverting stages and its flop order. A top chain that serves a lane names
 the lane pin it passes through, and takes its length from the lane's table.
+
+The tap table gives the clock arrival at each lane's ``clk`` pin and at
+each column's spine tap at SS, TT and FF, counted from the top's ``clk``
+pin on extracted parasitics, with the spread of the lane taps. It adds
+the lane's insertion behind each tap from the lane's routed clock report,
+which covers SS and FF, and the mean arrival at the top's flops of each
+column. Each corner is timed in a session of its own
+(tests/clock/tap_arrivals.tcl).
 
 ASAP7 has one set of RC rules, and sign-off extracts once and writes the
 same parasitics under the names SS, TT and FF. A level's SPEF is therefore
@@ -128,7 +136,15 @@ order, the pairs of a row side by side. Each step's wall time and verdict go
 to ``build/signoff_times.txt`` and its log to ``build/signoff_logs``. A flow
 step that fails stops the run, while a check that fails lets the others run
 and fails the run at its end. The lane's sign-off configuration names
-``build/pcl_lane``, so the target refuses another lane folder.
+``build/pcl_lane``, so the target refuses another lane folder. Both
+sign-off runs apply the release bars and record their figures in
+runs/signoff.csv (``--release --record``).
+
+Every thread count is fixed, so that a run repeats exactly: 4 threads for
+placement, the trees and the ECO's timing sessions, 8 for the lane's
+detailed route and its ECO routes, 12 for the top's detailed route and
+its ECO routes, 4 jobs for the lane's sign-off beside the top's routing,
+and 12 for the top's sign-off, whose deck check is most of its time.
 
 ================================================  ========================================
 Step                                              Beside it
@@ -308,12 +324,22 @@ The views carry the limits below.
   of the macro paths are estimates. The macros have no layout in the kit,
   and both GDS files leave them as black boxes with their LEF pins.
 * The lane's Liberty is an abstract written by ``write_timing_model`` from
-  the routed lane, one corner a session, because with several corners
-  loaded every view gets the slow clock-to-output. The lane's constraints
-  leave the clock port's driving cell out of these sessions, since the
-  command adds it to every arc. The arcs carry the lane's own clock
-  insertion. Sign-off does not judge the Liberty against the layout, and
-  ``make flat-timing`` on both netlists and SPEF files is the cross-check.
+  the routed lane and its SPEF, one corner a session, because with several
+  corners loaded every view gets the slow clock-to-output. The lane's
+  constraints leave the clock port's driving cell and the 10 fF output
+  load out of these sessions, since the command adds both to every arc.
+  The arcs carry the lane's own clock insertion. Sign-off does not judge
+  the Liberty against the layout, and ``make flat-timing`` on both
+  netlists and SPEF files is the cross-check.
+* Each view holds one arc an edge, taken from the late analysis. At FF the
+  lane's early paths to its outputs are 6 to 23 ps shorter than the view
+  gives (lane-r21), so hold into a lane's neighbours reads up to about
+  25 ps better with the views than it is. Flat timing judges those paths.
+* The views are written in ``func``, where ``scan_en`` is held at 0, so
+  they hold no arc from ``scan_en``. Shift-mode timing of ``scan_en`` into
+  the lanes is judged by flat timing only. The data inputs' arcs hold the
+  lane's ``BUFx4_ASAP7_75t_L`` driving cell, which the top's own drivers
+  replace, and that difference was not measured.
 * The constraints take their reference register from a procedure of the
   sign-off tool (``at_mean_arrival``), which a reader without the tool must
   replace by a clock latency or a reference pin of its own.
