@@ -141,18 +141,29 @@ handoff:
 SIGNOFF_LANE_TOML ?= signoff/pcl_lane.toml
 SIGNOFF_TOP_TOML  ?= signoff/pcl.toml
 
-# The release's sign-off runs apply the release bars and write their
-# figures to runs/signoff.csv
-SIGNOFF_RELEASE ?= --release --record
+# A release run compares its main figures with runs/signoff.csv, and only
+# a run of its own may write that file. Each level is therefore signed off
+# twice: every check but the deck check with --record, then every check
+# with the release bars.
+SIGNOFF_RECORD_CHECKS := lock design bench coverage mutants gatesim size equiv rtl structure crossings frozen \
+                         placement macros grid routing antenna power ir lvs corners parasitics slack clocks \
+                         electrical sdc constrained exceptions rebuilt levels goals faults record
+signoff_comma := ,
+signoff_empty :=
+signoff_space := $(signoff_empty) $(signoff_empty)
+SIGNOFF_RECORD_ONLY := $(subst $(signoff_space),$(signoff_comma),$(strip $(SIGNOFF_RECORD_CHECKS)))
+SIGNOFF_TOP_VARS = -D top=$(TOP_BUILD) -D lane_abstract=$(HANDOFF_LANE) -D lane_views=$(HANDOFF_LANE)
 
 handoff-signoff-lane:
-	signoff run $(SIGNOFF_LANE_TOML) -j 4 $(SIGNOFF_RELEASE) --out $(HANDOFF_SIGNOFF_LANE)
+	signoff run $(SIGNOFF_LANE_TOML) -j 4 --record --only $(SIGNOFF_RECORD_ONLY) --out $(HANDOFF_SIGNOFF_LANE)_record
+	signoff run $(SIGNOFF_LANE_TOML) -j 4 --release --out $(HANDOFF_SIGNOFF_LANE)
 
 # The top's deck check draws 493 windows: at 4 jobs it took about 2.5 h,
 # at 12 about 35 min. The clock report and flat timing run beside it.
 handoff-signoff-top:
-	signoff run $(SIGNOFF_TOP_TOML) -j 12 $(SIGNOFF_RELEASE) -D top=$(TOP_BUILD) -D lane_abstract=$(HANDOFF_LANE) \
-	  -D lane_views=$(HANDOFF_LANE) --out $(HANDOFF_SIGNOFF_TOP)
+	signoff run $(SIGNOFF_TOP_TOML) -j 12 --record --only $(SIGNOFF_RECORD_ONLY) $(SIGNOFF_TOP_VARS) \
+	  --out $(HANDOFF_SIGNOFF_TOP)_record
+	signoff run $(SIGNOFF_TOP_TOML) -j 12 --release $(SIGNOFF_TOP_VARS) --out $(HANDOFF_SIGNOFF_TOP)
 
 # ----------------------------------------------------------------------------
 # Full run from a clean checkout
