@@ -136,9 +136,11 @@ order, the pairs of a row side by side. Each step's wall time and verdict go
 to ``build/signoff_times.txt`` and its log to ``build/signoff_logs``. A flow
 step that fails stops the run, while a check that fails lets the others run
 and fails the run at its end. The lane's sign-off configuration names
-``build/pcl_lane``, so the target refuses another lane folder. Both
-sign-off runs apply the release bars and record their figures in
-runs/signoff.csv (``--release --record``).
+``build/pcl_lane``, so the target refuses another lane folder. A run with
+the release bars compares its main figures with runs/signoff.csv, and
+only a run of its own may write that file, so each level is signed off
+twice: every check but the deck check with ``--record``, into a folder
+named with ``_record``, and then every check with ``--release``.
 
 Every thread count is fixed, so that a run repeats exactly: 4 threads for
 placement, the trees and the ECO's timing sessions, 8 for the lane's
@@ -212,7 +214,9 @@ Size                           71.5 MB of 150 MB, 18 files, written past the fai
 =============================  ==============================================================
 
 The traced flop order of both levels equals the order that the scan stitch
-stages wrote. The compressed files of that set are listed below.
+stages wrote. The stream has since left the soft blockages out
+(flow/common/stream_gds.py). The compressed files of that set are listed
+below.
 
 =========================  ==========
 File                       MB
@@ -226,19 +230,34 @@ pcl.v                      0.2
 every other file           0.1
 =========================  ==========
 
+A trial set of lane-r21 and top-r16, the signed-off runs before the
+release, was built the same way into a build folder. Every check passed,
+and the set held 18 files in 76.4 MB:
+
+.. code-block:: text
+
+   PASS gds build/pcl16f/6_final.gds: top cell pcl, pcl_lane placed 8 times, layers on the platform's map
+   PASS scan pcl: 204 chains, 66170 flops, 294 to 327 a chain, each one path from scan_in to scan_out
+   PASS release: 18 files, 76.4 MB compressed (limit 150 MB), written to build/handoff_r16/release
+
 5 Runs of the release
 =====================
 
-The table gives the runs and commits of the current release set. It is
-filled when a set is released, and a dash marks a row that has not been.
-The MANIFEST in ``handoff/`` is the authority for the files that it lists.
+The table gives the runs and commits of the current release set, release
+1.0, made by one run of ``make signoff`` (release notes, section 1). The
+MANIFEST in ``handoff/`` is the authority for the files that it lists. The
+set holds 18 files in 77.0 MB.
 
-===========  ==========  ==========  ============================  ==========
-Level        Run         Commit      Sign-off run                  Verdict
-===========  ==========  ==========  ============================  ==========
-pcl_lane     -           -           -                             -
-pcl          -           -           -                             -
-===========  ==========  ==========  ============================  ==========
+===========  ==========  ==========  ======================================  ==============
+Level        Run         Commit      Sign-off run                            Verdict
+===========  ==========  ==========  ======================================  ==============
+pcl_lane     lane-r22    75291ad     ``signoff run --release``, 4 jobs       SIGNOFF PASS
+pcl          top-r17     75291ad     ``signoff run --release``, 12 jobs      SIGNOFF PASS
+===========  ==========  ==========  ======================================  ==============
+
+The layouts were built from commit 6cf7b1c, whose RTL, constraints and
+flow scripts equal those of commit 75291ad, and the views, sign-off runs
+and set at commit 75291ad.
 
 6 Port budgets
 ==============
@@ -251,26 +270,36 @@ constraints. Each counts from the mean clock arrival at the lane's port
 registers, which sign-off turns into a reference register at each corner
 once the tree is built. The outside share is what the top spends beyond the
 lane pin, and the lane keeps the rest of the 808 ps that the setup
-uncertainty leaves of the period.
+uncertainty leaves of the period. The last two columns give the worst
+slack of each group over all eight lanes in flat timing of the release
+(top-r17 with lane-r22, ``make flat-timing``): setup in ``func`` at SS,
+and hold in ``func`` at the worse of SS and FF.
 
-==================  =====  ===========  ===========  ===========  ===============================================
-Ports               Dir    Max (ps)     Min (ps)     Lane (ps)    Outside the lane
-==================  =====  ===========  ===========  ===========  ===============================================
-hdr_*               in     250          -50          558          top header register and spine wire
-res_*               out    300          0            508          spine wire and top result register setup
-rst_n               in     400          0            408          top's second reset register and its wire
-ring_in_*           in     400          0            408          previous lane's ring register and the channel
-ring_out_ready      in     400          0            408          next lane's ready register and the channel
-ring_out_*          out    400          0            408          channel and next lane's input
-ring_in_ready       out    400          0            408          channel and previous lane's input
-scan_en, scan_in    in     499.8        0            308.2        the block's outside half period and top wiring
-scan_out            out    499.8        0            308.2        the block's outside half period and top wiring
-==================  =====  ===========  ===========  ===========  ===============================================
+==================  =====  =========  =========  =========  ==========  ==========  ===============================================
+Ports               Dir    Max (ps)   Min (ps)   Lane (ps)  Setup (ps)  Hold (ps)   Outside the lane
+==================  =====  =========  =========  =========  ==========  ==========  ===============================================
+hdr_*               in     250        -50        558        294.3       96.0        top header register and spine wire
+res_*               out    300        0          508        519.6       33.6        spine wire and top result register setup
+rst_n               in     400        0          408        126.3       123.4       top's second reset register and its wire
+ring_in_*           in     400        0          408        81.0        84.9        previous lane's ring register and the channel
+ring_out_ready      in     400        0          408        136.9       115.5       next lane's ready register and the channel
+ring_out_*          out    400        0          408        81.0        68.1        channel and next lane's input
+ring_in_ready       out    400        0          408        136.9       125.4       channel and previous lane's input
+scan_en             in     499.8      0          308.2      3,601.7     255.7       the block's outside half period and top wiring
+scan_in             in     499.8      0          308.2      43.4        33.4        the block's outside half period and top wiring
+scan_out            out    499.8      0          308.2      57.7        97.0        the block's outside half period and top wiring
+==================  =====  =========  =========  =========  ==========  ==========  ===============================================
+
+``scan_en`` is held at 0 in ``func``, so its row gives ``shift`` at SS
+for setup and at FF for hold. The hold of a lane's outputs counts the
+top's registers and hold buffers behind the pin, so it is the margin of
+the whole hop, not of the lane alone. The ring hops from one lane to the
+next hold 98.9 to 176.7 ps at FF.
 
 In ``shift`` every port has 2,000 ps each way at the period of 10 ns. The
-mean arrival that the budgets count from was 275.0 ps at SS, 203.7 ps at
-TT and 163.1 ps at FF after the lane's ``clk`` pin, with the port
-registers within 31.9 ps of it (sign-off of lane-r20).
+mean arrival that the budgets count from is 249.4 ps at SS,
+185.1 ps at TT and 148.7 ps at FF after the lane's ``clk`` pin, with the
+port registers within 13.9 ps of it at SS (lane-r22 sign-off).
 
 6.2 Top
 -------
@@ -299,18 +328,15 @@ scan_out                                      out    416.5        0
 The insertion delay to that mean arrival at each corner, and the spread of
 the arrivals around it, are a requirement on the neighbouring blocks, which
 launch and capture against the same arrival (integration notes, section 2).
-The figures below are those of the last top runs that measured them, and
-each release must take them again from its own run.
+The figures of the release are given below.
 
 =========================================  ===========  ===========  ===========  ==============================
-Figure                                     SS (ps)      TT (ps)      FF (ps)      Run
+Figure                                     SS (ps)      TT (ps)      FF (ps)      Source
 =========================================  ===========  ===========  ===========  ==============================
-Mean arrival at the port registers         471.5        360.9        296.9        top-r12 sign-off
-Port registers, largest offset from mean   31.9         26.4         23.2         top-r12 sign-off
-Insertion, pin to latest sink              503.4        -            328.8        top-r12 clock report
-Lane tap spread                            10.0         -            6.6          top-r12 tap arrival table
-Insertion, pin to latest sink              485.5        -            -            top-r13 clock report
-Lane tap spread                            5.2          -            4.6          top-r13 clock report
+Mean arrival at the port registers         469.8        360.1        297.5        top-r17 sign-off
+Port registers, largest offset from mean   18.9         15.2         14.5         top-r17 sign-off
+Insertion, pin to latest sink              508.3        -            329.4        top-r17 clock report
+Lane tap spread                            7.5          6.0          5.0          top-r17 tap arrival table
 =========================================  ===========  ===========  ===========  ==============================
 
 7 Limits

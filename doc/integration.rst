@@ -35,17 +35,17 @@ captured the previous word.
 
 The insertion delay to that mean arrival, and the spread of the arrivals
 around it, are therefore a requirement on the neighbouring blocks at each
-corner. The hand-off document, section 6.2, gives them with the runs that
-measured them. The released run's own figures come with its tap arrival
-table and its sign-off run, and replace those.
+corner. The hand-off document, section 6.2, gives them for the release,
+and its tap arrival table gives each lane's and each spine tap's arrival.
 
-In top-r16 the mean arrival at the port registers is 469.5 ps at SS,
-361.5 ps at TT and 299.7 ps at FF, and the port registers lie within
-24.0 ps of it at SS (sign-off). The lane tap arrivals lie between 220.6
-and 235.7 ps at SS and between 149.8 and 163.6 ps at FF (tap arrival
-table). The insertion to the latest sink, 510.2 ps at SS, stays within
+In top-r17, the release run, the mean arrival at the port registers is
+469.8 ps at SS, 360.1 ps at TT and 297.5 ps at FF, and the port
+registers lie within 18.9 ps of it at SS (sign-off). The lane tap
+arrivals lie between 226.3 and 233.8 ps at SS and between 153.9 and
+158.9 ps at FF (tap arrival table, which gives TT and the spine taps
+too). The insertion to the latest sink, 508.3 ps at SS, stays within
 the specification's 595 ps, and the tap spread within its 20 ps. The
-top's own flops spread over 42.3 ps at SS and 33.9 ps at FF, against a
+top's own flops spread over 37.1 ps at SS and 25.2 ps at FF, against a
 share of 30 ps.
 
 3 Port timing
@@ -121,10 +121,10 @@ VSS    32.888 + 50 i        55 + 50 j         85
 =====  ===================  ================  =========
 
 Here i runs from 0 to 16 and j from 0 to 4. The current of each rail
-follows from the power of the workload run at TT, 32.3 mW for the top
-(top-r12 sign-off) and 72.3 mW a lane (lane-r21 sign-off). The block
-then draws about 32.3 + 8 x 72.3 = 611 mW, or 0.87 A on each rail at
-0.7 V, about 10.3 mA a pad.
+follows from the power of the workload run at TT, 33.5 mW for the top's
+own cells and 72.3 mW a lane (release sign-off runs). The block then
+draws about 612.1 mW, or 0.87 A on each rail at 0.7 V, about
+10.3 mA a pad.
 
 The static drop is budgeted at 3% of the supply, 1.0% in the lane and 2.0%
 at the top (specification, section 8). The figures below are estimates,
@@ -134,8 +134,8 @@ activity comes from a simulation without cell delays.
 =====  ==========  ==========  ==========  ==============================================
 Rail   Lane        Top         Limit       Run
 =====  ==========  ==========  ==========  ==============================================
-VDD    0.69%       1.18%       1% / 2%     lane-r21 sign-off, top-r16 sign-off
-VSS    0.66%       1.37%       1% / 2%     lane-r21 sign-off, top-r16 sign-off
+VDD    0.69%       1.18%       1% / 2%     lane-r22 sign-off, top-r17 sign-off
+VSS    0.66%       1.37%       1% / 2%     lane-r22 sign-off, top-r17 sign-off
 =====  ==========  ==========  ==========  ==============================================
 
 The top's figures count each lane with the power of its passing run. The
@@ -157,9 +157,9 @@ clock runs at 100 MHz. The chains are listed below.
 ============  ===================  =========================  ===========  ==========================
 Chains        Ports                Edge                       Flops        Run
 ============  ===================  =========================  ===========  ==========================
-Lane k, c     ``scan_in[24k+c]``,  north for lanes 0 to 3,    326 or 327   lane-r19 scan stitch
+Lane k, c     ``scan_in[24k+c]``,  north for lanes 0 to 3,    326 or 327   lane-r22 hand-off trace
 (c < 24)      ``scan_out[24k+c]``  south for lanes 4 to 7
-Top, c        ``scan_in[192+c]``,  east                       294 or 295   top-r7 scan stitch
+Top, c        ``scan_in[192+c]``,  east                       294 or 295   top-r17 hand-off trace
 (c < 12)      ``scan_out[192+c]``
 ============  ===================  =========================  ===========  ==========================
 
@@ -173,18 +173,18 @@ tables, which are traced on the routed databases.
 8 Open points
 =============
 
-Both levels end SIGNOFF PASS (lane-r21, top-r16), and ``make
-flat-timing`` on top-r16 with lane-r21 meets setup (+11.1 ps at SS) and
-hold (+0.0 ps at SS, +1.2 ps at FF) in both modes. The following are not
-closed.
+Release 1.0 ends SIGNOFF PASS for the lane (lane-r22) and SIGNOFF PASS for
+the top (top-r17) with the release bars, and ``make flat-timing`` on both
+meets setup (+9.6 ps at SS) and hold (+11.2 ps at SS, +1.2 ps at FF)
+in both modes. The following are not closed.
 
-* No release set has been made from these runs, and top-r16 was finished
-  by hand with the committed scripts rather than by one run of make.
-* The lane's timing views give its scan outputs up to 215 ps less delay
-  than the lane's own timing. A block that times paths from
-  ``scan_out`` with those views must leave that margin, or time them
-  flat.
-* The lane's flops spread over 41.3 ps at SS (lane-r21), against the
-  30 ps share of a level.
-* The figures of sections 2 and 6 come from earlier top runs where named,
-  and are estimates where they pass through a macro or rest on power.
+* The lane's timing views hold one late arc an edge. At FF the lanes'
+  early paths to their outputs are up to about 25 ps shorter than the
+  views give, so a block that times hold into the lanes' neighbours with
+  the views must leave that margin, or time them flat.
+* The views hold no arc from ``scan_en``, which is held at 0 in ``func``.
+  Shift-mode timing of ``scan_en`` into the lanes comes from flat timing.
+* The flops of each level spread over more than the 30 ps share of a
+  level: 41.3 ps in the lane and 37.1 ps at the top, at SS.
+* The figures of sections 2 and 6 are estimates where they pass through a
+  macro or rest on power.

@@ -10,19 +10,19 @@ pcl,bench_lookup_rate_mlps,1191
 pcl,bench_other_lane_latency_max_cycles,16
 pcl,bench_pbus_latency_cycles,3
 pcl,bench_ready_low_cycles,2790
-pcl,cell_area_um2,2404.45
+pcl,cell_area_um2,2402.52
 pcl,core_area_um2,229558
 pcl,die_area_um2,238969
 pcl,excepted_endpoints,0
 pcl,exceptions,1
-pcl,hold_slack_ns,0.004404
+pcl,hold_slack_ns,0.003779
 pcl,latency_spread_cycles,0
 pcl,period_ns,0.833
-pcl,power_mw,611.04
-pcl,setup_slack_ns,0.009277
+pcl,power_mw,612.082
+pcl,setup_slack_ns,0.008952
 pcl,synth_cells,8666
 pcl,timed_endpoints,23672
-pcl,wire_length_um,835121
+pcl,wire_length_um,859278
 pcl_lane,bench_busy_lane_macro_read_cycles,249
 pcl_lane,bench_busy_lane_rf_read_cycles,14
 pcl_lane,bench_busy_lane_write_chain_cycles,243
