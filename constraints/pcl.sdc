@@ -67,9 +67,9 @@ set_input_delay  {*}$outside -max 450 [get_ports rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 
 # Scan ports, half a period each way, which the limits set as the least
-# budget. The lane's scan outputs spend up to the other half inside the
-# lane, so the top's port buffer and its wire across the lane must fit in
-# what the lane leaves of its share.
+# budget. Of the half period inside, the lane's scan path takes 0.4 of the
+# period, so the top's port buffer and its wire across the lane must fit in
+# the remaining 0.1.
 set scan_budget [expr {0.5 * $period}]
 set_input_delay  {*}$outside -max $scan_budget [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$outside -min 0            [get_ports {scan_en scan_in*}]

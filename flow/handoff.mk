@@ -166,6 +166,29 @@ handoff-signoff-top:
 	signoff run $(SIGNOFF_TOP_TOML) -j 12 --release $(SIGNOFF_TOP_VARS) --out $(HANDOFF_SIGNOFF_TOP)
 
 # ----------------------------------------------------------------------------
+# Scan shift and four-state checks on the routed netlists
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CHECK_BUILD ?= build/signoff_checks
+
+.PHONY: signoff-scan-lane signoff-scan-top signoff-xcheck
+
+signoff-scan-lane:
+	SCAN_BUILD=$(SIGNOFF_CHECK_BUILD)/scan LANE_BUILD=$(HANDOFF_LANE) bash tests/scan/run.sh lane
+
+signoff-scan-top:
+	SCAN_BUILD=$(SIGNOFF_CHECK_BUILD)/scan LANE_BUILD=$(HANDOFF_LANE) TOP_BUILD=$(TOP_BUILD) bash tests/scan/run.sh top
+
+signoff-xcheck:
+	@mkdir -p $(SIGNOFF_CHECK_BUILD)/xcheck
+	env HANDOFF_ODB=$(TOP_BUILD)/6_final.odb HANDOFF_NETLIST=$(SIGNOFF_CHECK_BUILD)/xcheck/pcl_routed.v \
+	  $(HANDOFF_OPENROAD) flow/handoff/netlist.tcl
+	env HANDOFF_ODB=$(HANDOFF_LANE)/6_final.odb HANDOFF_NETLIST=$(SIGNOFF_CHECK_BUILD)/xcheck/pcl_lane_routed.v \
+	  $(HANDOFF_OPENROAD) flow/handoff/netlist.tcl
+	XCHECK_TOP_NETLIST=$(SIGNOFF_CHECK_BUILD)/xcheck/pcl_routed.v \
+	  XCHECK_LANE_NETLIST=$(SIGNOFF_CHECK_BUILD)/xcheck/pcl_lane_routed.v bash tests/xcheck/run.sh netlist
+
+# ----------------------------------------------------------------------------
 # Full run from a clean checkout
 # ----------------------------------------------------------------------------
 
@@ -214,15 +237,19 @@ signoff:
 	$(SIGNOFF_STEP) top_place_early $(MAKE) $(SIGNOFF_FLAGS) top-place; \
 	top=$$?; wait $$!; lane=$$?; exit $$(( lane || top ))
 
-# Top on the routed views, lane sign-off beside it
-	@$(SIGNOFF_STEP) signoff_pcl_lane $(MAKE) $(SIGNOFF_FLAGS) handoff-signoff-lane & \
+# Top on the routed views, lane sign-off and scan shift beside it
+	@{ $(SIGNOFF_STEP) signoff_pcl_lane $(MAKE) $(SIGNOFF_FLAGS) handoff-signoff-lane; \
+	   $(SIGNOFF_STEP) scan_pcl_lane $(MAKE) $(SIGNOFF_FLAGS) signoff-scan-lane; } & \
 	$(SIGNOFF_STEP) top_route $(MAKE) $(SIGNOFF_FLAGS) top-route top-gds; \
 	top=$$?; wait $$!; exit $$top
 
-# Top sign-off, with the clock report and flat timing beside it
+# Top sign-off, with the clock report, flat timing, scan shift and the
+# four-state check beside it
 	@$(SIGNOFF_STEP) signoff_pcl $(MAKE) $(SIGNOFF_FLAGS) handoff-signoff-top & \
 	TOP_RUN=$(HANDOFF_TOP_RUN) $(SIGNOFF_STEP) top_clock_report $(MAKE) $(SIGNOFF_FLAGS) top-clock-report; \
 	$(SIGNOFF_STEP) flat_timing $(MAKE) $(SIGNOFF_FLAGS) flat-timing; \
+	$(SIGNOFF_STEP) scan_pcl $(MAKE) $(SIGNOFF_FLAGS) signoff-scan-top; \
+	$(SIGNOFF_STEP) xcheck_routed $(MAKE) $(SIGNOFF_FLAGS) signoff-xcheck; \
 	wait $$!; true
 
 	@$(SIGNOFF_STEP) handoff $(MAKE) $(SIGNOFF_FLAGS) handoff || true

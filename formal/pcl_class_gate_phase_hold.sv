@@ -82,6 +82,7 @@ module pcl_class_gate_phase_hold (
   pcl_lane_ring u_ring (
     .clk                 (clk),
     .lane_rst_n          (lane_rst_n),
+    .ready_rst_n         (lane_rst_n),
     .ring_in_valid       (ring_in_valid),
     .ring_in_ready       (ring_in_ready),
     .ring_in_op          (ring_in_op),

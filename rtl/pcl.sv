@@ -49,6 +49,7 @@ module pcl
   // ==========================================================================
 
   logic lane_rst_n;
+  logic ready_rst_n;
   logic early_rst_n;
   logic top_rst_n;
 
@@ -56,6 +57,7 @@ module pcl
     .clk         (clk),
     .rst_n       (rst_n),
     .lane_rst_n  (lane_rst_n),
+    .ready_rst_n (ready_rst_n),
     .early_rst_n (early_rst_n),
     .top_rst_n   (top_rst_n)
   );
@@ -108,19 +110,21 @@ module pcl
   logic        beat_last;
 
   // Reset one stage earlier than the decoder, because its registered ready
-  // must rise one edge before the first beat that the decoder may take
+  // must rise one edge before the first beat that the decoder may take.
+  // Ready clears one stage earlier again, so no beat enters during reset.
   pcl_pipe_buffer #(
     .WIDTH (65),
     .DEPTH (2)
   ) u_cfg_in_buffer (
-    .clk       (clk),
-    .rst_n     (early_rst_n),
-    .in_valid  (cfg_in_valid),
-    .in_ready  (cfg_in_ready),
-    .in_data   ({cfg_in_last, cfg_in_data}),
-    .out_valid (beat_valid),
-    .out_ready (beat_ready),
-    .out_data  ({beat_last, beat_data})
+    .clk         (clk),
+    .rst_n       (early_rst_n),
+    .ready_rst_n (ready_rst_n),
+    .in_valid    (cfg_in_valid),
+    .in_ready    (cfg_in_ready),
+    .in_data     ({cfg_in_last, cfg_in_data}),
+    .out_valid   (beat_valid),
+    .out_ready   (beat_ready),
+    .out_data    ({beat_last, beat_data})
   );
 
   pcl_cfg_decoder u_cfg_decoder (

@@ -187,14 +187,15 @@ module pcl_cfg_decoder #(
     .WIDTH (COMMAND_WIDTH),
     .DEPTH (2)
   ) u_command_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (beat_valid & beat_last),
-    .in_ready  (command_ready),
-    .in_data   (command),
-    .out_valid (ring_valid),
-    .out_ready (ring_ready),
-    .out_data  (ring_command)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .ready_rst_n (rst_n),
+    .in_valid    (beat_valid & beat_last),
+    .in_ready    (command_ready),
+    .in_data     (command),
+    .out_valid   (ring_valid),
+    .out_ready   (ring_ready),
+    .out_data    (ring_command)
   );
 
   assign {ring_reserved,

@@ -47,22 +47,23 @@ module pcl_cfg_encoder (
     .WIDTH (COMMAND_WIDTH),
     .DEPTH (2)
   ) u_response_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (ring_valid),
-    .in_ready  (ring_ready),
-    .in_data   ({ring_reserved,
-                 ring_op,
-                 ring_bcast,
-                 ring_hop,
-                 ring_table,
-                 ring_index,
-                 ring_tag,
-                 ring_status,
-                 ring_data}),
-    .out_valid (head_valid),
-    .out_ready (head_ready),
-    .out_data  (head)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .ready_rst_n (rst_n),
+    .in_valid    (ring_valid),
+    .in_ready    (ring_ready),
+    .in_data     ({ring_reserved,
+                   ring_op,
+                   ring_bcast,
+                   ring_hop,
+                   ring_table,
+                   ring_index,
+                   ring_tag,
+                   ring_status,
+                   ring_data}),
+    .out_valid   (head_valid),
+    .out_ready   (head_ready),
+    .out_data    (head)
   );
 
   assign {head_reserved,
@@ -130,14 +131,15 @@ module pcl_cfg_encoder (
     .WIDTH (65),
     .DEPTH (2)
   ) u_beat_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (beat_valid),
-    .in_ready  (beat_ready),
-    .in_data   ({data_phase, beat_data}),
-    .out_valid (cfg_out_valid),
-    .out_ready (cfg_out_ready),
-    .out_data  ({cfg_out_last, cfg_out_data})
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .ready_rst_n (rst_n),
+    .in_valid    (beat_valid),
+    .in_ready    (beat_ready),
+    .in_data     ({data_phase, beat_data}),
+    .out_valid   (cfg_out_valid),
+    .out_ready   (cfg_out_ready),
+    .out_data    ({cfg_out_last, cfg_out_data})
   );
 
 endmodule

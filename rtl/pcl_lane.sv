@@ -171,6 +171,7 @@ module pcl_lane #(
   pcl_lane_ring u_ring (
     .clk                 (clk),
     .lane_rst_n          (lane_rst_n),
+    .ready_rst_n         (reset_pipe[0]),
     .ring_in_valid       (ring_in_valid),
     .ring_in_ready       (ring_in_ready),
     .ring_in_op          (ring_in_op),

@@ -7,6 +7,7 @@ module pcl_lane_ring
 (
   input  logic         clk,
   input  logic         lane_rst_n,
+  input  logic         ready_rst_n,
 
   // Ring input
   input  logic         ring_in_valid,
@@ -147,6 +148,8 @@ module pcl_lane_ring
   assign head_free       = ~head_valid | out_fire;
   assign skid_valid_next = (~head_free & in_fire) | (skid_valid & ~head_free);
 
+  // Ready falls with the first reset register, one edge before the buffer
+  // is cleared, so that no command transfers into a buffer held in reset
   always_ff @(posedge clk) begin
     if (!lane_rst_n) begin
       head_valid    <= 1'b0;
@@ -161,7 +164,7 @@ module pcl_lane_ring
         head_release <= 1'b1;
       end
       skid_valid    <= skid_valid_next;
-      ring_in_ready <= ~skid_valid_next;
+      ring_in_ready <= ready_rst_n & ~skid_valid_next;
     end
   end
 
@@ -289,6 +292,9 @@ module pcl_lane_ring
   logic        rf_start;
   logic        macro_start;
   logic        data_return;
+  logic        table_written;
+  logic [3:0]  order_count;
+  logic        order_hold;
 
   assign rf_busy    = {level8_busy, level7_busy, level6_busy, level8_busy, level7_busy, level6_busy};
   assign macro_busy = {final_busy, final_busy, pair_busy, pair_busy};
@@ -299,6 +305,26 @@ module pcl_lane_ring
 
   assign rf_issue    = ({dst_level_request, src_level_request} & ~rf_busy) != 6'b0;
   assign macro_issue = (macro_request & ~macro_busy) != 4'b0;
+
+  // Write order as lookups see it
+  // A lookup reads its first table at lane edge 2 and its last at edge 16,
+  // so a write reaches its table at least 14 edges after the lane's previous
+  // write reached its own. Otherwise a lookup that read the earlier write's
+  // table before that write could read the later write's table after it.
+  // The count starts at the edge that writes a table and the next write
+  // starts once it is zero, so it reaches its table 14 or more edges later.
+  assign table_written = (write_select != 8'b0) || ((pending_target & ~macro_busy) != 4'b0);
+  assign order_hold    = order_count != 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!lane_rst_n) begin
+      order_count <= 4'd0;
+    end else if (table_written) begin
+      order_count <= WRITE_ORDER_GAP;
+    end else if (order_hold) begin
+      order_count <= order_count - 4'd1;
+    end
+  end
 
   always_comb begin
     state_next    = state;
@@ -316,8 +342,8 @@ module pcl_lane_ring
     case (state)
       EXEC_IDLE: begin
         // Every command for this lane except an upper-half write waits for
-        // the pending register, which keeps table updates in command order.
-        if (head_active && (head_upper || !pending_valid)) begin
+        // the pending register, and a write also for the order count.
+        if (head_active && (head_upper || (!pending_valid && !(head_write && order_hold)))) begin
           if (head_write) begin
             exec_done = 1'b1;
             if (head_upper) begin

@@ -8,6 +8,7 @@ module pcl_pipe_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             ready_rst_n,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -34,13 +35,15 @@ module pcl_pipe_buffer #(
     filled_next = push ? {shifted[DEPTH-2:0], 1'b1} : shifted;
   end
 
+  // Ready clears with ready_rst_n, which leads rst_n by one edge at a port,
+  // so that no beat transfers into the buffer at the edge that clears it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       filled   <= '0;
       in_ready <= 1'b0;
     end else begin
       filled   <= filled_next;
-      in_ready <= ~filled_next[DEPTH-1];
+      in_ready <= ready_rst_n & ~filled_next[DEPTH-1];
     end
   end
 

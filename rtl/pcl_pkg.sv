@@ -10,6 +10,11 @@ package pcl_pkg;
   localparam int LOOKUP_LATENCY   = 19;
   localparam int RESET_DEPTH      = 4;
 
+  // Write order, lane edges of the first and last table read
+  localparam int FIRST_TABLE_READ = 2;
+  localparam int LAST_TABLE_READ  = 16;
+  localparam logic [3:0] WRITE_ORDER_GAP = 4'(LAST_TABLE_READ - FIRST_TABLE_READ - 2);
+
   // Port boundaries per port field, 15 to 63
   localparam int PORT_BOUNDARIES  = 41;
 

@@ -6,6 +6,7 @@ module pcl_reset_pipe (
   input  logic clk,
   input  logic rst_n,
   output logic lane_rst_n,
+  output logic ready_rst_n,
   output logic early_rst_n,
   output logic top_rst_n
 );
@@ -21,6 +22,7 @@ module pcl_reset_pipe (
 
   // The lane adds its own two registers after lane_rst_n
   assign lane_rst_n  = stage[RESET_DEPTH-3];
+  assign ready_rst_n = stage[RESET_DEPTH-3];
   assign early_rst_n = stage[RESET_DEPTH-2];
   assign top_rst_n   = stage[RESET_DEPTH-1];
 

@@ -3,8 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# planned size of the top's own logic 16,000 cells; ceiling at twice that
-cells = 32000
+# planned size of the top's own logic, 9,000 cells (specification, section 7.1)
+cells = 9000
 
 [timing]
 

@@ -3,8 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# planned size 27,000 cells; ceiling at twice that
-cells = 54000
+# planned size, 27,000 cells
+cells = 27000
 
 [timing]
 
