@@ -36,6 +36,7 @@
     "top": "pcl_tb",
     "files": [
       "tb/pcl_model_pkg.sv",
+      "tb/pcl_order_pkg.sv",
       "tb/pcl_bench_pkg.sv",
       "tb/pcl_tb.sv"
     ],

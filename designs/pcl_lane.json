@@ -36,6 +36,7 @@
       "rtl/pcl_cfg_encoder.sv",
       "rtl/pcl.sv",
       "tb/pcl_model_pkg.sv",
+      "tb/pcl_order_pkg.sv",
       "tb/pcl_bench_pkg.sv",
       "tb/pcl_tb.sv"
     ],

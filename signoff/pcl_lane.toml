@@ -102,6 +102,19 @@ name  = "fakeram_256x64"
 model = ["models/macros/fakeram_256x64.v"]
 
 # ----------------------------------------------------------------------------
+# Bench at the lane's own pins
+# ----------------------------------------------------------------------------
+
+# The main bench reaches the lane only through the top's decoder, which
+# sends at most one command every two cycles. This bench drives the ring and
+# header pins directly, with commands in consecutive cycles, and resets the
+# lane by its own rst_n.
+[[extra_bench]]
+top      = "pcl_lane_tb"
+files    = ["tb/pcl_model_pkg.sv", "tb/pcl_order_pkg.sv", "tb/pcl_lane_bench_pkg.sv", "tb/pcl_lane_tb.sv"]
+plusargs = ["+test=order", "+test=reset"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -7,6 +7,7 @@
 package pcl_bench_pkg;
 
   import pcl_model_pkg::*;
+  import pcl_order_pkg::*;
 
   // ==========================================================================
   // Bench types and constants
@@ -74,6 +75,16 @@ package pcl_bench_pkg;
   localparam int READY_STRETCH = 2;
   localparam int READY_HEADER  = 3;
 
+  // The cfg_in buffer takes its reset one register before the decoder, so it
+  // is held in reset from edge R + D - 1 to edge E + D - 2.
+  localparam int CFG_IN_RESET = RESET_DEPTH - 1;
+
+  // Header edges of the write order lookups, from the first write's last
+  // beat. They span the edges at which a lookup could see a pair out of
+  // order in any lane, broadcast pairs included.
+  localparam int ORDER_FIRST_OFFSET = -8;
+  localparam int ORDER_LAST_OFFSET  = 16;
+
   // ==========================================================================
   // Bench
   // ==========================================================================
@@ -117,7 +128,7 @@ package pcl_bench_pkg;
     event   edge_seen;
     real    period_ns = 0.833;
     longint cycle     = 0;
-    longint watchdog  = 12000;
+    longint watchdog  = 60000;
     bit     failed    = 0;
     bit     finished  = 0;
     string  test_name = "";
@@ -160,6 +171,7 @@ package pcl_bench_pkg;
     bit       beat_shown  = 0;
     int       cfg_gap     = 0;
     int       next_id     = 0;
+    longint   table_writes = 0;
 
     // response sink
     int       ready_mode      = READY_ALWAYS;
@@ -184,6 +196,14 @@ package pcl_bench_pkg;
     sent_write_t sent_writes      [int];
     bit          single_inflight  = 0;
 
+    // write order lookups
+    bit          order_armed      [LANES];
+    longint      order_taken      [LANES];
+    int          order_offset     [LANES];
+    order_case_t order_expected   [LANES];
+    longint      order_seen       [2];
+    longint      order_response   [2][2];
+
     // reset phases
     int          phase         = PHASE_POWER;
     bit          powered       = 0;
@@ -191,6 +211,14 @@ package pcl_bench_pkg;
     longint      reset_release = 0;
     int          low_count     = 0;
     int          enter_step    = 0;
+
+    // pin edges around the last reset, counted from R and from E
+    int          entry_ready_low     = -1;
+    int          entry_result_last   = -1;
+    int          entry_response_last = -1;
+    int          exit_ready_high     = -1;
+    int          exit_result_first   = -1;
+    int          exit_response_first = -1;
 
     // previous response beat
     logic        last_out_valid = 1'b0;
@@ -255,6 +283,7 @@ package pcl_bench_pkg;
         result_shown[lane]     = 0;
         shown_rule[lane]       = '0;
         shown_action[lane]     = '0;
+        order_armed[lane]      = 0;
       end
       for (int slot = 0; slot < 8; slot++) pbus_history[slot] = '0;
     endfunction
@@ -425,6 +454,31 @@ package pcl_bench_pkg;
                         newest.rule, newest.action, count - must - 1)});
     endfunction
 
+    // The lookup of a write pair returns the old tables, the tables after
+    // the first write or those after both, never the second write alone.
+    function void check_order(int lane, logic [11:0] rule, logic [3:0] action);
+      order_case_t order;
+      logic [15:0] result;
+      string       edge_name;
+      order     = order_expected[lane];
+      result    = {action, rule};
+      edge_name = $sformatf("a%s%0d", order_offset[lane] < 0 ? "-" : "+",
+                            order_offset[lane] < 0 ? -order_offset[lane] : order_offset[lane]);
+      order_armed[lane] = 0;
+      if (result == order.result[STATE_SECOND])
+        fail($sformatf("lane %0d lookup at edge %s (%0d) of the pair %s saw the second write without the first (%h)",
+                       lane, edge_name, order_taken[lane], pair_name(order.pair), result));
+      for (int state = STATE_OLD; state <= STATE_BOTH; state++) begin
+        if (result == order.result[state]) begin
+          order_seen[state != STATE_OLD]++;
+          return;
+        end
+      end
+      fail($sformatf("lane %0d lookup at edge %s (%0d) of the pair %s: %h is no table state (old %h, first %h, both %h)",
+                     lane, edge_name, order_taken[lane], pair_name(order.pair), result,
+                     order.result[STATE_OLD], order.result[STATE_FIRST], order.result[STATE_BOTH]));
+    endfunction
+
     function void check_results();
       bit   due;
       bit   optional;
@@ -459,6 +513,8 @@ package pcl_bench_pkg;
           if (due && optional && valid !== 1'b1 && valid !== 1'b0)
             fail($sformatf("lane %0d: res_valid is %b", lane, valid));
           if (due && valid === 1'b1) begin
+            if (order_armed[lane] && lookups[lane][0].taken == order_taken[lane])
+              check_order(lane, res_rule[12 * lane +: 12], res_action[4 * lane +: 4]);
             check_lookup(lane, lookups[lane][0], res_rule[12 * lane +: 12], res_action[4 * lane +: 4]);
             result_shown[lane] = 1;
             shown_rule[lane]   = res_rule[12 * lane +: 12];
@@ -676,6 +732,10 @@ package pcl_bench_pkg;
       beat_t beat;
       if (powered && phase == PHASE_HELD && cfg_in_ready !== 1'b0)
         fail($sformatf("cfg_in_ready is %b in reset", cfg_in_ready));
+      if (powered && phase == PHASE_ENTER && enter_step >= CFG_IN_RESET && cfg_in_ready !== 1'b0)
+        fail($sformatf("%0s at %s, where the cfg_in buffer is held in reset",
+                       cfg_in_valid === 1'b1 ? "beat transferred" : $sformatf("cfg_in_ready is %b", cfg_in_ready),
+                       phase_name()));
       if (powered && phase == PHASE_RUN && cycle == reset_release + RESET_DEPTH && cfg_in_ready !== 1'b1)
         fail($sformatf("cfg_in_ready is %b in cycle D after reset", cfg_in_ready));
       if (phase == PHASE_RUN && cfg_in_ready !== 1'b1 && cfg_in_valid === 1'b1) ready_low_seen++;
@@ -780,10 +840,34 @@ package pcl_bench_pkg;
       return found;
     endfunction
 
+    function void watch_reset_pins();
+      int step;
+      if (rst_n === 1'b0) begin
+        if (low_count == 1) begin
+          entry_ready_low     = -1;
+          entry_result_last   = -1;
+          entry_response_last = -1;
+          exit_ready_high     = -1;
+          exit_result_first   = -1;
+          exit_response_first = -1;
+        end
+        step = int'(cycle - reset_start);
+        if (entry_ready_low < 0 && cfg_in_ready === 1'b0) entry_ready_low = step;
+        if (res_valid !== '0) entry_result_last = step;
+        if (cfg_out_valid !== 1'b0) entry_response_last = step;
+      end else if (reset_release > 0 && cycle - reset_release < 4 * LOOKUP_LATENCY) begin
+        step = int'(cycle - reset_release);
+        if (exit_ready_high < 0 && cfg_in_ready === 1'b1) exit_ready_high = step;
+        if (exit_result_first < 0 && res_valid !== '0) exit_result_first = step;
+        if (exit_response_first < 0 && cfg_out_valid !== 1'b0) exit_response_first = step;
+      end
+    endfunction
+
     function void monitor_edge();
       cycle++;
       if (!failed && !finished) begin
         update_phase();
+        watch_reset_pins();
         check_pbus();
         check_guarantee();
         check_results();
@@ -829,6 +913,7 @@ package pcl_bench_pkg;
       push_beat(header_for(OPCODE_WRITE, broadcast, lane, table_id, index), 1'b0, id, pause_before_beat());
       push_beat(data, 1'b1, id, pause_before_beat());
       if (!(wide_table(table_id) && index[0])) begin
+        table_writes++;
         sent.lanes = broadcast ? 8'hFF : 8'(1 << lane);
         table_stages(table_id, entry_of(table_id, index), sent.stage_low, stage_high);
         sent_writes[id] = sent;
@@ -1066,7 +1151,9 @@ package pcl_bench_pkg;
       int          level;
       int          position;
       int          unused;
+      longint      first_write;
       pick_alphabets();
+      first_write = table_writes;
 
       foreach (ap_codes[code])
         for (int half = 0; half < 2; half++)
@@ -1100,7 +1187,9 @@ package pcl_bench_pkg;
           else             broadcast_entry(SA_TREE + field, node, {64'b0, tree_word(values[position])});
         end
       end
-      wait_settled(6000);
+
+      // every lane takes each write, at one per WRITE_SPACING cycles
+      wait_settled(int'(table_writes - first_write) * WRITE_SPACING + 3000);
     endtask
 
     // One random command, a read of a defined entry or a write that keeps
@@ -1984,6 +2073,68 @@ package pcl_bench_pkg;
       traffic(150, 30, 40, 5);
     endtask
 
+    function string entry_figure(int step, string from);
+      if (step < 0) return "never";
+      return $sformatf("%s+%0d", from, step);
+    endfunction
+
+    // Reset entry under traffic. A beat is offered in every cycle from just
+    // before R to R + 5, every lane runs headers at line rate, and with hold
+    // set a response waits at cfg_out with cfg_out_ready low. Without hold
+    // the cfg_in buffer has room, so cfg_in_ready falls for the reset alone.
+    task reset_entry_case(int length, bit hold);
+      int     id;
+      longint start;
+      stop_headers();
+      wait_settled();
+      all_headers(HEADERS_LINE);
+      tick(LOOKUP_LATENCY + 2);
+      if (hold) begin
+        ready_mode = READY_RANDOM;
+        ready_rate = 0;
+        void'(send_read(SA_TREE, rng.between(1, 255), rng.below(LANES)));
+        start = cycle;
+        while (cfg_out_valid !== 1'b1) begin
+          if (cycle - start > 200) fail("bench: no response waiting before the reset");
+          tick();
+        end
+      end
+      for (int count = 0; count < 16; count++) void'(send_read(PROTO_MAP, rng.below(8), rng.below(LANES)));
+      tick(rng.between(1, 3));
+
+      // edges R to R + 5 with a beat offered
+      reset_drive = 1'b0;
+      tick(1);
+      start = cycle;
+      tick(5);
+      if (beats.size() == 0) fail("bench: no beat left to offer at R + 5");
+      beats.delete();
+      beat_shown = 0;
+      sent_writes.delete();
+      tick(length - 6);
+      reset_drive = 1'b1;
+      ready_mode  = READY_ALWAYS;
+      tick(1);
+
+      // a beat offered from E + 1, taken at E + D
+      id = send_read(PROTO_MAP, rng.below(8), rng.below(LANES));
+      wait_response(id);
+      while (exit_result_first < 0 && cycle - reset_release < 4 * LOOKUP_LATENCY) tick();
+      $display("INFO reset of %0d edges at R = %0d, response %0s: cfg_in_ready low from %0s, res_valid last high at %0s, cfg_out_valid last high at %0s",
+               length, start, hold ? "held" : "free", entry_figure(entry_ready_low, "R"),
+               entry_figure(entry_result_last, "R"), entry_figure(entry_response_last, "R"));
+      $display("INFO release at E = %0d: cfg_in_ready high from %0s, res_valid first high at %0s, cfg_out_valid first high at %0s",
+               reset_release, entry_figure(exit_ready_high, "E"), entry_figure(exit_result_first, "E"),
+               entry_figure(exit_response_first, "E"));
+      if (!hold && entry_ready_low != CFG_IN_RESET)
+        fail($sformatf("cfg_in_ready fell at R+%0d with room in the cfg_in buffer", entry_ready_low));
+      if (hold && entry_response_last != RESET_DEPTH)
+        fail($sformatf("held response left cfg_out_valid high until R+%0d", entry_response_last));
+      if (exit_ready_high != RESET_DEPTH || exit_result_first <= RESET_DEPTH || exit_response_first <= RESET_DEPTH)
+        fail("bench: reset exit seen at the wrong edges");
+      traffic(100, 30, 40, 5);
+    endtask
+
     task run_reset_edge();
       init_tables();
       all_headers(HEADERS_LINE);
@@ -1992,6 +2143,9 @@ package pcl_bench_pkg;
       reset_edge_case(1, 0, 1, 1);
       reset_edge_case(0, 1, 0, 0);
       reset_edge_case(1, 1, 0, 1);
+      reset_entry_case(RESET_MINIMUM, 0);
+      reset_entry_case(RESET_MINIMUM + 3, 1);
+      reset_entry_case(RESET_MINIMUM + 1, 0);
       stop_headers();
       read_back(24);
     endtask
@@ -2385,12 +2539,153 @@ package pcl_bench_pkg;
       tick(POSTED_WAIT + LOOKUP_LATENCY + 8);
     endtask
 
+    task wait_lane_settled(int lane, int limit = POSTED_WAIT + 3000);
+      longint start;
+      start = cycle;
+      while (!lane_settled(lane)) begin
+        if (cycle - start > limit) fail($sformatf("table writes of lane %0d did not settle", lane));
+        tick();
+      end
+    endtask
+
+    function bit order_case_for(int lane, int pair, output pcl_key_t key, output order_case_t order);
+      for (int tries = 0; tries < 200; tries++) begin
+        key = random_key(lane);
+        if (build_order_case(model[lane], rng, pair, key, order)) return 1;
+      end
+      return 0;
+    endfunction
+
+    // One pair sent back to back as the source allows, its first write's
+    // last beat taken at edge a, and one lookup of the pair's key at edge
+    // a + offset on every lane that the pair writes. No other header runs,
+    // so the posted write is not held by lookups.
+    task order_round(int pair, int lane, bit broadcast, int offset);
+      order_case_t order;
+      order_case_t lane_order [LANES];
+      bit          probed     [LANES];
+      pcl_key_t    key;
+      longint      first_edge;
+      longint      last_edge;
+      int          first_id;
+      int          second_id;
+      int          probes;
+
+      for (int target = 0; target < LANES; target++)
+        if (broadcast || target == lane) wait_lane_settled(target);
+      wait_quiet();
+      if (!order_case_for(lane, pair, key, order))
+        fail($sformatf("bench: no key of lane %0d for the pair %s", lane, pair_name(pair)));
+
+      // a key that tells the second write alone apart, in every lane probed
+      probes = 0;
+      for (int target = 0; target < LANES; target++) begin
+        lane_order[target] = order;
+        probed[target]     = (broadcast || target == lane) && order_results(model[target], key, lane_order[target]);
+        if (probed[target]) begin
+          fixed_key[target] = key;
+          key_mode[target]  = KEYS_FIXED;
+          probes++;
+        end
+      end
+      if (probes == 0) fail("bench: write pair seen on no lane");
+
+      first_edge = cycle + 1 - ORDER_FIRST_OFFSET;
+      last_edge  = first_edge + ORDER_LAST_OFFSET + LOOKUP_LATENCY;
+      for (longint next = cycle + 1; next <= last_edge; next++) begin
+        if (next == first_edge + offset) begin
+          for (int target = 0; target < LANES; target++) begin
+            if (!probed[target]) continue;
+            force_valid[target]    = 1;
+            order_armed[target]    = 1;
+            order_taken[target]    = next;
+            order_offset[target]   = offset;
+            order_expected[target] = lane_order[target];
+          end
+        end
+        if (next == first_edge - (wide_table(order.first_table) ? 3 : 1)) begin
+          first_id = write_entry(order.first_table, order.first_entry, order.first_value, lane, broadcast);
+          if (wide_table(order.second_table)) begin
+            void'(send_write(order.second_table, 2 * order.second_entry + 1, order.second_value[127:64],
+                             lane, broadcast));
+            second_id = send_write(order.second_table, 2 * order.second_entry, order.second_value[63:0],
+                                   lane, broadcast);
+          end else begin
+            second_id = send_write(order.second_table, order.second_entry, order.second_value[63:0],
+                                   lane, broadcast);
+          end
+        end
+        tick();
+      end
+
+      if (response_taken[first_id] != first_edge ||
+          response_taken[second_id] != first_edge + (wide_table(order.second_table) ? 4 : 2))
+        fail($sformatf("bench: write pair taken at edges %0d and %0d, not back to back from %0d",
+                       response_taken[first_id], response_taken[second_id], first_edge));
+      for (int target = 0; target < LANES; target++)
+        if (order_armed[target]) fail($sformatf("bench: write order lookup of lane %0d not checked", target));
+      wait_quiet();
+      note_response(0, first_id, first_edge);
+      note_response(1, second_id, first_edge);
+    endtask
+
+    // earliest and latest response header of each write, from edge a
+    function void note_response(int write, int id, longint first_edge);
+      longint step;
+      step = response_taken[id] + response_latency[id] - first_edge;
+      if (step < order_response[write][0]) order_response[write][0] = step;
+      if (step > order_response[write][1]) order_response[write][1] = step;
+    endfunction
+
+    // Each pair keeps to one lane, because the edges at which a lane could
+    // see it out of order move with the lane's place in the ring.
+    function int order_lane(int pair);
+      case (pair)
+        PAIR_NODE_AP:     return 3;
+        PAIR_LEVEL6_LEAF: return 2;
+        PAIR_BOUND_CLASS: return 5;
+        PAIR_BOUND_PP:    return 6;
+        PAIR_MAP_PP:      return 7;
+        default:          return 0;
+      endcase
+    endfunction
+
+    // Every pair at every offset, the broadcast pairs while all lanes still
+    // hold the same tables. The writes go back to back, so only the lane's
+    // own spacing of table writes keeps their order.
+    task write_order_pairs(bit broadcast);
+      int gap;
+      stop_headers();
+      gap     = cfg_gap;
+      cfg_gap = 0;
+      foreach (order_seen[state]) order_seen[state] = 0;
+      foreach (order_response[write]) order_response[write] = '{NEVER, -NEVER};
+      for (int offset = ORDER_FIRST_OFFSET; offset <= ORDER_LAST_OFFSET; offset++) begin
+        if (broadcast) begin
+          order_round(PAIR_MAP_FINAL, rng.below(LANES), 1, offset);
+          order_round(PAIR_BOUND_CLASS, rng.below(LANES), 1, offset);
+        end else begin
+          for (int pair = 0; pair < PAIRS; pair++) order_round(pair, order_lane(pair), 0, offset);
+        end
+      end
+      cfg_gap = gap;
+      for (int lane = 0; lane < LANES; lane++) key_mode[lane] = KEYS_RANDOM;
+      $display("INFO %0s write pairs: %0d lookups on the old tables, %0d on a newer state",
+               broadcast ? "broadcast" : "lane", order_seen[0], order_seen[1]);
+      $display("INFO %0s write pairs: first response at a+%0d to a+%0d, second at a+%0d to a+%0d",
+               broadcast ? "broadcast" : "lane", order_response[0][0], order_response[0][1],
+               order_response[1][0], order_response[1][1]);
+    endtask
+
     task run_write_order();
       int lane;
       init_tables();
+      write_order_pairs(1);
       lane = rng.below(LANES);
       all_headers(HEADERS_LINE);
       for (int round = 0; round < 6; round++) write_order_round(rng.chance(50) ? lane : rng.below(LANES));
+      write_order_pairs(0);
+      all_headers(HEADERS_LINE);
       traffic(200, 40, 40, 6);
       stop_headers();
     endtask

@@ -14,6 +14,7 @@ package pcl_model_pkg;
   localparam int RESET_MINIMUM   = 8;
   localparam int IDLE_WINDOW     = 126;
   localparam int POSTED_WAIT     = 126;
+  localparam int WRITE_SPACING   = 14;
   localparam int PBUS_LATENCY    = 3;
   localparam int PBUS_WIDTH      = 576;
   localparam int SCAN_CHAINS     = pcl_pkg::SCAN_CHAINS;

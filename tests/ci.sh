@@ -32,6 +32,7 @@ step() {
 # Function
 step lock_design_bench_pcl      signoff run signoff/pcl.toml --only lock,design,bench --out build/ci/signoff_pcl
 step lock_design_bench_pcl_lane signoff run signoff/pcl_lane.toml --only lock,design,bench --out build/ci/signoff_pcl_lane
+step lane_bench                 bash tests/lane/run.sh
 step mutants_pcl                signoff run signoff/pcl.toml --only mutants --out build/ci/mutants_pcl
 step mutants_pcl_lane           signoff run signoff/pcl_lane.toml --only mutants --out build/ci/mutants_pcl_lane
 step coverage_pcl               signoff run signoff/pcl.toml --only coverage --out build/ci/coverage_pcl
