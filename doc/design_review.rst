@@ -18,7 +18,9 @@ DR11 to DR14 from a second review of the plan and the requirements, rows
 DR15 and DR16 from the first routed runs of both levels, rows DR17 to
 DR24 from the sign-off runs of both levels, rows DR25 to DR29 from the
 routed ECOs and the scan budget, row DR30 from the top's first IR
-analysis with the lanes' power, and row DR31 from flat timing of top-r16.
+analysis with the lanes' power, row DR31 from flat timing of top-r16, and
+rows DR32 and DR33 from a check of release 1.0 against the interface
+document and the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -319,3 +321,30 @@ analysis with the lanes' power, and row DR31 from flat timing of top-r16.
        swapped to SLVT in the ECO's finishing step.
      - make flat-timing (top-r16); views of lane-r21 written both ways,
        compared port by port with the lane's own timing
+   * - DR32
+     - A lookup can see a later write of its lane without an earlier one.
+       Header K on lane 0 at edge a-1, a TAG_MAP write whose last beat is
+       taken at a, then the upper and lower halves of a FINAL word that K
+       reads: the result of K is the new final word selected with the old
+       tag class. Every pair whose earlier write goes to a table that
+       lookups read sooner fails the same way, because the lane started a
+       write as soon as its pending register was empty.
+     - high
+     - Each lane has an order count, loaded with 12 at every edge that
+       writes one of its tables and counting down. The lane starts a
+       write only at a count of zero, so consecutive writes reach their
+       tables at least 14 edges apart, the distance between a lookup's
+       first table read (lane edge 2) and its last (lane edge 16).
+     - bench runs ``test=write_order`` (top) and ``test=order`` (lane
+       bench), at every lookup offset around each pair
+   * - DR33
+     - A configuration beat offered at edge R+3, with R the first edge at
+       which ``rst_n`` is sampled low, transfers while the input buffer is
+       cleared by reset at that edge, and is lost. The lane's ring input
+       does the same at R+2 of the lane's own reset. Each ready was a
+       register cleared by the same reset as the buffer behind it.
+     - medium
+     - Each ready register clears with the reset stage one edge ahead of
+       its buffer's, and still rises at the same edge after reset.
+     - bench runs ``test=reset_edge`` and every reset of the top's bench,
+       ``test=reset`` of the lane bench

@@ -91,15 +91,23 @@ rules below follow from the lane's execution order (specification, sections
 
 - A 128-bit word (tables AP and FINAL) is written as its upper half and then
   its lower half, with no other upper-half write to the same lane between
-  them. A NOT_STAGED response means that nothing was written.
+  them. A NOT_STAGED response to a pair for one lane means that nothing
+  was written. Each lane of a broadcast pair acts on its own staging
+  register, and the response reports NOT_STAGED when any lane found it, so
+  the lanes whose staging register held the upper half have written the
+  word.
 - Writes to one lane take effect in command order, as lookups see them. A
-  lookup that sees a write also sees every earlier write to that lane.
+  lookup that sees a write also sees every earlier write to that lane. To
+  keep that order, a lane starts at most one table write in every 14
+  cycles.
 - An update that spans several entries is not atomic. To move traffic to a
   new class safely, write the entries that the new class uses first, and
   the entry that selects the class last.
-- A write whose response has arrived is never lost, even across a reset. It
-  reaches lookups at most 126 cycles after its response for the AP, PP and
-  final tables, and at once for the other tables.
+- A write whose response has arrived is never lost, even across a reset,
+  with one exception. A reset clears a staged upper half, and its lower
+  half then returns NOT_STAGED. A write reaches lookups at most 126 cycles
+  after its response for the AP, PP and final tables, and at once for the
+  other tables.
 - A command that was in flight when the block was reset gets no response and
   may or may not have taken effect. Software rewrites it.
 

@@ -94,12 +94,24 @@ ring_out_ready      1      in     east        next lane or encoder
 The lane's budgets are derived in the specification from the floorplan and
 stated in the lane's own constraints.
 
+The reset and collision rules at the lane's own pins follow those of the
+block, with the edges below. Let R be the first edge at which the lane
+samples its ``rst_n`` low. ``ring_in_ready`` is first low at edge R + 2, the
+edge at which the lane's ring buffer is cleared. Let E be the first edge at
+which the lane samples ``rst_n`` high. A header sampled at edge E + 1 is
+dropped and one sampled at edge E + 2 is taken, and ``ring_in_ready`` is
+first high at edge E + 3. For the collisions of section 4, a is the edge at
+which ``ring_in`` takes the command and r the first edge at which
+``ring_out_valid`` is high with it, and the table of section 4.1 holds with
+17 in place of 19.
+
 3 Transfers
 ===========
 
 A configuration beat transfers at a rising edge where valid and ready are
-both high. ``cfg_in_ready`` is registered. ``cfg_out_valid``, ``cfg_out_data``
-and ``cfg_out_last`` hold their values while ``cfg_out_ready`` is low, and the
+both high. The source may change or withdraw a beat before it transfers.
+``cfg_in_ready`` is registered. ``cfg_out_valid``, ``cfg_out_data`` and
+``cfg_out_last`` hold their values while ``cfg_out_ready`` is low, and the
 block loses no response under back-pressure. When the ring is full, the
 decoder stops taking beats, so back-pressure on ``cfg_out`` reaches ``cfg_in``.
 Headers are never back-pressured.
@@ -118,8 +130,8 @@ it.
 The cases below are where two requests meet on one entry or resource. Cycle
 numbers count rising edges. A write's execution is bounded by two events seen
 at the ports: the edge a at which its last request beat is taken on
-``cfg_in``, and the edge r at which its first response beat leaves on
-``cfg_out``.
+``cfg_in``, and the edge r, which is the first edge at which
+``cfg_out_valid`` is high with its first response beat.
 
 4.1 Write against lookup
 ------------------------
@@ -162,9 +174,12 @@ only that lane's commands and any command behind them in the ring.
 
 The upper half of a 128-bit word must be written before its lower half, with
 no other upper-half write to the same lane in between. The lower-half write
-then writes the whole word. An out-of-order pair returns NOT_STAGED on the
-lower half and writes nothing. A broadcast pair stages and writes in every
-lane.
+then writes the whole word. In a lane whose staging register does not hold
+the upper half, the lower half writes nothing and returns NOT_STAGED. A
+broadcast pair stages and writes in every lane, each lane on its own staging
+register, and its response reports NOT_STAGED when any lane found it. The
+lanes whose staging register held the upper half have then written the word,
+although the response is NOT_STAGED.
 
 4.5 Read after write
 --------------------
@@ -185,5 +200,5 @@ returns BAD_BROADCAST.
 A reset discards lookups in flight: no result of a header taken before the
 reset appears after it. It discards commands in the ring without a response,
 and aborts a partial packet on either stream. A posted write whose response
-has left is still written during the reset. The bus is not reset and keeps its
-three-cycle delay.
+has left the block (specification, section 4) is still written during the
+reset. The bus is not reset and keeps its three-cycle delay.

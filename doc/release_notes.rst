@@ -59,7 +59,7 @@ the clock report or flat timing of the same run.
      - Run
    * - Lookup rate, slowest lane
      - at least 1190 Mlps
-     - 1191 Mlps
+     - 1190.5 Mlps at 1.2 GHz
      - bench ``test=workload``, release sign-off
    * - Lookup latency
      - fixed, at most 26 cycles

@@ -174,8 +174,8 @@ A write is exactly two beats, the header and the data. A read is exactly one
 beat. A response is exactly two beats: the header, with the request's fields
 and the status, then the data. A request that failed in the decoder returns
 opcode 0x00 in its response, whatever opcode it carried. The data beat
-carries the read data for a read, the written data for a write, and zero for
-a request that failed in the decoder.
+carries the read data for a read, the request's data beat, unchanged, for a
+write, and zero for a request that failed in the decoder.
 
 The status codes follow.
 
@@ -185,7 +185,7 @@ Code    Name            Cause
 0       OK              executed
 1       BAD_OPCODE      opcode is neither write nor read
 2       BAD_LENGTH      a write of other than two beats, a read of other than one
-3       BAD_ADDRESS     table 11 to 15, or an index beyond the table
+3       BAD_ADDRESS     table 11 to 15, or an index outside the table
 4       BAD_BROADCAST   a read with broadcast set
 5       NOT_STAGED      a lower-half write whose upper half is not staged
 ======  ==============  =========================================================
@@ -305,17 +305,34 @@ no single register drives the read selects across the lane.
 Each lane has one pending register, which holds one macro write (macro,
 address, 128-bit word). A command for a lane waits at the head of that lane's
 ring buffer while the pending register is full, unless it is an upper-half
-write, which only loads the staging register. This keeps table writes in
-command order, as a lookup sees them, and a read returns what every earlier
-write left. Commands for other lanes pass at one per cycle, so each lane spends
-only its own idle slots (section 3.5).
+write, which only loads the staging register. A read therefore returns what
+every earlier write left. Commands for other lanes pass at one per cycle, so
+each lane spends only its own idle slots (section 3.5).
+
+A lookup reads its tables at different edges. Counting the lane input
+register as lane edge 1 (edge 2 of section 2.2), it reads the maps at lane
+edge 2, the address flop levels and the port trees from 2 to 7, the port
+classes at 8, the register files from 7 to 12, AP and PP at 14 and the final
+banks at 16. To keep table writes in command order as a lookup sees them,
+each lane has an order count besides its pending register. The count is
+loaded with 12 (``WRITE_ORDER_GAP``) at every edge that writes a table of the
+lane, which is a flop-table or register-file write or a posted write reaching
+its macro, and counts down by one at each edge. The lane starts a write (a
+flop-table or register-file write, or the loading of a posted write into the
+pending register) only when the count is zero. The next write of the lane
+therefore reaches its table at least 14 edges after the previous one, the
+distance between the first table read and the last. A lookup that read an
+earlier write's table before that write landed has passed every later table
+before the later write lands. Upper-half writes and reads do not wait for the
+count. Commands behind a waiting write in the same ring buffer wait with it.
 
 3.5 Idle slots and write wait
 -----------------------------
 
 The header source guarantees at least one cycle without ``hdr_valid[k]`` in
 every 126 consecutive cycles of lane k, which is the two ports' line rate at
-minimum packet size (1.19 G lookups/s). The longest waits follow from it.
+minimum packet size (1.19 G lookups/s). The longest waits follow from it and
+from the order count of section 3.4.
 
 =================================================  ===================
 Case                                               Longest wait
@@ -323,6 +340,7 @@ Case                                               Longest wait
 posted write, from loading the pending register    126 cycles
 register-file read, from the head of the buffer    126 cycles
 macro read, behind a full pending register         252 cycles
+write start, from the lane's previous table write  13 cycles
 =================================================  ===================
 
 A table update of several writes is not atomic. A lookup sees each entry as it
@@ -336,18 +354,28 @@ the top and two in each lane, so every reset path has the depth D = 4 and the
 whole block leaves reset at one edge. The top's own logic takes its reset from
 a chain of the same depth.
 
-Let edge E be the first rising edge at which ``rst_n`` is sampled high after a
-reset. Cycle k ends at edge E + k. A header or configuration beat sampled at
-edge E + 3 (cycle D-1) is dropped, and one sampled at edge E + 4 (cycle D) is
-taken. ``cfg_in_ready`` is low and headers are dropped until then, and
-``res_valid`` and ``cfg_out_valid`` are low.
+Let edge R be the first rising edge at which ``rst_n`` is sampled low, and
+edge E the first rising edge at which it is sampled high after the reset.
+Cycle k ends at edge E + k. The levels of outputs below are those sampled at
+the edge named.
+
+At reset entry ``cfg_in_ready`` is first low at edge R + 3, one edge before
+the configuration input buffer is cleared, so that no beat transfers into the
+buffer as it is cleared. ``res_valid`` and ``cfg_out_valid`` can be high up
+to edge R + 4, and are low from edge R + 5 to edge E + 4.
+
+At reset exit a header or configuration beat sampled at edge E + 3 (cycle
+D-1) is dropped, and one sampled at edge E + 4 (cycle D) is taken.
+``cfg_in_ready`` is low and headers are dropped until then. The edges at the
+lane's own pins are given in the interface document, section 2.
 
 A reset clears every lookup valid bit, the ring buffers, the staging register,
 the decoder and encoder, and discards lookups and commands in flight. It keeps
-the table contents. A write whose response has left the block is never lost:
-the pending register takes no reset, and during reset it is written to its
-macro once the lookup valid bits are clear. A command whose response has not
-left may or may not have taken effect.
+the table contents. A table write whose response has left the block is never
+lost: the pending register takes no reset, and during reset it is written to
+its macro once the lookup valid bits are clear. A response has left once its
+first beat has transferred. A command whose response has not left may or may
+not have taken effect.
 
 A reset aborts partial packets in both directions. After reset the decoder
 takes the next beat as the first beat of a packet, so the source must restart
@@ -423,7 +451,7 @@ hdr_* in            250         -50         top register clock to output and spi
 res_* out           300         0           spine wire and the top register's setup
 rst_n in            400         0           reset register 2 at the spine's west end
 ring_* in and out   400         0           half of 808 ps for each side of a hop
-scan_* in and out   416         0           half a period
+scan_* in and out   499.8       0           0.6 of 833 ps, 0.4 inside the lane (section 9)
 ==================  ==========  ==========  ==================================================
 
 The maximum budgets leave each side of a crossing about half of the 808 ps
