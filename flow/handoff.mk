@@ -9,7 +9,8 @@
 # ----------------------------------------------------------------------------
 
 HANDOFF_BUILD        ?= build/handoff
-HANDOFF_DIR          ?= handoff
+HANDOFF_DIR          ?= build/release
+HANDOFF_MANIFEST     ?= handoff/MANIFEST
 HANDOFF_SIGNOFF_LANE ?= build/signoff/pcl_lane
 HANDOFF_SIGNOFF_TOP  ?= build/signoff/pcl
 HANDOFF_TAP_TABLE    ?= runs/tap_arrivals.rst
@@ -122,15 +123,16 @@ handoff:
 	  row tap_arrivals.rst $(HANDOFF_TAP_TABLE) tests/clock/tap_table.py $$top; \
 	} > $(HANDOFF_LIST)
 
-# Compressed set with its manifest, under the size limit
+# Compressed set with its manifest, under the size limit. The set stays in
+# the build folder, and only its manifest is copied into the repository.
 	@{ \
-	  echo "canorous-pcl release set, written by make handoff"; \
+	  echo "canorous-pcl release set, written by make handoff into $(HANDOFF_DIR)"; \
 	  echo "hand-off commit $(HANDOFF_COMMIT), worktree $$(git status --porcelain --untracked-files=no | grep -q . && echo modified || echo clean)"; \
 	  echo "lane run $(HANDOFF_LANE_RUN) from $(HANDOFF_LANE), top run $(HANDOFF_TOP_RUN) from $(TOP_BUILD)"; \
 	  grep -h '^sign-off' $(HANDOFF_LOGS)/signoff_pcl_lane.log $(HANDOFF_LOGS)/signoff_pcl.log; \
 	} > $(HANDOFF_BUILD)/manifest_header.txt
 	$(call handoff_run,python3 flow/handoff/release.py $(HANDOFF_LIST) $(HANDOFF_DIR) --limit-mb $(HANDOFF_LIMIT_MB) \
-	  --header-file $(HANDOFF_BUILD)/manifest_header.txt,release)
+	  --header-file $(HANDOFF_BUILD)/manifest_header.txt --manifest-copy $(HANDOFF_MANIFEST),release)
 
 # ----------------------------------------------------------------------------
 # Sign-off runs for the release
@@ -170,23 +172,34 @@ handoff-signoff-top:
 # ----------------------------------------------------------------------------
 
 SIGNOFF_CHECK_BUILD ?= build/signoff_checks
+SIGNOFF_CHECK_LIMIT ?= 2h
 
 .PHONY: signoff-scan-lane signoff-scan-top signoff-xcheck
 
+# Both benches shift through the scan_en port of the netlist written from
+# 6_final.odb, so that a scan enable cut by repair or the ECO fails here.
+# Each simulation runs on one thread, each netlist write on four.
 signoff-scan-lane:
-	SCAN_BUILD=$(SIGNOFF_CHECK_BUILD)/scan LANE_BUILD=$(HANDOFF_LANE) bash tests/scan/run.sh lane
+	env SCAN_BUILD=$(SIGNOFF_CHECK_BUILD)/scan LANE_BUILD=$(HANDOFF_LANE) SCAN_LANE_ODB=$(HANDOFF_LANE)/6_final.odb \
+	  timeout $(SIGNOFF_CHECK_LIMIT) bash tests/scan/run.sh lane
 
 signoff-scan-top:
-	SCAN_BUILD=$(SIGNOFF_CHECK_BUILD)/scan LANE_BUILD=$(HANDOFF_LANE) TOP_BUILD=$(TOP_BUILD) bash tests/scan/run.sh top
+	env SCAN_BUILD=$(SIGNOFF_CHECK_BUILD)/scan LANE_BUILD=$(HANDOFF_LANE) SCAN_LANE_ODB=$(HANDOFF_LANE)/6_final.odb \
+	  TOP_BUILD=$(TOP_BUILD) SCAN_TOP_ODB=$(TOP_BUILD)/6_final.odb \
+	  timeout $(SIGNOFF_CHECK_LIMIT) bash tests/scan/run.sh top
+
+SIGNOFF_XCHECK = $(SIGNOFF_CHECK_BUILD)/xcheck
 
 signoff-xcheck:
-	@mkdir -p $(SIGNOFF_CHECK_BUILD)/xcheck
-	env HANDOFF_ODB=$(TOP_BUILD)/6_final.odb HANDOFF_NETLIST=$(SIGNOFF_CHECK_BUILD)/xcheck/pcl_routed.v \
+	@mkdir -p $(SIGNOFF_XCHECK)
+	@rm -f $(SIGNOFF_XCHECK)/pcl_routed.v $(SIGNOFF_XCHECK)/pcl_lane_routed.v
+	env HANDOFF_ODB=$(TOP_BUILD)/6_final.odb HANDOFF_NETLIST=$(SIGNOFF_XCHECK)/pcl_routed.v \
 	  $(HANDOFF_OPENROAD) flow/handoff/netlist.tcl
-	env HANDOFF_ODB=$(HANDOFF_LANE)/6_final.odb HANDOFF_NETLIST=$(SIGNOFF_CHECK_BUILD)/xcheck/pcl_lane_routed.v \
+	env HANDOFF_ODB=$(HANDOFF_LANE)/6_final.odb HANDOFF_NETLIST=$(SIGNOFF_XCHECK)/pcl_lane_routed.v \
 	  $(HANDOFF_OPENROAD) flow/handoff/netlist.tcl
-	XCHECK_TOP_NETLIST=$(SIGNOFF_CHECK_BUILD)/xcheck/pcl_routed.v \
-	  XCHECK_LANE_NETLIST=$(SIGNOFF_CHECK_BUILD)/xcheck/pcl_lane_routed.v bash tests/xcheck/run.sh netlist
+	env XCHECK_BUILD=$(SIGNOFF_XCHECK)/netlist XCHECK_TOP_NETLIST=$(SIGNOFF_XCHECK)/pcl_routed.v \
+	  XCHECK_LANE_NETLIST=$(SIGNOFF_XCHECK)/pcl_lane_routed.v \
+	  timeout $(SIGNOFF_CHECK_LIMIT) bash tests/xcheck/run.sh netlist
 
 # ----------------------------------------------------------------------------
 # Full run from a clean checkout
@@ -227,8 +240,9 @@ signoff:
 	@mkdir -p $(dir $(SIGNOFF_TIMES))
 	@rm -f $(SIGNOFF_TIMES)
 
-# Lane through placement, top synthesis beside it
-	@$(SIGNOFF_STEP) top_synth $(MAKE) $(SIGNOFF_FLAGS) top-synth & \
+# Lane through placement, top synthesis and the lane's own bench beside it
+	@{ $(SIGNOFF_STEP) top_synth $(MAKE) $(SIGNOFF_FLAGS) top-synth; \
+	   $(SIGNOFF_STEP) lane_bench bash tests/lane/run.sh; } & \
 	$(SIGNOFF_STEP) lane_place $(MAKE) $(SIGNOFF_FLAGS) $(LANE_BUILD)/3_place.odb; \
 	lane=$$?; wait $$!; top=$$?; exit $$(( lane || top ))
 

@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--limit-mb", type=float, default=150.0)
     parser.add_argument("--header", action="append", default=[])
     parser.add_argument("--header-file")
+    parser.add_argument("--manifest-copy")
     arguments = parser.parse_args()
     if arguments.header_file:
         with open(arguments.header_file) as handle:
@@ -104,8 +105,18 @@ def main():
 
     shutil.rmtree(out, ignore_errors=True)
     os.rename(staging, out)
+
+    # Manifest copy for the repository, replaced only by a complete set
+    copied = ""
+    if arguments.manifest_copy:
+        copy = arguments.manifest_copy
+        if os.path.dirname(copy):
+            os.makedirs(os.path.dirname(copy), exist_ok=True)
+        shutil.copyfile(os.path.join(out, "MANIFEST"), copy + ".partial")
+        os.replace(copy + ".partial", copy)
+        copied = f", manifest copied to {copy}"
     print(f"PASS release: {len(rows)} files, {total / 1e6:.1f} MB compressed "
-          f"(limit {arguments.limit_mb:g} MB), written to {out}")
+          f"(limit {arguments.limit_mb:g} MB), written to {out}{copied}")
 
 
 if __name__ == "__main__":

@@ -276,14 +276,16 @@ top-cts: $(TOP_BUILD)/4_3_cts_repair.odb
 
 # Always run, one session a corner, on the routed top once it exists.
 # It builds nothing, and each script fails on a miss.
-TOP_TAP_TABLE ?= runs/tap_arrivals.rst
-TOP_CLOCK_ODB ?= $(firstword $(wildcard $(TOP_BUILD)/6_final.odb) $(TOP_BUILD)/4_3_cts_repair.odb)
+TOP_TAP_TABLE      ?= runs/tap_arrivals.rst
+TOP_CLOCK_ODB      ?= $(firstword $(wildcard $(TOP_BUILD)/6_final.odb) $(TOP_BUILD)/4_3_cts_repair.odb)
+TOP_CLOCK_LANE_ODB ?= $(TOP_FINAL_LANE_BUILD)/6_final.odb
 
 top-clock-report:
 	@mkdir -p $(TOP_LOGS)
 	@status=0; \
 	for corner in ss ff; do \
-	  $(TOP_BACK_ENV) $(TOP_FINAL_ENV) TOP_ODB=$(TOP_CLOCK_ODB) CLOCK_CORNER=$$corner $(TOP_OPENROAD) tests/clock/clock_report.tcl \
+	  $(TOP_BACK_ENV) $(TOP_FINAL_ENV) TOP_ODB=$(TOP_CLOCK_ODB) CLOCK_LANE_ODB=$(TOP_CLOCK_LANE_ODB) CLOCK_CORNER=$$corner \
+	    $(TOP_OPENROAD) tests/clock/clock_report.tcl \
 	    > $(TOP_LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|MISS|clock)' $(TOP_LOGS)/clock_report_$$corner.log; \
 	done; \

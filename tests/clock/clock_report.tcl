@@ -165,24 +165,32 @@ verdict [expr {$macro_offset >= 0 && $macro_offset <= $macro_early_limit}] sram_
 # Hold buffers and SLVT, per level
 # ----------------------------------------------------------------------------
 
-set cell_area 0.0
-set hold_area 0.0
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER)} $name]} continue
-  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-  set cell_area [expr {$cell_area + $area}]
-  incr cells
-  if {[string match hold* [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
+# Hold buffers are the cells named hold*, as a share of the cell area
+# without macros, taps and fillers. SLVT is counted over the same cells.
+proc cell_shares {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set cell_area 0.0
+  set hold_area 0.0
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER)} $name]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[string match hold* [$inst getName]]} {
+      set hold_area [expr {$hold_area + $area}]
+    }
+    if {[string match *_SL $name]} {
+      incr slvt
+    }
   }
-  if {[string match *_SL $name]} {
-    incr slvt
-  }
+  list $hold_area $cell_area $slvt $cells
 }
+
+lassign [cell_shares $block] hold_area cell_area slvt cells
 set hold_share [expr {100.0 * $hold_area / $cell_area}]
 set slvt_share [expr {100.0 * $slvt / $cells}]
 verdict [expr {$hold_share < $hold_share_limit}] hold_buffers_top \
@@ -190,21 +198,35 @@ verdict [expr {$hold_share < $hold_share_limit}] hold_buffers_top \
 verdict [expr {$slvt_share <= $slvt_limit}] slvt_top \
   [format "%d of %d cells, %.1f%%, limit %.0f%%" $slvt $cells $slvt_share $slvt_limit]
 
-# The lane's shares come from its own reports beside its clock report.
-set lane_reports [file dirname $::env(LANE_CLOCK_REPORT)]
-set lane_hold_file [lindex [lsort [glob -nocomplain $lane_reports/hold_buffers*.txt]] end]
-if {$lane_hold_file ne "" && [regexp {([\d.]+)%} [exec cat $lane_hold_file] -> lane_hold]} {
-  verdict [expr {$lane_hold < $hold_share_limit}] hold_buffers_lane \
-    [format "%.2f%% ([file tail $lane_hold_file]), limit %.0f%%" $lane_hold $hold_share_limit]
+# The lane's shares are measured on its final database, read into a second
+# database of this session, so that the cells of the post-route ECO count.
+set lane_odb [expr {[info exists ::env(CLOCK_LANE_ODB)] ? $::env(CLOCK_LANE_ODB) : ""}]
+set lane_cells 0
+if {$lane_odb eq ""} {
+  set missing "CLOCK_LANE_ODB is not set"
+} elseif {![file exists $lane_odb]} {
+  set missing "$lane_odb is missing"
 } else {
-  verdict 0 hold_buffers_lane "no hold buffer report in $lane_reports"
+  set missing "$lane_odb holds no pcl_lane with standard cells"
+  set lane_db [odb::dbDatabase_create]
+  odb::read_db $lane_db $lane_odb
+  set lane_block [[$lane_db getChip] getBlock]
+  if {[$lane_block getName] eq "pcl_lane"} {
+    lassign [cell_shares $lane_block] lane_hold_area lane_cell_area lane_slvt lane_cells
+  }
 }
-set lane_cells_file $lane_reports/cells_cts.txt
-if {[file exists $lane_cells_file] && [regexp {SLVT cells\s+\d+\s+([\d.]+)%} [exec cat $lane_cells_file] -> lane_slvt]} {
-  verdict [expr {$lane_slvt <= $slvt_limit}] slvt_lane \
-    [format "%.1f%% ([file tail $lane_cells_file]), limit %.0f%%" $lane_slvt $slvt_limit]
+if {$lane_cells == 0} {
+  verdict 0 hold_buffers_lane $missing
+  verdict 0 slvt_lane $missing
 } else {
-  verdict 0 slvt_lane "no cell count report in $lane_reports"
+  set lane_hold [expr {100.0 * $lane_hold_area / $lane_cell_area}]
+  set lane_slvt_share [expr {100.0 * $lane_slvt / $lane_cells}]
+  verdict [expr {$lane_hold < $hold_share_limit}] hold_buffers_lane \
+    [format "%.1f of %.1f um2, %.2f%% (%s), limit %.0f%%" $lane_hold_area $lane_cell_area $lane_hold \
+      [file tail $lane_odb] $hold_share_limit]
+  verdict [expr {$lane_slvt_share <= $slvt_limit}] slvt_lane \
+    [format "%d of %d cells, %.1f%% (%s), limit %.0f%%" $lane_slvt $lane_cells $lane_slvt_share \
+      [file tail $lane_odb] $slvt_limit]
 }
 
 # ----------------------------------------------------------------------------

@@ -114,16 +114,27 @@ expect signoff_none     fail "no $work/no_such/report.json" $source_check $work/
 # Release set
 # ----------------------------------------------------------------------------
 
+# The set goes to a build folder and its manifest to the repository's copy
 release="python3 flow/handoff/release.py"
-expect release_good     pass ""                          $release $cases/release_good.tsv $work/release --header "case"
+copy=$work/committed/MANIFEST
+expect release_good     pass ""                          $release $cases/release_good.tsv $work/release --header "case" \
+                                                           --manifest-copy $copy
 expect release_manifest pass ""                          bash -c "cd $work/release && grep -v '^#' MANIFEST | awk '{print \$2\"  \"\$1}' | sha256sum -c"
+expect release_copy     pass ""                          cmp $work/release/MANIFEST $copy
+cp "$copy" "$work/committed_before"
 expect release_missing  fail "missing tests/cases/handoff/no_such.spef" \
-                                                         $release $cases/release_missing.tsv $work/release_missing
+                                                         $release $cases/release_missing.tsv $work/release_missing \
+                                                           --manifest-copy $copy
 expect release_size     fail "over the limit of 0.0001 MB" \
-                                                         $release $cases/release_good.tsv $work/release_size --limit-mb 0.0001
+                                                         $release $cases/release_good.tsv $work/release_size --limit-mb 0.0001 \
+                                                           --manifest-copy $copy
 if [ -e "$work/release_missing" ] || [ -e "$work/release_size" ]; then
   failed=$((failed + 1))
   echo "WRONG   release_left: a refused set left a folder behind"
+fi
+if ! cmp -s "$copy" "$work/committed_before" || [ -e "$copy.partial" ]; then
+  failed=$((failed + 1))
+  echo "WRONG   release_copy_kept: a refused set changed the manifest copy"
 fi
 
 echo "${passed} passed, ${failed} wrong"

@@ -22,6 +22,8 @@ cd "$root" || exit 2
 LANE_BUILD=${LANE_BUILD:-build/pcl_lane}
 TOP_BUILD=${TOP_BUILD:-build/pcl}
 SCAN_BUILD=${SCAN_BUILD:-build/scan_sim}
+SCAN_LANE_ODB=${SCAN_LANE_ODB:-$LANE_BUILD/6_final.odb}
+SCAN_TOP_ODB=${SCAN_TOP_ODB:-$TOP_BUILD/6_final.odb}
 LANE_CHAINS=${LANE_CHAINS:-$LANE_BUILD/scan_chains.txt}
 TOP_CHAINS=${TOP_CHAINS:-$TOP_BUILD/scan_chains.txt}
 KIT_VERILOG=$FLOW_HOME/platforms/asap7/verilog/stdcell
@@ -35,27 +37,16 @@ for tool in openroad iverilog vvp python3; do
 done
 
 # ----------------------------------------------------------------------------
-# Newest stitched database
+# Routed netlists
 # ----------------------------------------------------------------------------
 
-# Later stages keep the chains. A stage older than the stitch belongs to an
-# earlier run and is skipped.
-newest_stage() {
-  local build=$1
-  local stitch=$build/4_1_scan_stitch.odb
-  [[ -f $stitch ]] || return 1
-  local newest=$stitch
-  for odb in $(ls "$build"/[4-6]_*.odb 2> /dev/null | sort -V); do
-    [[ $odb -nt $stitch || $odb == "$stitch" ]] && newest=$odb
-  done
-  echo "$newest"
-}
-
+# The netlist is the hand-off's own, written from the final database
 write_netlist() {
   local odb=$1 netlist=$2 log=$3
   local start=$SECONDS
-  SCAN_ODB=$odb SCAN_NETLIST=$netlist openroad -no_init -no_splash -exit -threads 4 \
-    tests/scan/write_netlist.tcl > "$log" 2>&1 || { tail -20 "$log"; fail "netlist from $odb not written"; }
+  [[ -f $odb ]] || fail "$odb is missing, the level is not routed"
+  HANDOFF_ODB=$odb HANDOFF_NETLIST=$netlist openroad -no_init -no_splash -exit -threads 4 \
+    flow/handoff/netlist.tcl > "$log" 2>&1 || { tail -20 "$log"; fail "netlist from $odb not written"; }
   [[ -s $netlist ]] || fail "netlist from $odb is empty"
   echo "netlist: $netlist from $odb ($((SECONDS - start)) s)"
 }
@@ -66,7 +57,6 @@ top_chain_count=$(sed -nE 's/.*TOP_SCAN_CHAINS *= *([0-9]+).*/\1/p' $package)
 lanes=$(sed -nE 's/.*localparam int LANES *= *([0-9]+).*/\1/p' $package)
 [[ -n $lane_chain_count && -n $top_chain_count && -n $lanes ]] || fail "chain counts not found in $package"
 
-lane_odb=$(newest_stage "$LANE_BUILD") || fail "$LANE_BUILD/4_1_scan_stitch.odb is missing, the lane is not stitched"
 [[ -f $LANE_CHAINS ]] || fail "$LANE_CHAINS is missing"
 if [[ -n ${SCAN_LANE_NETLIST:-} ]]; then
   lane_netlist=$SCAN_LANE_NETLIST
@@ -74,15 +64,14 @@ if [[ -n ${SCAN_LANE_NETLIST:-} ]]; then
   echo "netlist: $lane_netlist as given"
 else
   lane_netlist=$work/pcl_lane_scan.v
-  write_netlist "$lane_odb" "$lane_netlist" "$work/write_lane_netlist.log"
+  write_netlist "$SCAN_LANE_ODB" "$lane_netlist" "$work/write_lane_netlist.log"
 fi
 
 top_arguments=()
 if [[ $mode == top ]]; then
-  top_odb=$(newest_stage "$TOP_BUILD") || fail "$TOP_BUILD/4_1_scan_stitch.odb is missing, the top is not stitched"
   [[ -f $TOP_CHAINS ]] || fail "$TOP_CHAINS is missing"
   top_netlist=$work/pcl_scan.v
-  write_netlist "$top_odb" "$top_netlist" "$work/write_top_netlist.log"
+  write_netlist "$SCAN_TOP_ODB" "$top_netlist" "$work/write_top_netlist.log"
   top_arguments=(--top-netlist "$top_netlist" --top-chains "$TOP_CHAINS" --top-chain-count "$top_chain_count")
 fi
 
@@ -93,14 +82,18 @@ fi
 # The kit ships RVT models only. The netlist uses LVT and SLVT, whose
 # function is the same, so each file is copied under both suffixes. The
 # primitives are guarded by the kit's own ifdefs and are compiled once.
+# The flops get 10 ps of clock to output, so that no flop samples a
+# neighbour's new state while the zero-delay clock tree is still settling.
 cells=$work/asap7_cells.v
 : > "$cells"
 for model in "$KIT_VERILOG"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_TT_*.v "$KIT_VERILOG"/empty.v; do
   [[ -f $model ]] || fail "cell model $model is missing"
   for flavour in L SL; do
-    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$model" >> "$cells"
+    sed -E -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
+        -e 's/^([ \t]*)buf \((QN?),/\1buf #0.01 (\2,/' "$model" >> "$cells"
   done
 done
+grep -q 'buf #0.01 (QN,' "$cells" || fail "no flop output found in the kit's models"
 
 # ----------------------------------------------------------------------------
 # Bench tables and simulation

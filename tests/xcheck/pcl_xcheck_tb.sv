@@ -317,6 +317,8 @@ module pcl_xcheck_tb;
   int    written_unknown   = 0;
   int    pbus_words        = 0;
   int    pbus_unknown      = 0;
+  int    scan_samples      = 0;
+  int    scan_unknown      = 0;
   bit    in_response       = 1'b0;
   bit    all_known;
 
@@ -351,7 +353,6 @@ module pcl_xcheck_tb;
     judge("cfg_in_ready",  cfg_in_ready);
     judge("cfg_out_valid", cfg_out_valid);
     judge("cfg_out_last",  cfg_out_last);
-    judge("scan_out",      scan_out);
 
     // Lane ports
     for (int lane = 0; lane < LANES; lane++) begin
@@ -400,6 +401,16 @@ module pcl_xcheck_tb;
       pbus_words++;
       if (unknown(pbus_out)) begin
         pbus_unknown++;
+      end
+    end
+
+    // Once chains are stitched, each scan_out bit shows the last flop of its
+    // chain, which in func can hold an unwritten table entry, so it is
+    // counted as data and not judged
+    if (cycle >= RESET_DEPTH) begin
+      scan_samples++;
+      if (unknown(scan_out)) begin
+        scan_unknown++;
       end
     end
   endtask
@@ -466,6 +477,7 @@ module pcl_xcheck_tb;
     $display("XCHECK INFO responses %0d of %0d, beats %0d, beats with unknown data %0d, written entries read back unknown %0d",
              responses, packet_count, response_beats, data_unknown, written_unknown);
     $display("XCHECK INFO pbus_out words %0d, with unknown bits %0d", pbus_words, pbus_unknown);
+    $display("XCHECK INFO scan_out samples %0d, with unknown bits %0d", scan_samples, scan_unknown);
 
     if (fail_count != 0) begin
       $display("XCHECK FAIL %s %0d", first_fail_name, first_fail_cycle);

@@ -16,7 +16,7 @@ esac
 
 seed=${SEED:-1}
 rtl_dir=${XCHECK_RTL:-rtl}
-build=build/xcheck/$mode
+build=${XCHECK_BUILD:-build/xcheck/$mode}
 bench=tests/xcheck/pcl_xcheck_tb.sv
 
 fail() {
@@ -48,9 +48,11 @@ case $mode in
     done
     [ -d "$cells" ] || fail "no ASAP7 cell models under $cells" netlist
 
-    # Copies, so that a synthesis running meanwhile cannot change them
+    # Copies, so that a synthesis running meanwhile cannot change them.
+    # Yosys writes "module pcl_lane(" and OpenROAD "module pcl_lane (".
     cp "$top_netlist" "$build/pcl.v"
-    sed 's/^module pcl_lane(/module pcl_lane_netlist(/' "$lane_netlist" > "$build/pcl_lane_netlist.v"
+    sed -E 's/^module pcl_lane ?\(/module pcl_lane_netlist(/' "$lane_netlist" > "$build/pcl_lane_netlist.v"
+    grep -q '^module pcl_lane_netlist(' "$build/pcl_lane_netlist.v" || fail "$lane_netlist holds no module pcl_lane" netlist
 
     # The lane netlist has one port per bit while the top connects buses,
     # so the lane is wrapped in a module with bus ports.
