@@ -16,10 +16,12 @@ run that was built on that lane's views. Each file is compressed with gzip,
 and a MANIFEST gives its sha256, the script that generated it, and the run
 and commit that made it.
 
-``make handoff`` builds the views into ``build/handoff`` and copies the
-release set to ``handoff/`` at the root of the repository. ``make signoff``
-runs both flows from a clean checkout, both sign-off runs, the clock report
-and the flat timing, and ends with ``make handoff``.
+``make handoff`` builds the views into ``build/handoff`` and writes the
+release set to ``build/release``. Only its MANIFEST is kept in the
+repository, in ``handoff/MANIFEST``. ``make signoff`` runs both flows from
+a clean checkout, both sign-off runs, the clock report, flat timing, the
+scan shift simulation of each level and the four-state check on the routed
+netlists, and ends with ``make handoff``.
 
 2 Views
 =======
@@ -170,7 +172,7 @@ second adds the top's floorplan and placement, 158 s in top-r14.
 =================
 
 The development set of lane-r19 and top-r14 was built with the command
-below into a build folder, not into ``handoff/``. The sign-off run of
+below into a build folder of its own. The sign-off run of
 lane-r19 had been overwritten by that of lane-r20, and top-r14 had none, so
 both extractions were made for the set with ``signoff run ... --only
 parasitics``, the lane's through a copy of its configuration that names
@@ -244,9 +246,11 @@ and the set held 18 files in 76.4 MB:
 =====================
 
 The table gives the runs and commits of the current release set, release
-1.0, made by one run of ``make signoff`` (release notes, section 1). The
-MANIFEST in ``handoff/`` is the authority for the files that it lists. The
-set holds 18 files in 77.0 MB.
+1.0, made by one run of ``make signoff`` (release notes, section 2). The
+MANIFEST in ``handoff/`` is the authority for the files that it lists, and
+the files themselves are in ``handoff/`` at commit 27bebcf. The set holds
+18 files in 77.0 MB. Release 1.1 has no release set, because its top is
+not signed off (release notes, section 1).
 
 ===========  ==========  ==========  ======================================  ==============
 Level        Run         Commit      Sign-off run                            Verdict

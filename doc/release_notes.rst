@@ -1,13 +1,88 @@
 ..  ===========================================================================
-..  release_notes.rst : release 1.0 of the classifier block
+..  release_notes.rst : releases of the classifier block
 ..  ===========================================================================
 
-========================
-canorous-pcl release 1.0
-========================
+==========================
+canorous-pcl release notes
+==========================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+Release 1.1 repairs two faults of release 1.0 in the RTL, and is not
+signed off: its lane signs off, its top does not. Release 1.0 remains the
+last release signed off at both levels.
+
+1.1 Changes
+-----------
+
+The changes below are made at commit d091145 and checked by the bench at
+commit 8806c4d.
+
+* Write order. A lookup could see a later write of its lane without an
+  earlier one, against the interface document, section 4.1 (design
+  review, DR32). Each lane now has an order count, so that its table
+  writes reach their tables at least 14 edges apart (specification,
+  section 3.4). A write can wait up to 13 cycles more, and a lane starts
+  at most one table write in every 14 cycles.
+* Reset entry. ``cfg_in_ready`` and the lane's ``ring_in_ready`` were still
+  high at the edge at which reset cleared the buffer behind them (DR33).
+  ``cfg_in_ready`` is now low from R + 3, and ``ring_in_ready`` from R + 2
+  of the lane's own reset (specification, section 4).
+* Checks. The size limits are the planned cell counts (27,000 a lane,
+  9,000 at the top). ``make signoff`` runs the scan shift simulation of
+  both levels and the four-state check on the routed netlists, and the
+  lane's own bench. The clock report measures the lane's hold-buffer and
+  SLVT shares on the lane's final database.
+* Release set. ``make handoff`` writes the set to ``build/release``, and
+  only its MANIFEST is kept in ``handoff/``.
+
+1.2 Run and verdicts
+--------------------
+
+One run of ``make signoff`` from a clean checkout of commit d091145, with an
+empty build folder, built lane run lane-r23 and top run top-r18
+(runs/release_1.1.rst). The checkout was moved to commit 8806c4d, whose
+bench has time limits for the new write wait, and the lane's sign-off was
+run again by hand, since its first step had run the earlier bench and
+failed. The checkout was then moved to commit 80dc2b3 before the top's
+sign-off steps. No flow stage's input differs between the three commits.
+
+==========  ==========  =============================================
+Level       Run         Verdict
+==========  ==========  =============================================
+pcl_lane    lane-r23    SIGNOFF PASS with the release bars, 28 checks
+pcl         top-r18     SIGNOFF FAIL, figures recorded
+==========  ==========  =============================================
+
+The top is not signed off. Its second ECO round's route left the H-tree's
+root net ``htree_root_net`` open and stopped on DRT-0206, and the ECO script
+routed every signal net again, the clock tree's included. The net stayed
+open between ``htree_arm0`` and ``htree_arm1``, so LVS and the parasitics
+check fail. Timed so, the outer lane columns' taps come 30 ps before the
+inner ones, the lane taps spread over 34.2 ps at SS against 20 ps, and the
+top misses setup by 25.3 ps at SS into ``u_cfg_encoder.u_beat_buffer``
+from ``cfg_out_ready``. No release set is made from top-r18.
+
+1.3 Targets
+-----------
+
+The README gives every target with the figures of lane-r23 and top-r18.
+The lane meets each target but the flop spread at SS (41.3 ps against a
+30 ps share). The top misses setup at SS, the lane tap spread and the flop
+spread of its own flops.
+
+1.4 Open items
+--------------
+
+The open items are those of the README, section Open, and of
+signoff/pending.
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 of ``pcl`` is commit 75291ad. One run of ``make signoff``,
 started from a clean checkout of commit 6cf7b1c with an empty build folder
@@ -41,8 +116,8 @@ The lane of the release equals lane-r21 to the last shape: both give the
 same final DEF. Its views differ from those of lane-r21, because they are
 now timed with the routed lane's wires (design review, DR31).
 
-2 Targets
-=========
+2.2 Targets
+-----------
 
 The targets of the specification are listed below with the figures of
 the release run. Timing is in ``func`` mode at the corner given, and the
@@ -197,12 +272,12 @@ the clock report or flat timing of the same run.
 Every macro has a typical-only view, so the figures that pass through a
 macro, and the power and IR figures, are estimates.
 
-3 Release set
-=============
+2.3 Release set
+---------------
 
-``handoff/`` holds the release set, compressed, with a MANIFEST that gives
-each file's sha256, the script that generated it, and the run and commit
-that made it. It holds the GDS of the block (top cell ``pcl``, the lane
+The release set of release 1.0 is in ``handoff/`` at commit 27bebcf,
+compressed, with a MANIFEST that gives each file's sha256, the script that
+generated it, and the run and commit that made it. It holds the GDS of the block (top cell ``pcl``, the lane
 placed eight times as one cell) and of the lane, the routed netlists of
 both levels, their scan chain tables, the lane's LEF and its Liberty at
 SS, TT and FF, the constraints of both levels in both modes, the SPEF of
@@ -210,8 +285,8 @@ both levels and the clock tap table. The hand-off document describes each
 view, how it is made and its limits, and gives the port budgets with the
 slack of each lane port group in flat timing.
 
-4 Open items
-============
+2.4 Open items
+--------------
 
 The items below are open at this release. None of them is a check of the
 sign-off command, and the README lists them with their reasons.

@@ -38,6 +38,7 @@ lane-r19  pcl_lane  sign-off             +14.8       0          -0.0 FF     0   
 lane-r20  pcl_lane  sign-off             -8.6        -          -7.2 FF     0           0      12,424.5      lane_route.rst
 lane-r21  pcl_lane  SIGNOFF PASS         +2.7        0          +2.0 FF     0           0      12,263.3      lane_route.rst
 lane-r22  pcl_lane  SIGNOFF PASS         +2.7        0          +2.0 FF     0           0      12,263.3      release_1.0.rst
+lane-r23  pcl_lane  SIGNOFF PASS         +7.2        0          +0.4 FF     0           0      12,265.6      release_1.1.rst
 top-r1    pcl       detailed placement   +0.6        0          -           -           -      -             top_place.rst
 top-r2    pcl       detailed placement   +43.8       0          -           -           -      -             top_place.rst
 top-r3    pcl       detailed placement   +42.0       0          -           -           -      -             top_place.rst
@@ -55,6 +56,7 @@ top-r14   pcl       detailed route, ECO  +18.0       0          -10.7 FF    0   
 top-r15   pcl       sign-off (stopped)   +18.8       0          -9.9 FF     0           0      184,282.9     top_back_end.rst
 top-r16   pcl       SIGNOFF PASS         +9.3        0          +4.4 FF     0           0      184,071.7     top_back_end.rst
 top-r17   pcl       SIGNOFF PASS         +9.0        0          +3.9 FF     0           0      184,069.8     release_1.0.rst
+top-r18   pcl       sign-off (failed)    -25.3       -219.0     +2.4 FF     0           2      184,073.0     release_1.1.rst
 ========  ========  ===================  ==========  =========  ==========  ==========  =====  ============  ===========================
 
 Lane-r1 and lane-r2 used 31 port boundaries, and every later lane run uses
@@ -85,6 +87,13 @@ stopped before the deck check ended.
 Top-r16 is placed, routed and finished on the finished lane-r21's views,
 and its figures are sign-off's. Its area counts the top's cells without taps
 (2,404.4 um2) and the eight lanes.
+
+Lane-r23 and top-r18 are the run of release 1.1, one ``make signoff``
+from a clean checkout of the repaired RTL (release_1.1.rst). Lane-r23 is
+signed off. Top-r18's figures are those of its sign-off run that records
+the figures, and its setup comes from the ECO's finishing step, which the
+sign-off run confirms. Its area counts the top's cells without taps and
+the eight lanes.
 
 Lane-r22 and top-r17 are the release run, one ``make signoff`` from a
 clean checkout (release_1.0.rst). Lane-r22 gives the same final DEF as
