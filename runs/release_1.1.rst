@@ -98,6 +98,16 @@ The top needed three ECO rounds and did not converge:
    round 3: ECO patch: 11 new cells, 1 resized, 0 moved, 0 removed, 27 nets rewired, 29 nets to route again
    finishing swaps: 204 made, 0 taken back for hold; setup -25.5 to -25.5 ps, hold 3.9 to 3.9 ps, slew misses 0 to 0
 
+The second round's patch places no cell within 20 um of ``htree_arm0``
+and does not unroute ``htree_root_net``. The router's pass over the whole
+die left a segment of that net unvisited next to ``htree_arm0/A``:
+
+.. code-block:: text
+
+   Error: htree_root_net 1 pin not visited #guides = 57
+   Error: checkConnectivity break, net htree_root_net
+   frPathSeg: begin (315045 141948 ) end ( 315132 141948 ) layerNum 8
+
 The fallback of flow/top/eco_route.tcl destroys the wires of every net
 that is not special, and the clock tree's nets are not special. The H-tree
 was therefore routed again by the detailed router alone, and the lane taps
@@ -112,10 +122,13 @@ moved apart (clock report of top-r18 at SS):
 
 The third round's session read +7.8 ps after 11 cells and six pin swaps,
 and its routed result read -25.5 ps, with the misses on
-``u_cfg_encoder.u_beat_buffer.entry[0][*]`` behind ``cfg_out_ready``. The
-fix is to keep the clock nets' wires in the fallback, or to stop the round
-there, and to run the top's ECO again from its first round. Neither was
-done in this run.
+``u_cfg_encoder.u_beat_buffer.entry[0][*]`` behind ``cfg_out_ready``.
+After the fallback ``htree_root_net`` was still open between
+``htree_arm0`` and ``htree_arm1``, and the route stage wrote the final
+database without a check of opens. The fix is to keep the clock nets'
+wires in the fallback, or to stop the round there, to fail the stage on an
+open net, and to run the top's ECO again from its first round. None of
+this was done in this run.
 
 3 Verdicts
 ==========
