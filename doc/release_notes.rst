@@ -47,6 +47,7 @@ bench has time limits for the new write wait, and the lane's sign-off was
 run again by hand, since its first step had run the earlier bench and
 failed. The checkout was then moved to commit 80dc2b3 before the top's
 sign-off steps. No flow stage's input differs between the three commits.
+The verdicts of the two levels follow.
 
 ==========  ==========  =============================================
 Level       Run         Verdict
