@@ -9,7 +9,40 @@ build=$TOP_BUILD
 rounds=${TOP_ECO_ROUNDS:-3}
 openroad="openroad -no_init -no_splash -exit"
 input=5_3_fill
-rm -f "$build"/5_4_eco_round*.* "$build"/5_4_eco_finish.* "$build"/5_4_eco_patch*.tcl
+rm -f "$build"/5_4_eco_round*.* "$build"/5_4_eco_finish*.* "$build"/5_4_eco_patch*.tcl \
+      "$build"/5_4_eco_*_reroute.tcl "$build"/5_3_fill_reroute.tcl
+
+# The detailed router can write a net with a segment missing while its own
+# check passes (top-r18: htree_root_net after round 1), so every layout
+# that this stage writes is checked for open nets on its extraction. An
+# open net loses its wires and is routed again on its guides, twice at
+# most; a layout still open stops the stage. Sets $input to the connected
+# layout.
+connected() {
+  local layout=$1 attempt
+  for attempt in 1 2 3; do
+    if TOP_CHECK_IN=$layout TOP_CHECK_PATCH=${layout}_reroute.tcl \
+        $openroad flow/top/check_opens.tcl > "$build/logs/check_opens_$layout.log" 2>&1; then
+      grep -E '^no open net' "$build/logs/check_opens_$layout.log"
+      input=$layout
+      return 0
+    fi
+    grep -E '^open net' "$build/logs/check_opens_$layout.log" || true
+    if ! grep -q '^eco_reroute' "$build/${layout}_reroute.tcl" 2>/dev/null || [ "$attempt" = 3 ] \
+       || [ "$layout" = 5_3_fill ]; then
+      tail -5 "$build/logs/check_opens_$layout.log"
+      echo "open nets in $layout: the ECO stops"
+      exit 1
+    fi
+    TOP_ECO_IN=$layout TOP_ECO_PATCH=${layout}_reroute.tcl TOP_ECO_OUT=${layout}_rerouted \
+      $openroad flow/top/eco_route.tcl > "$build/logs/6_final_${layout}_rerouted.log" 2>&1
+    echo "$layout: open nets routed again into ${layout}_rerouted"
+    layout=${layout}_rerouted
+  done
+}
+
+# The routed top itself must be connected
+connected 5_3_fill
 
 # Each round is timed afresh on the previous round's extraction. On top-r14
 # the patch's route took 15 ps of hold from pbus_in[235], whose unchanged
@@ -20,12 +53,12 @@ for round in $(seq 1 "$rounds"); do
   TOP_ECO_IN=$input TOP_ECO_PATCH=$patch \
     $openroad flow/top/eco.tcl > "$build/logs/5_4_eco_$round.log" 2>&1
   grep -E '^ECO (input|patch)' "$build/logs/5_4_eco_$round.log" | sed "s/^/round $round: /"
-  TOP_ECO_IN=$input TOP_ECO_PATCH=$patch TOP_ECO_OUT=$output \
-    $openroad flow/top/eco_route.tcl > "$build/logs/6_final_$round.log" 2>&1
-  input=$output
   if grep -q 'nothing to repair' "$build/$patch"; then
     break
   fi
+  TOP_ECO_IN=$input TOP_ECO_PATCH=$patch TOP_ECO_OUT=$output \
+    $openroad flow/top/eco_route.tcl > "$build/logs/6_final_$round.log" 2>&1
+  connected "$output"
 done
 
 # Flavour swaps for the last misses, timed exactly and applied without
@@ -35,7 +68,7 @@ TOP_ECO_IN=$input TOP_ECO_PATCH=5_4_eco_patch_finish.tcl \
 grep -E '^finishing swaps' "$build/logs/5_4_eco_finish.log"
 TOP_ECO_IN=$input TOP_ECO_PATCH=5_4_eco_patch_finish.tcl TOP_ECO_OUT=5_4_eco_finish \
   $openroad flow/top/eco_route.tcl > "$build/logs/6_final_finish.log" 2>&1
-input=5_4_eco_finish
+connected 5_4_eco_finish
 
 # The finished layout is the final top
 for suffix in odb def spef; do

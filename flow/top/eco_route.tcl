@@ -80,6 +80,18 @@ proc eco_unroute {name} {
   }
 }
 
+# An open net that flow/top/check_opens.tcl found keeps its guides and
+# loses its wires, so that the detailed route joins it again
+proc eco_reroute {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_reroute: no net $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Apply and route
 # ----------------------------------------------------------------------------
@@ -163,9 +175,14 @@ proc route {} {
 
 # The router can stop on a pin without access on a net that the patch did
 # not touch (DRT-1231). That net loses its wires and the route is run
-# again, a few times, before every signal net is routed afresh on the same
-# guides. The route revisits the whole die however small the patch (about
-# 50 minutes a round at 6 threads on top-r15), so it takes 12 threads.
+# again, a few times, before every other signal net is routed afresh on
+# the same guides. The clock nets keep their wires: in top-r18 routing
+# them again spread the lane taps from 7.5 to 34.2 ps at SS. The route
+# revisits the whole die however small the patch (about 50 minutes a round
+# at 6 threads on top-r15), so it takes 12 threads.
+proc clock_net {net} {
+  expr {[$net getSigType] eq "CLOCK" || [regexp {^(clk|htree_.*|clknet_.*)$} [$net getName]]}
+}
 set_thread_count 12
 set attempt 0
 while {[catch route message]} {
@@ -188,9 +205,9 @@ while {[catch route message]} {
   if {$attempt > 4} {
     error "ECO route failed: $message"
   }
-  utl::warn FLW 61 "ECO route stopped ($message), routing every signal net again"
+  utl::warn FLW 61 "ECO route stopped ($message), routing every signal net but the clock nets again"
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && ![clock_net $net] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }

@@ -332,6 +332,7 @@ $(TOP_BUILD)/5_3_fill.odb: $(TOP_STAMPS)/5_3_fill.sha
 TOP_ECO_ROUNDS ?= 3
 
 $(TOP_STAMPS)/6_final.sha: flow/top/eco_rounds.sh flow/top/eco.tcl flow/top/eco_route.tcl flow/top/eco_finish.tcl flow/top/grid_slivers.tcl \
+                           flow/top/check_opens.tcl flow/top/open_nets.tcl \
                            flow/top/setup.tcl flow/top/corners.tcl flow/top/parasitics.tcl flow/top/clock.tcl \
                            flow/common/kit.tcl flow/common/report.tcl $(TOP_SDC) \
                            $(TOP_FINAL_LIB_SS) $(TOP_FINAL_LIB_FF) $(TOP_FINAL_LEF) $(TOP_BUILD)/5_3_fill.odb top-always
@@ -342,7 +343,7 @@ $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/6_final.sha
 	@cmp -s $(TOP_LANE_LEF) $(TOP_FINAL_LEF) || \
 	  echo "note: the final lane's obstructions differ from those the top was routed against; the decks judge the merged layout"
 	$(call top_back_run,$(TOP_FINAL_ENV) TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) flow/top/eco_rounds.sh,6_final)
-	@grep -E '^(round|finishing|final)' $(TOP_LOGS)/6_final.log
+	@grep -E '^(round|finishing|final|open net|no open net|5_)' $(TOP_LOGS)/6_final.log
 
 top-eco: $(TOP_BUILD)/6_final.odb
 
