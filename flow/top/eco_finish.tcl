@@ -39,9 +39,22 @@ proc slew_violators {} {
   lsort -unique $pins
 }
 
+# Instances by name without escapes. The timer's pin names and the
+# database's instance names escape a register's brackets differently
+# (entry[0][110]_reg against entry\[0\]\[110\]_reg), and a lookup of the
+# one in the other found no register: in top-r18 and top-r19 this step
+# swapped none of the capture registers of its setup misses.
+set instances [dict create]
+foreach inst [$block getInsts] {
+  dict set instances [string map {\\ {}} [$inst getName]] $inst
+}
+
 proc inst_of_pin {pin_name} {
-  set separator [string last / $pin_name]
-  $::block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$separator - 1}]]]
+  set name [string map {\\ {}} [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  if {![dict exists $::instances $name]} {
+    return NULL
+  }
+  dict get $::instances $name
 }
 
 # The driver of the net on a pin, or NULL for a port
@@ -110,7 +123,13 @@ foreach path [sta::find_timing_paths -path_delay max -group_path_count 1000 -end
                 -slack_max $finish_margin] {
   set endpoint [get_full_name [get_property $path endpoint]]
   set inst [inst_of_pin $endpoint]
-  if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+  if {$inst eq "NULL"} {
+    if {[string first / $endpoint] >= 0} {
+      error "finishing swaps: no instance in the database for the endpoint $endpoint"
+    }
+    continue
+  }
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
     try_swap $inst "setup at $endpoint"
   }
 }

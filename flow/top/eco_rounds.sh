@@ -7,6 +7,8 @@ set -euo pipefail
 
 build=$TOP_BUILD
 rounds=${TOP_ECO_ROUNDS:-3}
+# Setup miss (ps) that the finishing swaps take on, as in eco_finish.tcl
+finish_margin=3
 openroad="openroad -no_init -no_splash -exit"
 input=5_3_fill
 rm -f "$build"/5_4_eco_round*.* "$build"/5_4_eco_finish*.* "$build"/5_4_eco_patch*.tcl \
@@ -55,6 +57,28 @@ for round in $(seq 1 "$rounds"); do
   grep -E '^ECO (input|patch)' "$build/logs/5_4_eco_$round.log" | sed "s/^/round $round: /"
   if grep -q 'nothing to repair' "$build/$patch"; then
     break
+  fi
+
+  # A routed round costs the nets that it rewires their extracted wires,
+  # and their new routes read worse than the session timed them (top-r19:
+  # round 3 rewired the 50 loads of net13271 and took setup from -0.9 to
+  # -11.6 ps). A swap of a capture register to SLVT keeps every wire and
+  # takes about 5 ps of setup time. An input that misses setup by no more
+  # than the finishing step's margin, and misses nothing else, is left to
+  # that step.
+  if awk -v margin="$finish_margin" '
+      /^ECO input / {
+        if (!match($0, /setup -?[0-9.]+ ps, hold -?[0-9.]+ ps, [0-9]+ slew and [0-9]+ capacitance misses$/)) exit 2
+        split(substr($0, RSTART, RLENGTH), f, /[ ,]+/)
+        found = 1
+        near = (f[2] + 0 >= -margin && f[5] + 0 >= 0 && f[7] + 0 == 0 && f[10] + 0 == 0)
+      }
+      END { if (!found) exit 2; exit near ? 0 : 1 }' "$build/logs/5_4_eco_$round.log"; then
+    echo "round $round: setup within $finish_margin ps and nothing else missed, left to the finishing swaps unrouted"
+    break
+  elif [ $? -eq 2 ]; then
+    echo "round $round: no ECO input line understood in $build/logs/5_4_eco_$round.log"
+    exit 1
   fi
   TOP_ECO_IN=$input TOP_ECO_PATCH=$patch TOP_ECO_OUT=$output \
     $openroad flow/top/eco_route.tcl > "$build/logs/6_final_$round.log" 2>&1
