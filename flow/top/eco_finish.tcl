@@ -119,9 +119,14 @@ foreach pin_name [slew_violators] {
 # Capture registers of setup misses, and of endpoints within the margin
 # by which two-corner sessions read below sign-off
 set finish_margin 3
+# The endpoints are named before any swap, since a swap frees the timer's
+# paths (reading one afterwards crashed the session)
+set endpoints {}
 foreach path [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                 -slack_max $finish_margin] {
-  set endpoint [get_full_name [get_property $path endpoint]]
+  lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+foreach endpoint $endpoints {
   set inst [inst_of_pin $endpoint]
   if {$inst eq "NULL"} {
     if {[string first / $endpoint] >= 0} {
