@@ -10,19 +10,19 @@ pcl,bench_lookup_rate_mlps,1191
 pcl,bench_other_lane_latency_max_cycles,16
 pcl,bench_pbus_latency_cycles,3
 pcl,bench_ready_low_cycles,8204
-pcl,cell_area_um2,2405.66
+pcl,cell_area_um2,2393.92
 pcl,core_area_um2,229558
 pcl,die_area_um2,238969
 pcl,excepted_endpoints,0
 pcl,exceptions,1
-pcl,hold_slack_ns,0.002423
+pcl,hold_slack_ns,0.003433
 pcl,latency_spread_cycles,0
 pcl,period_ns,0.833
-pcl,power_mw,590.811
-pcl,setup_slack_ns,-0.025343
+pcl,power_mw,590.8
+pcl,setup_slack_ns,0.001977
 pcl,synth_cells,8662
 pcl,timed_endpoints,23672
-pcl,wire_length_um,884212
+pcl,wire_length_um,884134
 pcl_lane,bench_busy_lane_macro_read_cycles,248
 pcl_lane,bench_busy_lane_rf_read_cycles,139
 pcl_lane,bench_busy_lane_write_chain_cycles,242

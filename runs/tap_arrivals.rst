@@ -10,22 +10,22 @@ Clock tap arrivals
 ===========
 
 The clock arrival at each lane's ``clk`` pin, counted from the top's ``clk``
-pin on extracted parasitics, is given below for run top-r17. The neighbouring
+pin on extracted parasitics, is given below for run top-r19. The neighbouring
 blocks and the lane's own timing views take these figures as the lane's
 clock source latency.
 
 ============  ==========  ==========  ==========
 Lane          SS (ps)     TT (ps)     FF (ps)
 ============  ==========  ==========  ==========
-``u_lane0``   227.7       181.5       155.0
-``u_lane1``   226.5       180.4       154.1
-``u_lane2``   233.8       186.2       158.9
-``u_lane3``   232.2       184.9       157.9
-``u_lane4``   229.8       182.6       155.6
-``u_lane5``   232.8       185.1       157.9
-``u_lane6``   226.3       180.2       153.9
-``u_lane7``   227.6       181.4       154.9
-Spread        7.5         6.0         5.0
+``u_lane0``   243.9       194.9       166.7
+``u_lane1``   246.2       196.9       168.6
+``u_lane2``   249.2       199.8       171.3
+``u_lane3``   245.8       196.5       168.3
+``u_lane4``   245.2       196.0       167.8
+``u_lane5``   248.6       199.2       170.7
+``u_lane6``   245.7       196.5       168.1
+``u_lane7``   243.8       194.7       166.5
+Spread        5.4         5.1         4.8
 ============  ==========  ==========  ==========
 
 2 Lane insertion behind each tap
@@ -38,8 +38,8 @@ lane's flops from the top's ``clk`` pin is the tap arrival plus these.
 ========  ==========  ==========  ==========
 Corner    Min (ps)    Mean (ps)   Max (ps)
 ========  ==========  ==========  ==========
-SS        233.2       249.4       274.5
-FF        136.8       148.7       170.5
+SS        234.0       250.4       275.3
+FF        138.5       149.8       163.6
 ========  ==========  ==========  ==========
 
 The mean arrival at each lane's flops from the top's ``clk`` pin follows.
@@ -47,14 +47,14 @@ The mean arrival at each lane's flops from the top's ``clk`` pin follows.
 ============  ==========  ==========
 Lane          SS (ps)     FF (ps)
 ============  ==========  ==========
-``u_lane0``   477.1       303.7
-``u_lane1``   475.9       302.8
-``u_lane2``   483.2       307.6
-``u_lane3``   481.6       306.6
-``u_lane4``   479.2       304.3
-``u_lane5``   482.2       306.6
-``u_lane6``   475.7       302.6
-``u_lane7``   477.0       303.6
+``u_lane0``   494.3       316.5
+``u_lane1``   496.6       318.4
+``u_lane2``   499.6       321.1
+``u_lane3``   496.2       318.1
+``u_lane4``   495.6       317.6
+``u_lane5``   499.0       320.5
+``u_lane6``   496.1       317.9
+``u_lane7``   494.2       316.3
 ============  ==========  ==========
 
 3 Spine taps
@@ -67,10 +67,10 @@ and the mean arrival at the column's flops are given below.
 ================  ======  ========  =========  ========  =========  ========  =========
 Tap               Flops   SS tap    SS flops   TT tap    TT flops   FF tap    FF flops
 ================  ======  ========  =========  ========  =========  ========  =========
-``htree_tap0``    1605    317.3     468.1      245.9     358.2      205.1     295.4
-``htree_tap1``    549     321.3     465.3      249.8     358.8      209.1     298.6
-``htree_tap2``    548     330.1     471.5      256.4     362.5      214.4     300.8
-``htree_tap3``    836     336.5     475.1      259.3     362.9      214.7     298.8
+``htree_tap0``    1605    343.9     491.5      267.6     377.2      224.0     311.9
+``htree_tap1``    548     345.3     494.1      269.0     380.7      225.4     316.4
+``htree_tap2``    549     350.0     497.6      272.9     383.6      228.7     318.7
+``htree_tap3``    836     351.3     492.3      272.2     377.0      226.6     311.0
 ================  ======  ========  =========  ========  =========  ========  =========
 
 Every figure is in ps.
