@@ -246,22 +246,23 @@ and the set held 18 files in 76.4 MB:
 =====================
 
 The table gives the runs and commits of the current release set, release
-1.0, made by one run of ``make signoff`` (release notes, section 2). The
-MANIFEST in ``handoff/`` is the authority for the files that it lists, and
-the files themselves are in ``handoff/`` at commit 27bebcf. The set holds
-18 files in 77.0 MB. Release 1.1 has no release set, because its top is
-not signed off (release notes, section 1).
+1.1 (release notes, section 1). The MANIFEST in ``handoff/`` is the
+authority for the files that it lists. The set itself is built into
+``build/release`` by ``make handoff`` and is not kept in the repository.
+The set holds 18 files in 78.0 MB.
 
 ===========  ==========  ==========  ======================================  ==============
 Level        Run         Commit      Sign-off run                            Verdict
 ===========  ==========  ==========  ======================================  ==============
-pcl_lane     lane-r22    75291ad     ``signoff run --release``, 4 jobs       SIGNOFF PASS
-pcl          top-r17     75291ad     ``signoff run --release``, 12 jobs      SIGNOFF PASS
+pcl_lane     lane-r23    aede4f2     ``signoff run --release``, 4 jobs       SIGNOFF PASS
+pcl          top-r19     bba1074     ``signoff run --release``, 12 jobs      SIGNOFF PASS
 ===========  ==========  ==========  ======================================  ==============
 
-The layouts were built from commit 6cf7b1c, whose RTL, constraints and
-flow scripts equal those of commit 75291ad, and the views, sign-off runs
-and set at commit 75291ad.
+The lane was built from commit d091145 and the top's ECO stage run at
+commits aede4f2 and 31271d1. The lane's flow-stage inputs are equal at
+all four commits, and the top's differ only in the ECO stage. The views,
+the top's sign-off runs are of commit bba1074, and the set of commit
+1c6176e, which adds only the records of those runs.
 
 6 Port budgets
 ==============
@@ -276,34 +277,34 @@ once the tree is built. The outside share is what the top spends beyond the
 lane pin, and the lane keeps the rest of the 808 ps that the setup
 uncertainty leaves of the period. The last two columns give the worst
 slack of each group over all eight lanes in flat timing of the release
-(top-r17 with lane-r22, ``make flat-timing``): setup in ``func`` at SS,
+(top-r19 with lane-r23, ``make flat-timing``): setup in ``func`` at SS,
 and hold in ``func`` at the worse of SS and FF.
 
 ==================  =====  =========  =========  =========  ==========  ==========  ===============================================
 Ports               Dir    Max (ps)   Min (ps)   Lane (ps)  Setup (ps)  Hold (ps)   Outside the lane
 ==================  =====  =========  =========  =========  ==========  ==========  ===============================================
-hdr_*               in     250        -50        558        294.3       96.0        top header register and spine wire
-res_*               out    300        0          508        519.6       33.6        spine wire and top result register setup
-rst_n               in     400        0          408        126.3       123.4       top's second reset register and its wire
-ring_in_*           in     400        0          408        81.0        84.9        previous lane's ring register and the channel
-ring_out_ready      in     400        0          408        136.9       115.5       next lane's ready register and the channel
-ring_out_*          out    400        0          408        81.0        68.1        channel and next lane's input
-ring_in_ready       out    400        0          408        136.9       125.4       channel and previous lane's input
-scan_en             in     499.8      0          308.2      3,601.7     255.7       the block's outside half period and top wiring
-scan_in             in     499.8      0          308.2      43.4        33.4        the block's outside half period and top wiring
-scan_out            out    499.8      0          308.2      57.7        97.0        the block's outside half period and top wiring
+hdr_*               in     250        -50        558        262.6       100.7       top header register and spine wire
+res_*               out    300        0          508        538.0       30.6        spine wire and top result register setup
+rst_n               in     400        0          408        129.7       137.4       top's second reset register and its wire
+ring_in_*           in     400        0          408        68.3        86.1        previous lane's ring register and the channel
+ring_out_ready      in     400        0          408        137.1       112.3       next lane's ready register and the channel
+ring_out_*          out    400        0          408        68.3        73.9        channel and next lane's input
+ring_in_ready       out    400        0          408        137.1       110.5       channel and previous lane's input
+scan_en             in     499.8      0          308.2      3,528.0     310.4       the block's outside half period and top wiring
+scan_in             in     499.8      0          308.2      62.9        27.8        the block's outside half period and top wiring
+scan_out            out    499.8      0          308.2      61.1        85.6        the block's outside half period and top wiring
 ==================  =====  =========  =========  =========  ==========  ==========  ===============================================
 
 ``scan_en`` is held at 0 in ``func``, so its row gives ``shift`` at SS
 for setup and at FF for hold. The hold of a lane's outputs counts the
 top's registers and hold buffers behind the pin, so it is the margin of
 the whole hop, not of the lane alone. The ring hops from one lane to the
-next hold 98.9 to 176.7 ps at FF.
+next hold 103.3 to 169.5 ps at FF.
 
 In ``shift`` every port has 2,000 ps each way at the period of 10 ns. The
-mean arrival that the budgets count from is 249.4 ps at SS,
-185.1 ps at TT and 148.7 ps at FF after the lane's ``clk`` pin, with the
-port registers within 13.9 ps of it at SS (lane-r22 sign-off).
+mean arrival that the budgets count from is 250.4 ps at SS,
+186.3 ps at TT and 149.8 ps at FF after the lane's ``clk`` pin, with the
+port registers within 24.9 ps of it at SS (lane-r23 sign-off).
 
 6.2 Top
 -------
@@ -337,10 +338,10 @@ The figures of the release are given below.
 =========================================  ===========  ===========  ===========  ==============================
 Figure                                     SS (ps)      TT (ps)      FF (ps)      Source
 =========================================  ===========  ===========  ===========  ==============================
-Mean arrival at the port registers         469.8        360.1        297.5        top-r17 sign-off
-Port registers, largest offset from mean   18.9         15.2         14.5         top-r17 sign-off
-Insertion, pin to latest sink              508.3        -            329.4        top-r17 clock report
-Lane tap spread                            7.5          6.0          5.0          top-r17 tap arrival table
+Mean arrival at the port registers         493.0        378.7        313.5        top-r19 sign-off
+Port registers, largest offset from mean   21.2         16.8         14.6         top-r19 sign-off
+Insertion, pin to latest sink              524.5        -            334.9        top-r19 clock report
+Lane tap spread                            5.4          5.1          4.8          top-r19 tap arrival table
 =========================================  ===========  ===========  ===========  ==============================
 
 7 Limits

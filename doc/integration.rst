@@ -38,14 +38,14 @@ around it, are therefore a requirement on the neighbouring blocks at each
 corner. The hand-off document, section 6.2, gives them for the release,
 and its tap arrival table gives each lane's and each spine tap's arrival.
 
-In top-r17, the release run, the mean arrival at the port registers is
-469.8 ps at SS, 360.1 ps at TT and 297.5 ps at FF, and the port
-registers lie within 18.9 ps of it at SS (sign-off). The lane tap
-arrivals lie between 226.3 and 233.8 ps at SS and between 153.9 and
-158.9 ps at FF (tap arrival table, which gives TT and the spine taps
-too). The insertion to the latest sink, 508.3 ps at SS, stays within
+In top-r19, the top of release 1.1, the mean arrival at the port
+registers is 493.0 ps at SS, 378.7 ps at TT and 313.5 ps at FF, and the
+port registers lie within 21.2 ps of it at SS (sign-off). The lane tap
+arrivals lie between 243.8 and 249.2 ps at SS and between 166.5 and
+171.3 ps at FF (tap arrival table, which gives TT and the spine taps
+too). The insertion to the latest sink, 524.5 ps at SS, stays within
 the specification's 595 ps, and the tap spread within its 20 ps. The
-top's own flops spread over 37.1 ps at SS and 25.2 ps at FF, against a
+top's own flops spread over 40.2 ps at SS and 28.0 ps at FF, against a
 share of 30 ps.
 
 3 Port timing
@@ -142,8 +142,8 @@ activity comes from a simulation without cell delays.
 =====  ==========  ==========  ==========  ==============================================
 Rail   Lane        Top         Limit       Run
 =====  ==========  ==========  ==========  ==============================================
-VDD    0.69%       1.18%       1% / 2%     lane-r22 sign-off, top-r17 sign-off
-VSS    0.66%       1.37%       1% / 2%     lane-r22 sign-off, top-r17 sign-off
+VDD    0.69%       1.34%       1% / 2%     lane-r23 sign-off, top-r19 sign-off
+VSS    0.66%       1.32%       1% / 2%     lane-r23 sign-off, top-r19 sign-off
 =====  ==========  ==========  ==========  ==============================================
 
 The top's figures count each lane with the power of its passing run. The
@@ -152,7 +152,7 @@ draws each lane's current at the middle of the lane's M5 supply straps.
 The top feeds that line with a pair of M6 straps over each lane, and its
 M8 and M9 mesh is as dense as the wide-metal spacing allows, with three
 M9 straps of a rail under each bump pad. The lane and the top together
-drop at most 0.69% + 1.18% on VDD and 0.66% + 1.37% on VSS, within the
+drop at most 0.69% + 1.34% on VDD and 0.66% + 1.32% on VSS, within the
 3% of the requirement.
 
 7 Test
@@ -165,9 +165,9 @@ clock runs at 100 MHz. The chains are listed below.
 ============  ===================  =========================  ===========  ==========================
 Chains        Ports                Edge                       Flops        Run
 ============  ===================  =========================  ===========  ==========================
-Lane k, c     ``scan_in[24k+c]``,  north for lanes 0 to 3,    326 or 327   lane-r22 hand-off trace
+Lane k, c     ``scan_in[24k+c]``,  north for lanes 0 to 3,    326 or 327   lane-r23 hand-off trace
 (c < 24)      ``scan_out[24k+c]``  south for lanes 4 to 7
-Top, c        ``scan_in[192+c]``,  east                       294 or 295   top-r17 hand-off trace
+Top, c        ``scan_in[192+c]``,  east                       294 or 295   top-r19 hand-off trace
 (c < 12)      ``scan_out[192+c]``
 ============  ===================  =========================  ===========  ==========================
 
@@ -181,11 +181,17 @@ tables, which are traced on the routed databases.
 8 Open points
 =============
 
-Release 1.0 ends SIGNOFF PASS for the lane (lane-r22) and SIGNOFF PASS for
-the top (top-r17) with the release bars, and ``make flat-timing`` on both
-meets setup (+9.6 ps at SS) and hold (+11.2 ps at SS, +1.2 ps at FF)
-in both modes. The following are not closed.
+Release 1.1 ends SIGNOFF PASS for the lane (lane-r23) and SIGNOFF PASS for
+the top (top-r19) with the release bars. ``make flat-timing`` on both
+meets setup (+10.4 ps at SS) and misses hold by 0.2 ps at FF in both
+modes, inside ``u_lane3`` on a scan link that the lane alone meets by
+0.4 ps (+2.3 ps at SS). The following are not closed.
 
+* Flat timing reads a lane's inner hold 0.6 to 0.7 ps worse than the lane
+  alone (lane-r23 in top-r18 and top-r19), and the lane keeps no margin
+  for it: at FF the scan link into ``u_dst_port.bound[385]_reg/SI``
+  misses by 0.2 ps in ``u_lane3``. A block that times the lanes flat
+  sees that miss.
 * The lane's timing views hold one late arc an edge. At FF the lanes'
   early paths to their outputs are up to about 25 ps shorter than the
   views give, so a block that times hold into the lanes' neighbours with
@@ -193,6 +199,6 @@ in both modes. The following are not closed.
 * The views hold no arc from ``scan_en``, which is held at 0 in ``func``.
   Shift-mode timing of ``scan_en`` into the lanes comes from flat timing.
 * The flops of each level spread over more than the 30 ps share of a
-  level: 41.3 ps in the lane and 37.1 ps at the top, at SS.
+  level: 41.3 ps in the lane and 40.2 ps at the top, at SS.
 * The figures of sections 2 and 6 are estimates where they pass through a
   macro or rest on power.

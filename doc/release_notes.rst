@@ -9,14 +9,14 @@ canorous-pcl release notes
 1 Release 1.1
 =============
 
-Release 1.1 repairs two faults of release 1.0 in the RTL, and is not
-signed off: its lane signs off, its top does not. Release 1.0 remains the
-last release signed off at both levels.
+Release 1.1 of ``pcl`` is commit 1c6176e. It repairs two faults of
+release 1.0 in the RTL, and both levels are laid out again and signed
+off with the release bars.
 
 1.1 Changes
 -----------
 
-The changes below are made at commit d091145 and checked by the bench at
+The RTL changes are made at commit d091145 and checked by the bench at
 commit 8806c4d.
 
 * Write order. A lookup could see a later write of its lane without an
@@ -34,44 +34,54 @@ commit 8806c4d.
   both levels and the four-state check on the routed netlists, and the
   lane's own bench. The clock report measures the lane's hold-buffer and
   SLVT shares on the lane's final database.
+* Top ECO stage (commits aede4f2, 63ecec8 and 31271d1). Every layout that
+  the stage reads or writes is checked for open nets, and an open net is
+  routed again or stops the stage. The fallback after a router stop keeps
+  the clock nets' wires. The finishing step now finds the capture
+  registers of its setup misses, and a round whose input misses setup by
+  no more than that step's margin is not routed.
 * Release set. ``make handoff`` writes the set to ``build/release``, and
   only its MANIFEST is kept in ``handoff/``.
 
 1.2 Run and verdicts
 --------------------
 
-One run of ``make signoff`` from a clean checkout of commit d091145, with an
-empty build folder, built lane run lane-r23 and top run top-r18
-(runs/release_1.1.rst). The checkout was moved to commit 8806c4d, whose
-bench has time limits for the new write wait, and the lane's sign-off was
-run again by hand, since its first step had run the earlier bench and
-failed. The checkout was then moved to commit 80dc2b3 before the top's
-sign-off steps. No flow stage's input differs between the three commits.
-The verdicts of the two levels follow.
+A first run of ``make signoff`` from a clean checkout of commit d091145,
+with an empty build folder, built lane run lane-r23 and top run top-r18.
+Top-r18's ECO left the H-tree's root net ``htree_root_net`` open, and it
+was not signed off. In the same clone and build folder, ``make signoff``
+was started again at commit aede4f2. Only the top's ECO stage ran again,
+giving top run top-r19, and the lane's sign-off ran again beside it. That
+run was stopped after the ECO stage, whose finishing step had found no
+register to swap. The stage's tail of commit 31271d1 was run by hand on
+the layouts that the stage had written, and the steps after the top's
+layout by hand at commit bba1074, and ``make handoff`` at commit
+1c6176e, which adds the records of those runs (runs/release_1.1.rst).
+The verdicts:
 
-==========  ==========  =============================================
-Level       Run         Verdict
-==========  ==========  =============================================
-pcl_lane    lane-r23    SIGNOFF PASS with the release bars, 28 checks
-pcl         top-r18     SIGNOFF FAIL, figures recorded
-==========  ==========  =============================================
+==========  ==========  =========  =============================================
+Level       Run         Commit     ``signoff run --release``
+==========  ==========  =========  =============================================
+pcl_lane    lane-r23    aede4f2    SIGNOFF PASS, 29 checks
+pcl         top-r19     bba1074    SIGNOFF PASS, 30 checks
+==========  ==========  =========  =============================================
 
-The top is not signed off. Its second ECO round's route left the H-tree's
-root net ``htree_root_net`` open and stopped on DRT-0206, and the ECO script
-routed every signal net again, the clock tree's included. The net stayed
-open between ``htree_arm0`` and ``htree_arm1``, so LVS and the parasitics
-check fail. Timed so, the outer lane columns' taps come 30 ps before the
-inner ones, the lane taps spread over 34.2 ps at SS against 20 ps, and the
-top misses setup by 25.3 ps at SS into ``u_cfg_encoder.u_beat_buffer``
-from ``cfg_out_ready``. No release set is made from top-r18.
+No flow stage's input of the lane differs between commits d091145 and
+bba1074, and the top's differ only in the ECO stage. A run of the top's
+ECO stage from scratch at commit 31271d1 or later was not made.
 
 1.3 Targets
 -----------
 
-The README gives every target with the figures of lane-r23 and top-r18.
-The lane meets each target but the flop spread at SS (41.3 ps against a
-30 ps share). The top misses setup at SS, the lane tap spread and the flop
-spread of its own flops.
+The README gives every target with the figures of lane-r23 and top-r19.
+Both levels meet their targets but these:
+
+* The lane's flops spread over 41.3 ps at SS, and the top's over 40.2 ps,
+  against a share of 30 ps each. Sign-off bounds only the port registers,
+  which lie within 10.9 ps (lane) and 21.2 ps (top) of their mean.
+* Flat timing of both levels misses hold by 0.2 ps at FF inside
+  ``u_lane3``, on the scan link into ``u_dst_port.bound[385]_reg/SI``,
+  which the lane alone meets by 0.4 ps.
 
 1.4 Open items
 --------------

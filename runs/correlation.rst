@@ -107,16 +107,23 @@ that the next round read on the routed, extracted result (setup at SS,
 hold at the worse of SS and FF, in ps). The ECOs' sessions load SS and FF
 together.
 
-=========  =====  ====================  ====================  ====================================
-Run        Round  Session, repaired     Next round, routed    Repair
-=========  =====  ====================  ====================  ====================================
-lane-r21   1      setup +8.7, hold 2.0  setup -6.5, hold 2.0  46 hold buffers, 5 swaps, pin swaps
-lane-r21   2      setup +9.8, hold 2.0  setup -11.2, hold 2.0 1 buffer, 1 swap, pin swaps
-lane-r21   3      setup +9.9, hold 2.0  setup -2.2, hold 2.0  pin swaps on 2 nets
-lane-r21   finish setup +2.0, hold 2.0  sign-off +2.7, +2.0   9 registers to SLVT
-top-r15    1      setup +18.8, hold 4.0 setup +18.3, hold -9.9 332 hold buffers
-=========  =====  ====================  ====================  ====================================
+========  ======  =====================  ======================  =============================================
+Run       Round   Session, repaired      Next round, routed      Repair
+========  ======  =====================  ======================  =============================================
+lane-r21  1       setup +8.7, hold 2.0   setup -6.5, hold 2.0    46 hold buffers, 5 swaps, pin swaps
+lane-r21  2       setup +9.8, hold 2.0   setup -11.2, hold 2.0   1 buffer, 1 swap, pin swaps
+lane-r21  3       setup +9.9, hold 2.0   setup -2.2, hold 2.0    pin swaps on 2 nets
+lane-r21  finish  setup +2.0, hold 2.0   sign-off +2.7, +2.0     9 registers to SLVT
+top-r15   1       setup +18.8, hold 4.0  setup +18.3, hold -9.9  332 hold buffers
+top-r19   1       setup +5.2, hold 4.2   setup -7.3, hold 1.9    152 new cells, 8 swaps; root net routed again
+top-r19   2       setup +6.7, hold 4.3   setup -0.9, hold 3.7    4 new cells, 2 swaps, pin swaps
+top-r19   3       setup +8.2, hold 4.4   setup -11.6, hold 4.4   1 new cell, 2 swaps, pin swaps on 50 loads
+top-r19   finish  setup +3.0, hold 3.7   sign-off +2.0, +3.4     round 2's layout, 6 registers to SLVT
+========  ======  =====================  ======================  =============================================
 
+Top-r19's round 3 is not part of the final layout: its input was within
+the finishing step's margin, which the rule of commit 63ecec8 now leaves
+unrouted, and the finish was taken on round 2's layout (release_1.1.rst).
 Only a swap keeps the figure: the finishing step's +2.0 ps became +2.7 ps
 in sign-off, and the 0.7 ps between them is that of sessions with both
 corners loaded, whose reference register can differ from a one-corner

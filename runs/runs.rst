@@ -57,6 +57,7 @@ top-r15   pcl       sign-off (stopped)   +18.8       0          -9.9 FF     0   
 top-r16   pcl       SIGNOFF PASS         +9.3        0          +4.4 FF     0           0      184,071.7     top_back_end.rst
 top-r17   pcl       SIGNOFF PASS         +9.0        0          +3.9 FF     0           0      184,069.8     release_1.0.rst
 top-r18   pcl       sign-off (failed)    -25.3       -219.0     +2.4 FF     0           2      184,073.0     release_1.1.rst
+top-r19   pcl       SIGNOFF PASS         +2.0        0          +3.4 FF     0           0      184,061.2     release_1.1.rst
 ========  ========  ===================  ==========  =========  ==========  ==========  =====  ============  ===========================
 
 Lane-r1 and lane-r2 used 31 port boundaries, and every later lane run uses
@@ -88,12 +89,13 @@ Top-r16 is placed, routed and finished on the finished lane-r21's views,
 and its figures are sign-off's. Its area counts the top's cells without taps
 (2,404.4 um2) and the eight lanes.
 
-Lane-r23 and top-r18 are the run of release 1.1, one ``make signoff``
-from a clean checkout of the repaired RTL (release_1.1.rst). Lane-r23 is
-signed off. Top-r18's figures are those of its sign-off run that records
-the figures, and its setup comes from the ECO's finishing step, which the
-sign-off run confirms. Its area counts the top's cells without taps and
-the eight lanes.
+Lane-r23 and top-r18 are the first run of release 1.1, one ``make
+signoff`` from a clean checkout of the repaired RTL (release_1.1.rst).
+Lane-r23 is signed off. Top-r18's figures are those of its sign-off run
+that records the figures, on an open root clock net. Top-r19 is top-r18
+with its ECO stage run again from the filled layout by the repaired
+stage (commits aede4f2 to 31271d1), and its figures are sign-off's. The
+areas of both count the top's cells without taps and the eight lanes.
 
 Lane-r22 and top-r17 are the release run, one ``make signoff`` from a
 clean checkout (release_1.0.rst). Lane-r22 gives the same final DEF as

@@ -17,38 +17,38 @@ search logic in the band along the spine edge (north).
 
 ![routed top](runs/pcl_routed.png)
 
-The routed top of release 1.0 (top-r17): the eight lanes in two rows of
+The routed top of release 1.1 (top-r19): the eight lanes in two rows of
 four, and the spine between them with the header, result and bus stages,
 the configuration path and the clock tree.
 
 ## Status
 
-**The current RTL is not signed off at the top.** Release 1.0 (commit
-75291ad) broke two rules, which commit d091145 repairs: a lookup could see
-a later write of its lane without an earlier one (interface document,
-section 4.1), and `cfg_in` and the lane's ring input took a transfer at the
-edge at which reset cleared the buffer behind them (design review, DR32 and
-DR33). One run of `make signoff` from a clean checkout of commit d091145
-with an empty build folder, moved to commits 8806c4d and 80dc2b3 (bench,
-documents and sign-off scripts only) before its sign-off steps, laid out
-both levels again (runs/release_1.1.rst).
+**Release 1.1 (commit 1c6176e) is signed off at both levels.** Release 1.0
+(commit 75291ad) broke two rules, which commit d091145 repairs: a lookup
+could see a later write of its lane without an earlier one (interface
+document, section 4.1), and `cfg_in` and the lane's ring input took a
+transfer at the edge at which reset cleared the buffer behind them
+(design review, DR32 and DR33). Both levels were laid out again
+(runs/release_1.1.rst): lane-r23 and top-r18 in a first `make signoff`
+from a clean checkout of commit d091145, and top-r19, the top's ECO
+stage run again on the same build folder from commit aede4f2, after
+top-r18's ECO had left the H-tree's root net open.
 
-**The lane.** Lane-r23 ends **SIGNOFF PASS** with the release bars (28
-checks). It meets setup by +7.2 ps at SS and hold by +0.4 ps at FF, needed
-no post-route ECO, and drops 0.69% on VDD and 0.66% on VSS (estimates).
-Its scan shift simulation passes on all 24 chains of the routed netlist.
+**The lane.** Lane-r23 ends **SIGNOFF PASS** with the release bars (29
+checks, at commit aede4f2). It meets setup by +7.2 ps at SS and hold by
++0.4 ps at FF, needed no post-route ECO, and drops 0.69% on VDD and 0.66%
+on VSS (estimates). Its scan shift simulation passes on all 24 chains of
+the routed netlist.
 
-**The top.** Top-r18 is placed and routed on lane-r23's views but is not
-signed off. Its second ECO round's route left the H-tree's root net
-`htree_root_net` open and stopped on DRT-0206, and the ECO script then
-routed every signal net again, the clock tree's included. The net stayed
-open between `htree_arm0` and `htree_arm1`, so the top's sign-off run
-fails on LVS and parasitics. Timed so, with the clock nets routed again,
-the lane taps spread over 34.2 ps at SS against 20 ps, and the top misses
-setup by 25.3 ps at SS into the configuration output buffer from
-`cfg_out_ready` (flat timing of both levels: -19.4 ps). The top's scan
-shift simulation passes on its 204 chains. Release 1.0 remains the last
-layout signed off at both levels, of the RTL before the repairs.
+**The top.** Top-r19 ends **SIGNOFF PASS** with the release bars (30
+checks, at commit bba1074). Its ECO stage now checks every layout for open nets:
+round 1's route cut `htree_root_net` again, as in top-r18, and the net
+was routed again on its guides. The finishing step swapped six capture
+registers to SLVT on round 2's layout, and the top meets setup by +2.0 ps
+at SS and hold by +3.4 ps at FF. The lane taps spread over 5.5 ps at SS.
+Its scan shift simulation passes on its 204 chains. Flat timing of both
+levels misses hold by 0.2 ps at FF inside `u_lane3`, on a scan link that
+the lane alone meets by 0.4 ps (see Open).
 
 **RTL freeze.** The RTL was frozen at commit dbefbd4 and changed twice
 since: at commit 12e9278, where each table group of the lane got its own
@@ -61,7 +61,7 @@ RTL before it). The lane outline stays at 202.176 x 112.320 um (core
 section 7.1). Later RTL changes need a reason from a report, a review or a
 failing test.
 
-The targets below are measured in the run of lane-r23 and top-r18 unless
+The targets below are measured in the runs of lane-r23 and top-r19 unless
 the row names an older run, which runs/runs.rst dates. A row marked
 missed is not met.
 
@@ -72,7 +72,7 @@ missed is not met.
 | Bus latency | exactly 3 cycles | 3 cycles | bench `test=workload`, lane-r23 sign-off |
 | Line and branch coverage, lane | 90% each | 100.0% and 99.4% | lane-r23 sign-off |
 | Mutants caught, lane | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | lane-r23 sign-off |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | top-r18 sign-off, figures recorded |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | top-r19 sign-off |
 | Lane cells | 27,000 planned, at most 40,500 | 30,013 (synthesis) | lane-r23 sign-off |
 | Lane utilization | 53% within one point | 53.55% at placement | lane-r23 |
 | Lane global route | no overflow | 0 | lane-r23 |
@@ -82,58 +82,64 @@ missed is not met.
 | Lane port skew | at most 41.65 ps | 10.9 ps at SS | lane-r23 sign-off |
 | Lane clock slew at TT | at most 60 ps | 46.7 ps | lane-r23 sign-off |
 | Lane signal slew | at most 320 ps | 296.9 ps | lane-r23 sign-off |
-| Lane flop clock spread | 30 ps share | 41.3 ps SS (missed), 25.1 ps FF | lane-r23, top-r18 clock report |
-| Lane macros early | 0 to 40 ps | 28.2 ps SS, 19.0 ps FF | lane-r23, top-r18 clock report |
-| Top port skew | at most 41.65 ps | 38.1 ps at SS | top-r18 sign-off, figures recorded |
+| Lane flop clock spread | 30 ps share | 41.3 ps SS (missed), 25.1 ps FF | lane-r23, top-r19 clock report |
+| Lane macros early | 0 to 40 ps | 28.2 ps SS, 19.0 ps FF | lane-r23, top-r19 clock report |
+| Top port skew | at most 41.65 ps | 21.2 ps at SS | top-r19 sign-off |
 | Static IR drop, lane | 1% share | 0.69% VDD, 0.66% VSS (estimate) | lane-r23 sign-off |
-| Hold buffers, lane | under 8% of cell area | 5.68% on the final database | lane-r23, top-r18 clock report |
-| SLVT cells, lane | at most 28% | 0.2% on the final database | lane-r23, top-r18 clock report |
+| Hold buffers, lane | under 8% of cell area | 5.68% on the final database | lane-r23, top-r19 clock report |
+| SLVT cells, lane | at most 28% | 0.2% on the final database | lane-r23, top-r19 clock report |
 | Scan chains, lane | at most 400 flops | 24 chains of 326 or 327 flops, shifted on the routed netlist | lane-r23, `make signoff-scan-lane` |
 | Flow against sign-off timing | within 2 ps | 0.1 ps at every mode and corner; 0.7 ps in the ECO's two-corner sessions | lane-r17, lane-r19, top-r12; lane-r21 |
-| Top routed setup at SS | 0 ps | -25.3 ps (missed) | top-r18 sign-off, figures recorded |
-| Top routed hold | 0 ps | +18.7 ps SS, +2.4 ps FF | top-r18 sign-off, figures recorded |
-| Top flop spread | 30 ps share | 59.8 ps SS, 47.0 ps FF (missed) | top-r18 clock report |
-| Hold buffers, top | under 8% of cell area | 7.09% | top-r18 clock report |
-| SLVT cells, top | at most 28% | 1.9% | top-r18 clock report |
-| Flat timing, both levels | 0 ps | setup -19.4 ps SS (missed); hold +12.8 ps SS, -0.3 ps FF (missed) | top-r18 with lane-r23 |
-| Top DRC, LVS | clean | LVS fails (`htree_root_net` open), routing rules fail (two M7 minimum-area markers on that net); deck not run (missed) | top-r18 sign-off, figures recorded |
-| Top clock slew at TT | at most 60 ps | 24.7 ps | top-r18 sign-off, figures recorded |
-| Top signal slew | at most 320 ps | 311.9 ps | top-r18 sign-off, figures recorded |
-| Clock insertion, pin to any sink | at most 595 ps | 509.6 ps at SS | top-r18 clock report |
-| Clock skew, every sink | at most 100 ps | 93.4 ps at SS | top-r18 clock report |
-| Lane tap spread | at most 20 ps | 34.2 ps SS, 30.9 ps FF (missed) | top-r18 clock report |
-| Static IR drop, top | 2.0% share | 1.34% VDD, 1.32% VSS with the lanes' power (estimate) | top-r18 sign-off, figures recorded |
-| Power, workload at TT | none | 590.8 mW (estimate) | top-r18 sign-off, figures recorded |
+| Top routed setup at SS | 0 ps | +2.0 ps | top-r19 sign-off |
+| Top routed hold | 0 ps | +11.5 ps SS, +3.4 ps FF | top-r19 sign-off |
+| Top flop spread | 30 ps share | 40.2 ps SS (missed), 28.0 ps FF | top-r19 clock report |
+| Hold buffers, top | under 8% of cell area | 6.64% | top-r19 clock report |
+| SLVT cells, top | at most 28% | 2.0% | top-r19 clock report |
+| Flat timing, both levels | 0 ps | setup +10.4 ps SS; hold +2.3 ps SS, -0.2 ps FF (missed) | top-r19 with lane-r23 |
+| Top DRC, LVS | clean | deck and LVS pass | top-r19 sign-off |
+| Top clock slew at TT | at most 60 ps | 24.5 ps | top-r19 sign-off |
+| Top signal slew | at most 320 ps | 280.9 ps | top-r19 sign-off |
+| Clock insertion, pin to any sink | at most 595 ps | 524.5 ps at SS | top-r19 clock report |
+| Clock skew, every sink | at most 100 ps | 64.7 ps at SS | top-r19 clock report |
+| Lane tap spread | at most 20 ps | 5.5 ps SS, 4.8 ps FF | top-r19 clock report |
+| Static IR drop, top | 2.0% share | 1.34% VDD, 1.32% VSS with the lanes' power (estimate) | top-r19 sign-off |
+| Power, workload at TT | none | 590.8 mW (estimate) | top-r19 sign-off |
 
 Every macro has a typical-only view, so the figures that pass through a
 macro, and the power and IR figures, are estimates.
 
 ## Open
 
-- Top layout: the second ECO round's route of top-r18 left
-  `htree_root_net` with a pin not visited and stopped on DRT-0206
-  (checkConnectivity). flow/top/eco_route.tcl then destroyed and routed
-  again every signal net, the clock nets included, and the net stayed open
-  between `htree_arm0` and `htree_arm1` (sign-off LVS). The top's route
-  stage wrote its final database all the same. With the rerouted clock
-  nets the lane taps spread over 34.2 ps at SS (the outer columns 30 ps
-  early), the top's flops over 59.8 ps, and the third round's 11 cells, at
-  +7.8 ps in their session, routed to -25.3 ps of setup at SS. The
-  fallback must keep the clock nets' wires or stop the round, the stage
-  must fail on an open net, and the top's ECO must be run again.
-- Run steps: the run's first lane sign-off step used the bench of commit
-  d091145, whose time limits were too short for the new write wait, and
-  failed. It was run again by hand at commit 8806c4d. `make signoff`
-  therefore ends with a failed step, besides the clock report's misses.
-- Flop spread: the lane's flops spread over 41.3 ps at SS against the 30 ps
-  share of a level (25.1 ps at FF passes). Sign-off bounds only the port
-  registers, which meet their skew limit.
+- Flat timing: both levels flat miss hold by 0.2 ps at FF inside
+  `u_lane3`, on the scan link into `u_dst_port.bound[385]_reg/SI`, which
+  the lane alone meets by 0.4 ps. The lane's ECO keeps no hold margin for
+  the 0.6 to 0.7 ps by which flat timing reads a lane's inner hold worse.
+- Run steps: `make signoff` of commit aede4f2 was stopped after the top's
+  ECO stage, whose finishing step then found no register to swap. The
+  stage's tail of commit 31271d1 was run by hand on the layouts that the
+  stage had written, make's stamp of the stage was written for that
+  commit, and the steps after the top's layout were run by hand at commit
+  bba1074 and the hand-off at commit 1c6176e. A run of the top's ECO
+  stage from scratch at commit 31271d1 or later was not made
+  (runs/release_1.1.rst).
+- Router: ECO round 1's detailed route of top-r18 and of top-r19 wrote
+  `htree_root_net` without one of its M7 runs while its own check passed.
+  The ECO stage's open-net check finds it and routes the net again
+  (38 min); why the router drops the segment is not known. The lane's
+  ECO stage has no such check (lane-r23 needed no ECO route).
+- Flop spread: the lane's flops spread over 41.3 ps at SS and the top's
+  over 40.2 ps, against the 30 ps share of a level (25.1 and 28.0 ps at FF
+  pass). Sign-off bounds only the port registers, which meet their skew
+  limit. At the top, the capture registers of `u_cfg_encoder.u_beat_buffer`
+  are clocked at 462 ps at SS (early, derated), and the reference register
+  that the input budgets count from at 526 ps (late), which leaves
+  `cfg_out_ready` +2.0 ps of setup at SS.
 - Lane setup at its cause: the detailed route takes about 6 ps of setup
   from the ring ports' paths (lane-r23: +14.3 ps at global route, +7.9 ps
   routed).
 - ECO sessions read better than their routed result: the lane's by 15 to
-  20 ps in lane-r21, the top's third round of top-r18 by 33 ps, because a
-  net whose pins change drops its extracted parasitics. Hold buffers added
+  20 ps in lane-r21, the top's rounds of top-r19 by 7.6 to 19.8 ps, because
+  a net whose pins change drops its extracted parasitics. Hold buffers added
   after routing routed clean in lane-r19 and lane-r21 but stopped on scan
   enable pins without access in lane-r18 and lane-r20.
 - Lane views: each holds one late arc an edge, so at FF the lanes' early
@@ -166,6 +172,7 @@ off.
 | `make top-clock-report`, `make flat-timing` | clock measurements and flat timing |
 | `bash tests/scan/run.sh lane` (or `top`) | scan shift simulation through every chain of the routed netlist, through its `scan_en` port |
 | `bash tests/cases/scan/run.sh` | the scan shift simulation on the routed lane and on copies with one SE pin, one SI link or one clock gate's test enable broken |
+| `bash tests/cases/open_nets/run.sh` | the top ECO stage's open-net check on the routed top and on copies with a load moved off its wire and a net unrouted (needs a routed top) |
 | `bash tests/lane/run.sh` | the bench at the lane's own pins (write order, reset entry and exit) |
 | `signoff run signoff/pcl.toml`, `make top-signoff` | the sign-off of the top level (`-D top=` names another build folder) |
 | `make top-route TOP_FINAL_LANE_BUILD=...` | the top's ECO, layout and timing checks on another lane run's views than those it was placed with (the pins must agree) |
@@ -177,6 +184,7 @@ The documents are in `doc/`: the specification (`doc/specification.rst`),
 the interfaces (`doc/interface.rst`), the integration notes
 (`doc/integration.rst`), the hand-off views (`doc/handoff.rst`), the
 release notes (`doc/release_notes.rst`) and the design review
-(`doc/design_review.rst`). The release set of release 1.0 is in
-`handoff/` at commit 27bebcf, and its MANIFEST in `handoff/`. Run records are in `runs/`, with the table
-of runs in `runs/runs.rst`.
+(`doc/design_review.rst`). The MANIFEST of release 1.1's set is in
+`handoff/`; `make handoff` builds the set into `build/release` (the set of
+release 1.0 is in `handoff/` at commit 27bebcf). Run records are in
+`runs/`, with the table of runs in `runs/runs.rst`.
