@@ -98,12 +98,13 @@ The reset and collision rules at the lane's own pins follow those of the
 block, with the edges below. Let R be the first edge at which the lane
 samples its ``rst_n`` low. ``ring_in_ready`` is first low at edge R + 2, the
 edge at which the lane's ring buffer is cleared. Let E be the first edge at
-which the lane samples ``rst_n`` high. A header sampled at edge E + 1 is
-dropped and one sampled at edge E + 2 is taken, and ``ring_in_ready`` is
-first high at edge E + 3. For the collisions of section 4, a is the edge at
-which ``ring_in`` takes the command and r the first edge at which
-``ring_out_valid`` is high with it, and the table of section 4.1 holds with
-17 in place of 19.
+which the lane samples ``rst_n`` high. ``res_valid`` and ``ring_out_valid``
+can be high up to edge R + 2 and are low from edge R + 3 to edge E + 3. A
+header sampled at edge E + 1 is dropped and one sampled at edge E + 2 is
+taken, and ``ring_in_ready`` is first high at edge E + 3. For the
+collisions of section 4, a is the edge at which ``ring_in`` takes the
+command and r the first edge at which ``ring_out_valid`` is high with it,
+and the table of section 4.1 holds with 17 in place of 19.
 
 3 Transfers
 ===========

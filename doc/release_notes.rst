@@ -10,8 +10,12 @@ canorous-pcl release notes
 =============
 
 Release 1.1 of ``pcl`` is commit 1c6176e. It repairs two faults of
-release 1.0 in the RTL, and both levels are laid out again and signed
-off with the release bars.
+release 1.0 in the RTL, and both levels are laid out again. Each level's
+sign-off ends SIGNOFF PASS with the release bars, and the design is not
+signed off, because flat timing misses hold at FF, the clock report fails
+the flop spread of both levels, and the release's ``make signoff`` was
+stopped after the top's ECO stage, whose tail and the later steps were run
+by hand (section 1.2).
 
 1.1 Changes
 -----------

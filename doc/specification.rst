@@ -359,7 +359,7 @@ edge E the first rising edge at which it is sampled high after the reset.
 Cycle k ends at edge E + k. The levels of outputs below are those sampled at
 the edge named.
 
-At reset entry ``cfg_in_ready`` is first low at edge R + 3, one edge before
+At reset entry ``cfg_in_ready`` is first low at edge R + 3, the edge at which
 the configuration input buffer is cleared, so that no beat transfers into the
 buffer as it is cleared. ``res_valid`` and ``cfg_out_valid`` can be high up
 to edge R + 4, and are low from edge R + 5 to edge E + 4.

@@ -91,7 +91,7 @@ and its figures are sign-off's. Its area counts the top's cells without taps
 
 Lane-r23 and top-r18 are the first run of release 1.1, one ``make
 signoff`` from a clean checkout of the repaired RTL (release_1.1.rst).
-Lane-r23 is signed off. Top-r18's figures are those of its sign-off run
+Lane-r23's sign-off ends SIGNOFF PASS. Top-r18's figures are those of its sign-off run
 that records the figures, on an open root clock net. Top-r19 is top-r18
 with its ECO stage run again from the filled layout by the repaired
 stage (commits aede4f2 to 31271d1), and its figures are sign-off's. The

@@ -23,7 +23,11 @@ the configuration path and the clock tree.
 
 ## Status
 
-**Release 1.1 (commit 1c6176e) is signed off at both levels.** Release 1.0
+**Release 1.1 (commit 1c6176e): each level's sign-off ends SIGNOFF PASS,
+and the design is not signed off,** because flat timing misses hold at FF,
+the clock report fails the flop spread of both levels, and the release's
+`make signoff` was stopped after the top's ECO stage, whose tail and the
+later steps were run by hand (see Open). Release 1.0
 (commit 75291ad) broke two rules, which commit d091145 repairs: a lookup
 could see a later write of its lane without an earlier one (interface
 document, section 4.1), and `cfg_in` and the lane's ring input took a
