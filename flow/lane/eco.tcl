@@ -54,6 +54,15 @@ report_checks -path_delay min -scenes ff -group_path_count 20 -format end > $rep
 # A round that finds nothing to repair writes an empty patch and ends the
 # rounds. Slew is counted with the scan enable's case taken off, as the
 # design repair at global route sees it, and is not repaired here.
+# Flat timing of both levels reads a lane's inner hold 0.6 to 0.7 ps worse
+# than the lane alone: lane-r23 met hold at FF by +0.4 ps alone and by
+# -0.2 ps flat in top-r19, on a scan link whose launch and capture clocks
+# part at the lane's clock pin, where the top's column buffer drives it in
+# place of the lane's own driving cell. The eight lanes are one master. So
+# a lane with any hold endpoint under flat_hold_margin at SS or FF is
+# repaired, every such endpoint to hold_margin.
+set flat_hold_margin 1.5
+set hold_margin 2
 proc worst_slack_ps {scene path} {
   sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $path]
 }
@@ -64,7 +73,7 @@ set slew_violations [sta::max_slew_violation_count]
 set_case_analysis 0 [get_ports scan_en]
 puts [format "ECO input %s: setup %.1f ps, hold %.1f ps, %d slew violations" $eco_in $worst_setup $worst_hold \
   $slew_violations]
-if {$worst_setup >= 0 && $worst_hold >= 0} {
+if {$worst_setup >= 0 && $worst_hold >= $flat_hold_margin} {
   set patch [open $build/$eco_patch w]
   puts $patch "# ECO patch of $eco_in.odb, written by flow/lane/eco.tcl: nothing to repair"
   close $patch
@@ -115,7 +124,7 @@ repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_f
   -repair_tns 100 -max_utilization 75
 # A margin of 0 left one scan link at -0.007 ps in sign-off (lane-r19)
 if {!$swaps_only} {
-  repair_timing -hold -hold_margin 2 -setup_margin $setup_margin \
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_buffer_percent 0.5 -max_utilization 75
 }
 

@@ -6,12 +6,18 @@ set ::clock_tree_built 1
 read_db $::env(TOP_BUILD)/4_2_htree.odb
 source flow/top/corners.tcl
 source flow/top/parasitics.tcl
-read_sdc $::env(TOP_SDC)
 set_dont_use $dont_use_cells
 set reports $build/reports
 
+# The SDC takes the reference register of the port budgets from the
+# arrivals that it sees, as sign-off does on the extracted layout, so it is
+# read once the wires are estimated. Read before them, on top-r19's
+# placement with the leaf balance of flow/top/htree.tcl, it took a register
+# 9 ps before the mean at SS, and the hold repair of the inputs then left
+# setup at -57.2 ps.
 set_routing_layers -signal M2-M7 -clock M6-M7
 estimate_parasitics -placement
+read_sdc $::env(TOP_SDC)
 report_corner_slacks "after the tree"
 
 # ----------------------------------------------------------------------------

@@ -7,7 +7,6 @@ read_db $::env(TOP_BUILD)/4_3_cts_repair.odb
 source flow/top/corners.tcl
 source flow/top/parasitics.tcl
 source flow/top/clock.tcl
-read_sdc $::env(TOP_SDC)
 set_dont_use $dont_use_cells
 set reports $build/reports
 
@@ -31,7 +30,10 @@ global_route \
   -congestion_report_file $reports/5_1_congestion.rpt \
   -verbose
 
+# The SDC takes its reference register from the arrivals that it sees, so
+# it is read once the routed wires are estimated
 estimate_parasitics -global_routing
+read_sdc $::env(TOP_SDC)
 report_corner_slacks "at global route"
 
 # ----------------------------------------------------------------------------

@@ -30,7 +30,6 @@ set spine_buffer     BUFx12_ASAP7_75t_L
 set cluster_size     20
 set cluster_diameter 12
 set max_leaf_span    30
-set late_leaf        20
 set first_delays     8
 set tune_passes      6
 set lane_report      $::env(LANE_CLOCK_REPORT)
@@ -390,43 +389,197 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
-# A leaf far from the rest of its column hangs on a long branch wire. The
-# flops of u_result_stage4 at the east end of column 3 were the top's
-# latest in top-r13, 26.1 ps after the column's mean at SS. A leaf later
-# than late_leaf gets a branch buffer of its own beside the one that fed
-# it, so that the long wire no longer loads the whole branch.
+# ----------------------------------------------------------------------------
+# Leaf balance within each column
+# ----------------------------------------------------------------------------
+
+# The tree builder's clusters can leave a branch that feeds leaves along a
+# long wire, and those leaves are late. A branch buffer given to a late leaf
+# alone makes it early instead: in top-r19 clknet_leaf_25_htree_tap3 went
+# from 22.7 ps after its column's mean to 19.5 ps before it, and its flops
+# were the top's earliest, while the branch that it left,
+# clkbuf_2_3__f_htree_tap3 (16 leaves over 129 um), still clocked the
+# top's latest, 40.2 ps after them on the routed top. So each move below is
+# timed once made and kept only if it narrows the spread of its column's
+# flops by at least balance_gain; the delay lines then align the columns.
+# The moves, for the leaf that holds the column's latest flop, are to hang
+# it on an earlier branch of its column within balance_reach, or to give it
+# a branch buffer of its own beside the one that feeds it; for the leaf that
+# holds the earliest flop, to hang it on a later branch within reach.
+# Placement estimates take every clock wire as M5, but in top-r19 a flop's
+# offset from its column's mean at SS differed between the estimate after
+# the tree and the routed layout by 2.4 to 3.9 ps (one standard deviation
+# a column).
 set port_groups [column_port_registers $column_x]
-set moved 0
-for {set column 0} {$column < 4} {incr column} {
-  set times [lmap inst [lindex $port_groups $column] {arrival_at [get_pins [$inst getName]/CLK] ss}]
-  set column_mean [mean $times]
-  foreach net [lmap net [$block getNets] {expr {[string match clknet_*_htree_tap$column [$net getName]] ? $net : [continue]}}] {
+
+# Leaf nets of a column and the clock buffer nets that feed them
+proc column_leaves {column} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match clknet_*_htree_tap$column [$net getName]]} continue
     lassign [leaf_sinks $net] kind sinks
-    if {$kind ne "leaf" || ![llength $sinks]} continue
-    set late [expr {[mean [lmap iterm $sinks {arrival_at [get_pins [[$iterm getInst] getName]/CLK] ss}]] - $column_mean}]
-    if {$late <= $late_leaf} continue
-    set input [[[$net getFirstOutput] getInst] findITerm $buffer_in]
-    set branch [$input getNet]
-    set upper [[$branch getFirstOutput] getInst]
-    if {![string match clkbuf_* [$upper getName]]} continue
-    set grand [[$upper findITerm $buffer_in] getNet]
-    set name branch_extra${moved}_htree_tap$column
-    set inst [odb::dbInst_create $block $spine_master clkbuf_$name]
-    set feed [odb::dbNet_create $block clknet_$name]
-    $feed setSigType CLOCK
-    [$inst findITerm $buffer_in] connect $grand
-    [$inst findITerm $buffer_out] connect $feed
-    $input disconnect
-    $input connect $feed
-    set box [$upper getBBox]
-    $inst setLocation [$box xMin] [$box yMin]
-    $inst setPlacementStatus PLACED
-    incr moved
-    utl::info FLW 49 [format "%s %.1f ps after column %d, fed by %s beside %s" [$net getName] $late $column \
-      [$inst getName] [$upper getName]]
+    if {$kind eq "leaf" && [llength $sinks]} {
+      lappend leaves $net
+    }
   }
+  return $leaves
 }
-if {$moved} {
+
+proc feeding_net {net} {
+  [[[$net getFirstOutput] getInst] findITerm $::buffer_in] getNet
+}
+
+# Earliest and latest flop arrival at SS of a column, with the leaves that
+# hold them, and the mean arrival of each leaf
+proc column_spread {column} {
+  set low 1e9
+  set high -1e9
+  set means [dict create]
+  foreach net [column_leaves $column] {
+    set times [lmap iterm [lindex [leaf_sinks $net] 1] {
+      arrival_at [get_pins [[$iterm getInst] getName]/CLK] ss
+    }]
+    dict set means $net [mean $times]
+    set net_low [tcl::mathfunc::min {*}$times]
+    set net_high [tcl::mathfunc::max {*}$times]
+    if {$net_low < $low} {
+      set low $net_low
+      set early $net
+    }
+    if {$net_high > $high} {
+      set high $net_high
+      set late $net
+    }
+  }
+  list [expr {$high - $low}] $early $late $means
+}
+
+# Branch nets of a column with the mean arrival of their leaves and the
+# location of their driver
+proc column_branches {means} {
+  set branches [dict create]
+  dict for {net time} $means {
+    dict lappend branches [[feeding_net $net] getName] $time
+  }
+  set found {}
+  dict for {name times} $branches {
+    set net [[ord::get_db_block] findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match clkbuf_* [$driver getName]]} continue
+    lappend found [list $net [mean $times] [$driver getLocation]]
+  }
+  return $found
+}
+
+proc leaf_reach {leaf branch_location} {
+  lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+  lassign $branch_location bx by
+  expr {(abs($x - $bx) + abs($y - $by)) / double($::dbu)}
+}
+
+# Hang a leaf buffer's input on another net, and return the net it left
+proc rehang {leaf net} {
+  set input [[[$leaf getFirstOutput] getInst] findITerm $::buffer_in]
+  set old [$input getNet]
+  $input disconnect
+  $input connect $net
+  return $old
+}
+
+# A branch buffer of its own for a leaf, beside the buffer that fed it
+proc own_branch {leaf column} {
+  set block [ord::get_db_block]
+  set input [[[$leaf getFirstOutput] getInst] findITerm $::buffer_in]
+  set branch [$input getNet]
+  set upper [[$branch getFirstOutput] getInst]
+  if {![string match clkbuf_* [$upper getName]]} {
+    return ""
+  }
+  set grand [[$upper findITerm $::buffer_in] getNet]
+  set name branch_extra${::branch_count}_htree_tap$column
+  incr ::branch_count
+  set inst [odb::dbInst_create $block $::spine_master clkbuf_$name]
+  set feed [odb::dbNet_create $block clknet_$name]
+  $feed setSigType CLOCK
+  [$inst findITerm $::buffer_in] connect $grand
+  [$inst findITerm $::buffer_out] connect $feed
+  $input disconnect
+  $input connect $feed
+  set box [$upper getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  list $inst $feed $branch
+}
+
+proc undo_own_branch {leaf made} {
+  lassign $made inst feed branch
+  rehang $leaf $branch
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $feed
+}
+
+set balance_reach  60
+set balance_gain   0.5
+set balance_window 12
+set balance_moves  20
+set branch_count   0
+set balanced 0
+for {set column 0} {$column < 4} {incr column} {
+  lassign [column_spread $column] spread early late means
+  set start $spread
+  for {set move 0} {$move < $balance_moves && $spread > $balance_window} {incr move} {
+    set kept ""
+    foreach {leaf side} [list $late late $early early] {
+      set time [dict get $means $leaf]
+      set current [feeding_net $leaf]
+      # Branches that would move the leaf towards the column's middle,
+      # the furthest first
+      set candidates {}
+      foreach branch [column_branches $means] {
+        lassign $branch net branch_time location
+        if {$net eq $current || [leaf_reach $leaf $location] > $balance_reach} continue
+        if {($side eq "late" && $branch_time < $time) || ($side eq "early" && $branch_time > $time)} {
+          lappend candidates [list $net [expr {abs($branch_time - $time)}]]
+        }
+      }
+      foreach candidate [lrange [lsort -real -decreasing -index 1 $candidates] 0 2] {
+        set net [lindex $candidate 0]
+        rehang $leaf $net
+        estimate_parasitics -placement
+        set result [column_spread $column]
+        if {[lindex $result 0] <= $spread - $balance_gain} {
+          set kept [format "%s moved from %s onto %s" [$leaf getName] [$current getName] [$net getName]]
+          break
+        }
+        rehang $leaf $current
+      }
+      if {$kept eq "" && $side eq "late"} {
+        set made [own_branch $leaf $column]
+        if {$made ne ""} {
+          estimate_parasitics -placement
+          set result [column_spread $column]
+          if {[lindex $result 0] <= $spread - $balance_gain} {
+            set kept [format "%s given %s beside %s" [$leaf getName] [[lindex $made 0] getName] \
+              [[[[lindex $made 2] getFirstOutput] getInst] getName]]
+          } else {
+            undo_own_branch $leaf $made
+          }
+        }
+      }
+      if {$kept ne ""} break
+    }
+    if {$kept eq ""} {
+      estimate_parasitics -placement
+      break
+    }
+    incr balanced
+    utl::info FLW 49 [format "column %d: %s, flops spread %.1f ps, was %.1f" $column $kept [lindex $result 0] $spread]
+    lassign $result spread early late means
+  }
+  utl::info FLW 50 [format "column %d: flops spread %.1f ps at SS (placement estimate), %.1f before balance" \
+    $column $spread $start]
+}
+if {$balanced} {
   detailed_placement
   estimate_parasitics -placement
 }
