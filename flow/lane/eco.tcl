@@ -59,9 +59,9 @@ report_checks -path_delay min -scenes ff -group_path_count 20 -format end > $rep
 # -0.2 ps flat in top-r19, on a scan link whose launch and capture clocks
 # part at the lane's clock pin, where the top's column buffer drives it in
 # place of the lane's own driving cell. The eight lanes are one master. So
-# a lane with any hold endpoint under flat_hold_margin at SS or FF is
-# repaired, every such endpoint to hold_margin.
-set flat_hold_margin 1.5
+# a lane with any hold endpoint under flat_hold_margin, 0.3 ps above that
+# loss, at SS or FF is repaired (see Repair).
+set flat_hold_margin 1.0
 set hold_margin 2
 proc worst_slack_ps {scene path} {
   sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $path]
@@ -122,10 +122,53 @@ set swaps_only [expr {[info exists ::env(LANE_ECO_SWAPS_ONLY)] && $::env(LANE_EC
 set setup_margin 5
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint \
   -repair_tns 100 -max_utilization 75
-# A margin of 0 left one scan link at -0.007 ps in sign-off (lane-r19)
+# A margin of 0 left one scan link at -0.007 ps in sign-off (lane-r19).
+# Hold buffers go first onto nets of two pins alone, such as a scan link
+# behind its own hold buffer, every endpoint to hold_margin. A buffer that
+# splits a net of more pins makes the router route that whole net again:
+# on lane-r23's layout, four of 15 buffers placed so left 9 violations at
+# the net's other pins, which no route of their nets or of the nets around
+# them cleared. Only endpoints still under flat_hold_margin then take a
+# buffer on any net. Nets that feed the loads of a route's leftover
+# violations (LANE_ECO_BLOCKED, written by flow/lane/eco_route.tcl) take
+# no buffer: of the 9 buffers on two-pin nets of that layout, one left a
+# short beside a gated clock leaf, and the other 8 routed clean.
+set blocked_nets {}
+if {[info exists ::env(LANE_ECO_BLOCKED)]} {
+  set handle [open $::env(LANE_ECO_BLOCKED)]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq ""} continue
+    lassign $line inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm $term_name] getNet]
+    if {$net ne "NULL"} {
+      lappend blocked_nets [$net getName]
+    }
+  }
+  close $handle
+  set blocked_nets [lsort -unique $blocked_nets]
+  puts "ECO blocked: [llength $blocked_nets] nets feed the loads of violations that did not route"
+}
 if {!$swaps_only} {
+  set wide_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+      lappend wide_nets [$net getName]
+    }
+  }
+  set_dont_touch [get_nets [concat $wide_nets $blocked_nets]]
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_buffer_percent 0.5 -max_utilization 75
+  unset_dont_touch [get_nets $wide_nets]
+  if {[llength $blocked_nets]} {
+    set_dont_touch [get_nets $blocked_nets]
+  }
+  if {[worst_slack_ps ss min] < $flat_hold_margin || [worst_slack_ps ff min] < $flat_hold_margin} {
+    repair_timing -hold -hold_margin $flat_hold_margin -setup_margin $setup_margin \
+      -max_buffer_percent 0.5 -max_utilization 75
+  }
 }
 
 report_corner_slacks "repaired"

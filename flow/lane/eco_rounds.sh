@@ -10,7 +10,8 @@ rounds=${LANE_ECO_ROUNDS:-3}
 openroad="openroad -no_init -no_splash -exit"
 input=5_3_fill
 swaps_only=0
-rm -f "$build"/5_4_eco_round*.* "$build"/5_4_eco_finish.* "$build"/5_4_eco_patch*.tcl
+rm -f "$build"/5_4_eco_round*.* "$build"/5_4_eco_finish.* "$build"/5_4_eco_patch*.tcl \
+  "$build"/5_4_eco_patch*.tcl.blocked "$build"/5_4_eco_blocked_*.txt
 
 # Each round is timed afresh on the previous round's extraction, since an
 # ECO session cannot time the nets that its own buffers split (lane-r20:
@@ -22,9 +23,24 @@ for round in $(seq 1 "$rounds"); do
     $openroad flow/lane/eco.tcl > "$build/logs/5_4_eco_$round.log" 2>&1
   grep -E '^ECO (input|patch)' "$build/logs/5_4_eco_$round.log" | sed "s/^/round $round: /"
 
-  # New cells that do not route leave the round to swaps alone
-  if ! LANE_ECO_IN=$input LANE_ECO_PATCH=$patch LANE_ECO_OUT=$output \
-      $openroad flow/lane/eco_route.tcl > "$build/logs/6_final_$round.log" 2>&1; then
+  # A patch whose route leaves violations is repaired again, once, without
+  # buffers on the nets that feed their loads. New cells that do not route
+  # then leave the round to swaps alone.
+  routed=1
+  LANE_ECO_IN=$input LANE_ECO_PATCH=$patch LANE_ECO_OUT=$output \
+    $openroad flow/lane/eco_route.tcl > "$build/logs/6_final_$round.log" 2>&1 || routed=0
+  if [ "$routed" = 0 ] && [ "$swaps_only" = 0 ] && [ -s "$build/$patch.blocked" ]; then
+    tail -5 "$build/logs/6_final_$round.log"
+    mv "$build/$patch.blocked" "$build/5_4_eco_blocked_$round.txt"
+    echo "round $round: violations left at $(wc -l < "$build/5_4_eco_blocked_$round.txt") loads, the round is repaired again without buffers on their nets"
+    LANE_ECO_IN=$input LANE_ECO_PATCH=$patch LANE_ECO_SWAPS_ONLY=0 LANE_ECO_BLOCKED="$build/5_4_eco_blocked_$round.txt" \
+      $openroad flow/lane/eco.tcl > "$build/logs/5_4_eco_${round}b.log" 2>&1
+    grep -E '^ECO (blocked|patch)' "$build/logs/5_4_eco_${round}b.log" | sed "s/^/round $round: /"
+    routed=1
+    LANE_ECO_IN=$input LANE_ECO_PATCH=$patch LANE_ECO_OUT=$output \
+      $openroad flow/lane/eco_route.tcl > "$build/logs/6_final_${round}b.log" 2>&1 || routed=0
+  fi
+  if [ "$routed" = 0 ]; then
     tail -5 "$build/logs/6_final_$round.log"
     if [ "$swaps_only" = 1 ]; then
       echo "round $round: the ECO route failed with swaps alone"

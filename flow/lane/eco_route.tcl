@@ -127,64 +127,23 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # Nets named in a router report lose their wires, so that they are routed
-# again. With a halo in um, so do the signal nets on every cell within that
-# distance of a violation: in the lane's ECO of commit 7263256 on lane-r23,
-# the route of 15 hold buffers left 9 violations at pins beside four of
-# them (shorts on M2 and M3 beside _45469_/A1 and the SI of
-# u_tag_map.g_group[1].entry[27]_reg), and routing the violations' nets
-# again left the same 9.
-proc unroute_violations {report {halo 0}} {
+# again
+proc unroute_violations {report} {
   set handle [open $report]
   set violations [read $handle]
   close $handle
   set names {}
-  set boxes {}
-  foreach {- sources x0 y0 x1 y1} [regexp -all -inline \
-      {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $violations] {
-    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
-      dict set names $name 1
-    }
-    lappend boxes [list $x0 $y0 $x1 $y1]
-  }
-  if {[regexp -all {violation type:} $violations] != [llength $boxes]} {
-    error "unparsed violation in $report"
-  }
-  set nets {}
-  foreach name [dict keys $names] {
+  foreach {- name} [regexp -all -inline {net:(\S+)} $violations] {
     set net [$::block findNet $name]
     if {$net eq "NULL"} {
       set net [$::block findNet [string map {\\ {}} $name]]
     }
-    if {$net ne "NULL"} {
-      lappend nets $net
-    }
-  }
-  if {$halo > 0} {
-    set dbu [$::block getDbUnitsPerMicron]
-    foreach box $boxes {
-      lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
-      set reach [expr {round($halo * $dbu)}]
-      foreach inst [$::block getInsts] {
-        set outline [$inst getBBox]
-        if {[$outline xMax] < $x0 - $reach || [$outline xMin] > $x1 + $reach ||
-            [$outline yMax] < $y0 - $reach || [$outline yMin] > $y1 + $reach} continue
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            lappend nets $net
-          }
-        }
-      }
-    }
-  }
-  set routed [dict create]
-  foreach net $nets {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      dict set routed [$net getName] 1
+      dict set names [$net getName] 1
     }
   }
-  return [dict size $routed]
+  return [dict size $names]
 }
 
 # Nets left with a violation by the first detailed route are routed again
@@ -240,20 +199,41 @@ for {set attempt 1} {[catch route message]} {incr attempt} {
 
 # The router can also end with violations that it cannot clear in place:
 # in lane-r18 it kept 31, mostly shorts, on nets beside the new hold
-# buffers for all its rounds. Both nets of each violation are routed again,
-# and from the second round the nets of the cells around it too, a few
-# times at most, and the stage fails if any violation is left.
+# buffers for all its rounds, and on lane-r23's layout routing the two nets
+# of each violation again, and the nets of every cell within 1 um of it
+# as well, left the same violations at the same places. So both nets
+# are routed again once, and the stage fails if any violation is left.
 set violations [count_violations $reports/eco_route_drc.rpt]
-for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
-  set halo [expr {$round - 1}]
-  puts "ECO route left $violations violations, round $round:\
-    [unroute_violations $reports/eco_route_drc.rpt $halo] nets routed again, halo $halo um"
+if {$violations > 0} {
+  puts "ECO route left $violations violations:\
+    [unroute_violations $reports/eco_route_drc.rpt] nets routed again"
   if {[catch route message]} {
     error "ECO route failed: $message"
   }
   set violations [count_violations $reports/eco_route_drc.rpt]
 }
+
+# The loads of the signal nets left in violation are written out before the
+# stage fails, so that flow/lane/eco_rounds.sh can repair the round again
+# without touching the nets that feed them
 if {$violations > 0} {
+  set handle [open $reports/eco_route_drc.rpt]
+  set text [read $handle]
+  close $handle
+  set blocked [open $build/$eco_patch.blocked w]
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        puts $blocked [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  close $blocked
   error "ECO route left $violations violations (reports/eco_route_drc.rpt)"
 }
 set_thread_count 4
