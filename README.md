@@ -38,6 +38,21 @@ from a clean checkout of commit d091145, and top-r19, the top's ECO
 stage run again on the same build folder from commit aede4f2, after
 top-r18's ECO had left the H-tree's root net open.
 
+**Since release 1.1.** The flow now mends the causes of both misses of
+the clock and flat checks (runs/release_1.2.rst), but neither level has
+been laid out with it, so the figures below are still release 1.1's. The
+lane's ECO repairs any lane with a hold endpoint under 1.0 ps, putting its
+buffers on two-pin nets first (commits 7263256 and ef6d273). The top's
+tree balances each column's leaves and keeps only the moves that narrow
+the column's spread, and its repair stages read the SDC once the wires
+are estimated (commit 7263256). In probes on copies of release 1.1's
+layouts, lane-r23's layout took 8 hold buffers, routed clean, and flat
+timing of that lane in top-r19 met hold at FF by +0.7 ps in both modes;
+top-r19's placement with the new tree, routed and filled before its ECO,
+spread the top's flops over 19.8 ps at SS and 19.2 ps at FF (top-r19:
+40.2 and 28.0 ps). Release 1.2 is to be one `make signoff` from an empty
+build folder, which this has not yet been.
+
 **The lane.** Lane-r23 ends **SIGNOFF PASS** with the release bars (29
 checks, at commit aede4f2). It meets setup by +7.2 ps at SS and hold by
 +0.4 ps at FF, needed no post-route ECO, and drops 0.69% on VDD and 0.66%
@@ -114,10 +129,15 @@ macro, and the power and IR figures, are estimates.
 
 ## Open
 
-- Flat timing: both levels flat miss hold by 0.2 ps at FF inside
+- Flat timing: release 1.1 misses hold by 0.2 ps at FF inside
   `u_lane3`, on the scan link into `u_dst_port.bound[385]_reg/SI`, which
-  the lane alone meets by 0.4 ps. The lane's ECO keeps no hold margin for
+  the lane alone meets by 0.4 ps, because its ECO kept no hold margin for
   the 0.6 to 0.7 ps by which flat timing reads a lane's inner hold worse.
+  The ECO now keeps 1.0 ps; a probe on lane-r23's layout met flat hold by
+  +0.7 ps at FF, but no release layout has been built with it. An endpoint
+  whose SI hangs on its driver's QN net takes a buffer only under 1.0 ps,
+  since the router could not route such buffers at four of 15 places
+  (runs/release_1.2.rst, section 1.3).
 - Run steps: `make signoff` of commit aede4f2 was stopped after the top's
   ECO stage, whose finishing step then found no register to swap. The
   stage's tail of commit 31271d1 was run by hand on the layouts that the
@@ -131,13 +151,16 @@ macro, and the power and IR figures, are estimates.
   The ECO stage's open-net check finds it and routes the net again
   (38 min); why the router drops the segment is not known. The lane's
   ECO stage has no such check (lane-r23 needed no ECO route).
-- Flop spread: the lane's flops spread over 41.3 ps at SS and the top's
-  over 40.2 ps, against the 30 ps share of a level (25.1 and 28.0 ps at FF
-  pass). Sign-off bounds only the port registers, which meet their skew
-  limit. At the top, the capture registers of `u_cfg_encoder.u_beat_buffer`
-  are clocked at 462 ps at SS (early, derated), and the reference register
-  that the input budgets count from at 526 ps (late), which leaves
-  `cfg_out_ready` +2.0 ps of setup at SS.
+- Flop spread: in release 1.1 the lane's flops spread over 41.3 ps at SS
+  and the top's over 40.2 ps, against the 30 ps share of a level (25.1 and
+  28.0 ps at FF pass). Sign-off bounds only the port registers, which meet
+  their skew limit. The top's 40.2 ps came from column 3 of its tree: a
+  branch feeding 17 leaves over 129 um held the latest flops, and the tree
+  script's late-leaf step had moved one of its leaves to the earliest
+  arrival (runs/release_1.2.rst, section 2). The leaf balance that
+  replaces that step gave 19.8 ps at SS on top-r19's placement, routed
+  before its ECO; no release layout has been built with it. The lane's
+  spread is not mended.
 - Lane setup at its cause: the detailed route takes about 6 ps of setup
   from the ring ports' paths (lane-r23: +14.3 ps at global route, +7.9 ps
   routed).
