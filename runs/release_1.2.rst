@@ -115,12 +115,15 @@ eight places:
    PASS flat shift ff hold: WNS 0.7 ps
    PASS flat func ss setup: WNS 10.2 ps
    PASS flat func ss hold: WNS 2.2 ps
+   PASS flat shift ss setup: WNS 3527.8 ps
+   PASS flat shift ss hold: WNS 2.2 ps
 
-The worst hold path at FF runs inside ``u_lane3`` from
+The probe's lane alone (``tests/flat/lane_sta.tcl``) meets setup by
++7.2 ps at SS and hold by +1.3 ps at FF in both modes. The worst hold path at FF runs inside ``u_lane3`` from
 ``u_src_addr.g_level[4].g_children.low_child[27]_reg`` to
 ``u_src_addr.g_level[4].candidate[186]_reg/SI``, the endpoint left
-without a buffer, which the lane alone meets by 1.41 ps. The ``shift`` run
-at SS is given in section 3.
+without a buffer, which the lane alone meets by 1.41 ps, so flat timing
+read that path 0.7 ps worse.
 
 2 The top's flop spread
 =======================

@@ -38,9 +38,10 @@ from a clean checkout of commit d091145, and top-r19, the top's ECO
 stage run again on the same build folder from commit aede4f2, after
 top-r18's ECO had left the H-tree's root net open.
 
-**Since release 1.1.** The flow now mends the causes of both misses of
-the clock and flat checks (runs/release_1.2.rst), but neither level has
-been laid out with it, so the figures below are still release 1.1's. The
+**Since release 1.1.** The flow now mends the causes of flat timing's
+hold miss and of the top's flop spread (runs/release_1.2.rst), but neither
+level has been laid out with it, so the figures below are still release
+1.1's. The
 lane's ECO repairs any lane with a hold endpoint under 1.0 ps, putting its
 buffers on two-pin nets first (commits 7263256 and ef6d273). The top's
 tree balances each column's leaves and keeps only the moves that narrow
@@ -161,6 +162,12 @@ macro, and the power and IR figures, are estimates.
   replaces that step gave 19.8 ps at SS on top-r19's placement, routed
   before its ECO; no release layout has been built with it. The lane's
   spread is not mended.
+- Port budget reference in the lane's stages: the lane's tree repair and
+  global route read the SDC before the wires are estimated, so the
+  register that its port budgets count from is chosen on arrivals without
+  wires, as the top's stages did before commit 7263256. Lane-r23 closes
+  with it, and those stages were left unchanged so that the lane's layout
+  up to its ECO stays lane-r23's.
 - Lane setup at its cause: the detailed route takes about 6 ps of setup
   from the ring ports' paths (lane-r23: +14.3 ps at global route, +7.9 ps
   routed).
