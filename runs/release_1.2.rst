@@ -100,7 +100,18 @@ as it was.
 Repaired again without a buffer on the net into
 ``u_src_addr.g_level[4].candidate[186]_reg/SI`` (1.41 ps), the other 8
 buffers routed clean (commit ef6d273's ``flow/lane/eco.tcl`` and
-``flow/lane/eco_route.tcl``, run step by step).
+``flow/lane/eco_route.tcl``, run step by step). The whole stage of that
+commit, ``flow/lane/eco_rounds.sh``, then ran on another copy in 57 min
+and wrote the same round-1 DEF:
+
+.. code-block:: text
+
+   round 1: ECO input 5_3_fill: setup 7.9 ps, hold 0.4 ps, 0 slew violations
+   round 1: ECO patch: 9 new cells, 0 resized, 0 moved, 0 removed, 18 nets rewired, 18 nets to route again
+   round 1: violations left at 1 loads, the round is repaired again without buffers on their nets
+   round 1: ECO patch: 8 new cells, 0 resized, 0 moved, 0 removed, 16 nets rewired, 16 nets to route again
+   round 2: ECO input 5_4_eco_round1: setup 7.9 ps, hold 1.3 ps, 0 slew violations
+   register swaps: 0 made, 0 taken back for hold; setup 7.9 to 7.9 ps, hold 1.3 to 1.3 ps
 
 1.4 Flat timing with the probe's lane
 -------------------------------------
