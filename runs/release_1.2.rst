@@ -236,6 +236,59 @@ probe's filled layout, extracted, it reads:
 
 The lane's own spread is lane-r23's and is not changed by this work.
 
+2.4 The probe's top through its ECO
+-----------------------------------
+
+The top's ECO stage (``flow/top/eco_rounds.sh``) then ran on the probe's
+filled layout, timed with lane-r23's views, in 3,452 s. Round 1's route
+left no open net (top-r18 and top-r19 lost an M7 run of
+``htree_root_net`` there), and round 2 found nothing to route:
+
+.. code-block:: text
+
+   round 1: ECO input 5_3_fill: setup -4.6 ps, hold -14.4 ps, 1 slew and 0 capacitance misses
+   round 1: ECO patch: 146 new cells, 1 resized, 0 moved, 0 removed, 294 nets rewired, 296 nets to route again
+   no open net in 5_4_eco_round1
+   round 2: ECO input 5_4_eco_round1: setup 8.5 ps, hold 4.2 ps, 0 slew and 0 capacitance misses
+   finishing swaps: 204 made, 0 taken back for hold; setup 8.5 to 8.5 ps, hold 4.2 to 4.2 ps, slew misses 0 to 0
+
+The clock report on the probe's final top, with the probe's final lane
+(section 1.3) for the lane's cell shares:
+
+.. code-block:: text
+
+   PASS ss tap_spread: 3.8 ps (243.1 to 246.9), limit 20
+   PASS ss skew_top_level: 19.2 ps over the top's flops, limit 30
+   FAIL ss skew_lane_level: 41.3 ps over a lane's flops (lane report), limit 30
+   PASS ss skew_top_lanes: top mean less lane mean -4.3 ps, limit 10
+   PASS ss hold_buffers_top: 166.0 of 2402.8 um2, 6.91%, limit 8%
+   PASS ff skew_top_level: 18.2 ps over the top's flops, limit 30
+
+Flat timing of the probe's final top with the probe's final lane:
+
+.. code-block:: text
+
+   PASS flat func ff hold: WNS 0.8 ps
+   PASS flat shift ff hold: WNS 0.8 ps
+   PASS flat func ss setup: WNS 11.6 ps
+   FAIL flat func ss hold: WNS -0.4 ps
+   FAIL flat shift ss hold: WNS -0.4 ps
+
+The SS miss is at the top's input ``pbus_in[104]`` into
+``u_pbus_stage0.out_data[104]_reg/D`` (clocked at 517.5 ps, early), whose
+input delay flat timing counts from the register that it takes as the
+mean, ``u_lane0/u_dst_addr.g_level[3].candidate[113]_reg`` (446.5 ps,
+early). The probe's top alone (``tests/flat/top_sta.tcl``, its own
+SDC, lane views at SS) meets hold at SS by +8.7 ps and at FF by +4.2 ps,
+and setup by +8.7 ps. Flat timing thus reads the top's hold at SS 9.1 ps
+worse than the top alone, as it did in release 1.1 (top-r19: +11.5 ps
+alone, +2.3 ps flat). Flat timing takes its reference register among the
+lanes' registers as well as the top's, while the top's SDC takes it among
+the top's alone, and the input budgets count from it. The top's hold at
+SS came out 2.8 ps lower on the probe than in top-r19, which was enough
+to fail. This was found at the end of the session and is not mended: the
+top's hold repair keeps no margin for the difference.
+
 3 Runs
 ======
 

@@ -51,7 +51,9 @@ layouts, lane-r23's layout took 8 hold buffers, routed clean, and flat
 timing of that lane in top-r19 met hold at FF by +0.7 ps in both modes;
 top-r19's placement with the new tree, routed and filled before its ECO,
 spread the top's flops over 19.8 ps at SS and 19.2 ps at FF (top-r19:
-40.2 and 28.0 ps). Release 1.2 is to be one `make signoff` from an empty
+40.2 and 28.0 ps), and 19.2 and 18.2 ps after one ECO round; flat timing
+of the two probes together then missed hold at SS by 0.4 ps on a top
+input (see Open). Release 1.2 is to be one `make signoff` from an empty
 build folder, which this has not yet been.
 
 **The lane.** Lane-r23 ends **SIGNOFF PASS** with the release bars (29
@@ -138,7 +140,13 @@ macro, and the power and IR figures, are estimates.
   +0.7 ps at FF, but no release layout has been built with it. An endpoint
   whose SI hangs on its driver's QN net takes a buffer only under 1.0 ps,
   since the router could not route such buffers at four of 15 places
-  (runs/release_1.2.rst, section 1.3).
+  (runs/release_1.2.rst, section 1.3). The probe top taken through its
+  ECO with the new tree met hold at SS by +8.7 ps alone, and flat timing
+  of both probes together missed it by 0.4 ps at SS on the input
+  `pbus_in[104]`: flat timing counts input budgets from a reference
+  register chosen among the lanes' registers too, and read the top's hold
+  at SS 9.1 ps worse, as in release 1.1 (+11.5 ps alone, +2.3 ps flat).
+  The top's repair keeps no margin for that difference (section 2.4).
 - Run steps: `make signoff` of commit aede4f2 was stopped after the top's
   ECO stage, whose finishing step then found no register to swap. The
   stage's tail of commit 31271d1 was run by hand on the layouts that the
