@@ -286,8 +286,8 @@ alone, +2.3 ps flat). Flat timing takes its reference register among the
 lanes' registers as well as the top's, while the top's SDC takes it among
 the top's alone, and the input budgets count from it. The top's hold at
 SS came out 2.8 ps lower on the probe than in top-r19, which was enough
-to fail. This was found at the end of the session and is not mended: the
-top's hold repair keeps no margin for the difference.
+to fail. It is not mended: the top's hold repair keeps no margin for the
+difference, and why flat timing's reference lies so early was not traced.
 
 3 Runs
 ======
