@@ -204,6 +204,9 @@ $(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_3_fill.odb $(LANE_STAMPS)/6_final.sha
 	$(call lane_run,$(LANE_ENV) LANE_ECO_ROUNDS=$(LANE_ECO_ROUNDS) flow/lane/eco_rounds.sh,6_final)
 	@grep -E '^(round|register|final)' $(LANE_LOGS)/6_final.log
 
+# The final netlist and SPEF come from the same stage
+$(LANE_BUILD)/pcl_lane_final.v $(LANE_BUILD)/6_final.spef: $(LANE_BUILD)/6_final.odb ;
+
 $(LANE_STAMPS)/routed_image.sha: stamp-always
 	$(call lane_stamp,flow/lane/routed_image.tcl flow/common/open.tcl)
 
@@ -250,7 +253,10 @@ $(LANE_STAMPS)/views.done: $(LANE_BUILD)/6_final.odb $(LANE_STAMPS)/views.sha
 	$(call lane_run,$(LANE_ENV) LANE_CORNER=ss $(OPENROAD) flow/lane/timing_model.tcl,timing_model_ss)
 	$(call lane_run,$(LANE_ENV) LANE_CORNER=tt $(OPENROAD) flow/lane/timing_model.tcl,timing_model_tt)
 	$(call lane_run,$(LANE_ENV) LANE_CORNER=ff $(OPENROAD) flow/lane/timing_model.tcl,timing_model_ff)
-	$(call lane_run,$(LANE_ENV) $(OPENROAD) flow/lane/clock_routed.tcl,clock_routed)
+	$(call lane_run,$(LANE_ENV) LANE_CORNER=ss $(OPENROAD) flow/lane/clock_routed.tcl,clock_routed_ss)
+	$(call lane_run,$(LANE_ENV) LANE_CORNER=ff $(OPENROAD) flow/lane/clock_routed.tcl,clock_routed_ff)
+	@{ cat $(LANE_BUILD)/reports/routed_clock_ss.txt; tail -n +2 $(LANE_BUILD)/reports/routed_clock_ff.txt; } \
+	  > $(LANE_BUILD)/reports/routed_clock_corners.txt
 	@cp $(LANE_SDC) $(LANE_BUILD)/pcl_lane.sdc
 	@touch $@
 

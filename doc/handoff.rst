@@ -74,7 +74,10 @@ each column's spine tap at SS, TT and FF, counted from the top's ``clk``
 pin on extracted parasitics, with the spread of the lane taps. It adds
 the lane's insertion behind each tap from the lane's routed clock report,
 which covers SS and FF, and the mean arrival at the top's flops of each
-column. Each corner is timed in a session of its own
+column. The lane's report counts from its ``clk`` pin driven as a column
+node of the top drives it: without a driving cell, and with the pin
+transition that gives the lane's first clock buffers the slew that flat
+timing reads there (flow/lane/clock_routed.tcl). Each corner is timed in a session of its own
 (tests/clock/tap_arrivals.tcl).
 
 ASAP7 has one set of RC rules, and sign-off extracts once and writes the

@@ -433,6 +433,16 @@ insertion, and chip integration receives the insertion and its spread at SS
 and FF as a requirement on the neighbouring blocks, which must launch
 ``pbus_in``, ``hdr_*`` and ``cfg_in_*`` against the same arrival.
 
+The top against lanes figure is the mean arrival at the top's flops less
+the mean arrival at the lanes' flops. The top's own timing counts its port
+delays from the mean of the top's flops, and flat timing of both levels
+from the mean of every register, which the lanes' flops set, so the figure
+moves the block's port slack between the two: a top that is clocked late
+reads its input hold worse and its input setup better in flat timing, by
+about as much. The top matches its flops to the lanes' at SS, first in its
+tree on the lane's clock insertion, counted from the lane's ``clk`` pin as
+the top drives it, and then on the routed top in flat timing.
+
 The kit's RAMs need 50 ps of hold at every corner. Each lane clocks its macros
 up to 40 ps before its flops and pads the rest at the macro inputs.
 

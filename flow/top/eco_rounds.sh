@@ -12,7 +12,8 @@ finish_margin=3
 openroad="openroad -no_init -no_splash -exit"
 input=5_3_fill
 rm -f "$build"/5_4_eco_round*.* "$build"/5_4_eco_finish*.* "$build"/5_4_eco_patch*.tcl \
-      "$build"/5_4_eco_*_reroute.tcl "$build"/5_3_fill_reroute.tcl
+      "$build"/5_4_eco_*_reroute.tcl "$build"/5_3_fill_reroute.tcl "$build"/5_3_balance*.* \
+      "$build"/5_3_fill.v "$build"/5_3_fill_columns.tcl
 
 # The detailed router can write a net with a segment missing while its own
 # check passes (top-r18: htree_root_net after round 1), so every layout
@@ -45,6 +46,19 @@ connected() {
 
 # The routed top itself must be connected
 connected 5_3_fill
+
+# The delay lines are balanced against the lanes' flops in flat timing at
+# SS before any repair, by flavour swaps that keep every wire
+# (flow/top/balance.tcl). The rounds then repair the top on that layout.
+TOP_BALANCE_IN=$input $openroad flow/top/balance_columns.tcl > "$build/logs/5_3_balance_columns.log" 2>&1
+TOP_BALANCE_IN=$input TOP_BALANCE_LANE=$TOP_BALANCE_LANE TOP_BALANCE_PATCH=5_3_balance_patch.tcl \
+  sta -no_init -no_splash -exit flow/top/balance.tcl > "$build/logs/5_3_balance.log" 2>&1
+grep -E '^balance' "$build/logs/5_3_balance.log"
+if grep -q '^eco_swap ' "$build/5_3_balance_patch.tcl"; then
+  TOP_ECO_IN=$input TOP_ECO_PATCH=5_3_balance_patch.tcl TOP_ECO_OUT=5_3_balance \
+    $openroad flow/top/eco_route.tcl > "$build/logs/5_3_balance_route.log" 2>&1
+  connected 5_3_balance
+fi
 
 # Each round is timed afresh on the previous round's extraction. On top-r14
 # the patch's route took 15 ps of hold from pbus_in[235], whose unchanged

@@ -332,7 +332,8 @@ $(TOP_BUILD)/5_3_fill.odb: $(TOP_STAMPS)/5_3_fill.sha
 TOP_ECO_ROUNDS ?= 3
 
 $(TOP_STAMPS)/6_final.sha: flow/top/eco_rounds.sh flow/top/eco.tcl flow/top/eco_route.tcl flow/top/eco_finish.tcl flow/top/grid_slivers.tcl \
-                           flow/top/check_opens.tcl flow/top/open_nets.tcl \
+                           flow/top/check_opens.tcl flow/top/open_nets.tcl flow/top/balance_columns.tcl flow/top/balance.tcl \
+                           $(TOP_FINAL_LANE_BUILD)/pcl_lane_final.v $(TOP_FINAL_LANE_BUILD)/6_final.spef \
                            flow/top/setup.tcl flow/top/corners.tcl flow/top/parasitics.tcl flow/top/clock.tcl \
                            flow/common/kit.tcl flow/common/report.tcl $(TOP_SDC) \
                            $(TOP_FINAL_LIB_SS) $(TOP_FINAL_LIB_FF) $(TOP_FINAL_LEF) $(TOP_BUILD)/5_3_fill.odb top-always
@@ -342,8 +343,9 @@ $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/6_final.sha
 	  { echo "the final lane's pins in $(TOP_FINAL_LEF) differ from $(TOP_LANE_LEF), which the top was placed with"; exit 1; }
 	@cmp -s $(TOP_LANE_LEF) $(TOP_FINAL_LEF) || \
 	  echo "note: the final lane's obstructions differ from those the top was routed against; the decks judge the merged layout"
-	$(call top_back_run,$(TOP_FINAL_ENV) TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) flow/top/eco_rounds.sh,6_final)
-	@grep -E '^(round|finishing|final|open net|no open net|5_)' $(TOP_LOGS)/6_final.log
+	$(call top_back_run,$(TOP_FINAL_ENV) TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) TOP_BALANCE_LANE=$(TOP_FINAL_LANE_BUILD) \
+	  flow/top/eco_rounds.sh,6_final)
+	@grep -E '^(balance|round|finishing|final|open net|no open net|5_)' $(TOP_LOGS)/6_final.log
 
 top-eco: $(TOP_BUILD)/6_final.odb
 
