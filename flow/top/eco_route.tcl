@@ -33,8 +33,14 @@ proc eco_cell {name master x y orient} {
   $inst setPlacementStatus PLACED
 }
 
+# The tree stage freezes its cells, and a delay-line buffer of the balance
+# patch is swapped through that
 proc eco_swap {name master} {
-  [$::block findInst $name] swapMaster [$::db findMaster $master]
+  set inst [$::block findInst $name]
+  set frozen [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [$::db findMaster $master]
+  $inst setDoNotTouch $frozen
 }
 
 proc eco_move {name x y orient} {
