@@ -286,11 +286,147 @@ alone, +2.3 ps flat). Flat timing takes its reference register among the
 lanes' registers as well as the top's, while the top's SDC takes it among
 the top's alone, and the input budgets count from it. The top's hold at
 SS came out 2.8 ps lower on the probe than in top-r19, which was enough
-to fail. It is not mended: the top's hold repair keeps no margin for the
-difference, and why flat timing's reference lies so early was not traced.
+to fail. Section 2.5 traces the difference to the top's clock and mends
+it there.
+
+2.5 The top's flops against the lanes' in flat timing
+----------------------------------------------------
+
+A probe (one ``sta`` session a corner, as ``tests/flat/flat_sta.tcl``
+loads the design, with the SDC read) read the mean clock arrival, midway
+between early and late, over the registers that ``at_mean_arrival`` ranks
+in flat timing, on the probe's final top and final lane of section 2.4:
+
+==============================  ==========  ==========
+Registers                       SS          FF
+==============================  ==========  ==========
+Top's flops (3,538)             488.4 ps    310.8 ps
+Lanes' flops (62,664)           480.0 ps    312.4 ps
+Lanes' SRAM clock pins (80)     447 to 455  291 to 296
+Every register (66,282)         480.4 ps    312.3 ps
+==============================  ==========  ==========
+
+Flat timing thus counts the block's port budgets from a register 8.0 ps
+before the mean of the top's flops at SS, from which the top alone counts
+them, and reads every top input's hold 8 ps worse and its setup 8 ps
+better: ``pbus_in[104]`` -0.4 ps flat against +8.7 ps alone, and the
+input setup from ``cfg_out_ready`` +15.7 ps flat against +8.7 ps alone.
+The outputs' hold, 119.2 ps at SS and 54.0 ps at FF in flat timing, is not
+near its limit.
+
+The top's tree stage (``flow/top/htree.tcl``) sets each column's delay
+line until the column's port registers have the tap arrival plus the
+lane's flop insertion, which it reads from the lane's routed clock report
+(250.4 ps at SS). That report timed the lane with its SDC's BUFx4 driving
+cell on ``clk``. The tap arrival at the lane's pin already holds the top's
+column buffer that drives it, so the driver's delay was counted twice.
+From the lane's first clock buffer, the lane alone and flat timing agree
+(229.4 ps alone, 230.6 ps for ``u_lane3`` in flat timing, at SS); from the tap, flat timing reads the lanes'
+flops 235.5 ps later at SS and 145.0 ps at FF (report: 149.8 ps). The
+clock report, which adds the same report to the taps, read the top 4.3 ps
+before the lanes at SS, and flat timing reads it 8.4 ps after them.
+
+Mends:
+
+- Commit dc4508b, ``flow/lane/clock_routed.tcl``: the lane's routed clock
+  report is written one corner a session, with ``clk`` free of a driving
+  cell and given the pin transition (35 ps at SS, 27 ps at FF) that puts
+  flat timing's slew (56 and 48 ps) on the lane's first clock buffers. On
+  the probe's final lane it reads 236.8 ps at SS and 145.8 ps at FF.
+- Commit dc4508b, ``flow/top/balance.tcl``: the tree stage and the global
+  route set the lines on estimates, and the routed top differs from them
+  (the clock report read the probe's top 11.0 ps after the lanes at SS on
+  the global-route estimate and 4.1 ps before them on the filled layout).
+  The ECO stage therefore first times the filled top with the final lane
+  flat at SS and swaps delay-line buffers between LVT and SLVT (one
+  footprint and one set of pins) until each column's port registers lie
+  within half a swap of their two lanes' flops. The swaps are applied
+  without routing, before the ECO's rounds. Commit 11d5f7c lets the
+  patch's swaps through the tree stage's freeze (ODB-0368).
+
+The balance works at SS only. At FF the top's delay lines and the lanes'
+trees scale differently: on the probe's final layouts the top was 8.4 ps
+after the lanes at SS and 1.6 ps before them at FF.
+
+2.6 The probe with both mends
+-----------------------------
+
+On a copy of top-r19's scan-stitched placement, with the lane report of
+commit dc4508b written from the probe's final lane (section 1.3), the tree
+stage left the four columns at +2.5, +0.1, -0.8 and +1.1 ps from their
+lanes on placement estimates (five delay buffers each, 5, 3, 5 and 1 of
+them SLVT). The tree repair met setup by +16.4 ps at SS and left hold at
+-6.6 ps at SS and -18.2 ps at FF, on ``rst_n`` into
+``u_reset_pipe.stage[0]_reg``, whose input cone the first hold pass keeps
+from hold cells. The global route's repair met setup by +8.5 ps and hold
+by +6.8 ps at SS and +2.6 ps at FF. Detailed route and fill left no
+violation. The clock report read, at global route and on the filled
+layout:
+
+.. code-block:: text
+
+   global route:  FAIL ss skew_top_lanes: top mean less lane mean +11.0 ps, limit 10
+   filled layout: PASS ss skew_top_lanes: top mean less lane mean -4.1 ps, limit 10
+   filled layout: PASS ff skew_top_lanes: top mean less lane mean -9.6 ps, limit 10
+   filled layout: PASS ss skew_top_level: 20.4 ps over the top's flops, limit 30
+   filled layout: PASS ff skew_top_level: 19.4 ps over the top's flops, limit 30
+
+The ECO stage's balance on the filled layout:
+
+.. code-block:: text
+
+   balance before: top flops 473.9 ps, lane flops 477.0 to 482.8 ps, every register 478.6 ps, top less every register -4.7 ps
+   balance column 0: 5 delay buffers, 1 swapped, port registers -6.4 to -1.8 ps from the lanes (4.6 ps a swap)
+   balance column 1: 5 delay buffers, 0 swapped, port registers -1.3 to -1.3 ps from the lanes (5.0 ps a swap)
+   balance column 2: 5 delay buffers, 1 swapped, port registers -5.9 to -1.5 ps from the lanes (4.5 ps a swap)
+   balance column 3: 5 delay buffers, 1 swapped, port registers -5.5 to -1.8 ps from the lanes (3.7 ps a swap)
+   balance after: top flops 477.5 ps, lane flops 477.0 to 482.8 ps, every register 478.8 ps, top less every register -1.3 ps
+
+The ECO's rounds then ran on the balanced layout (3 rounds, each routed,
+and the finishing swaps):
+
+.. code-block:: text
+
+   round 1: ECO input 5_3_balance: setup -12.6 ps, hold -14.8 ps, 1 slew and 0 capacitance misses
+   round 1: ECO patch: 186 new cells, 2 resized, 0 moved, 0 removed, 378 nets rewired, 382 nets to route again
+   round 2: ECO input 5_4_eco_round1: setup -19.8 ps, hold -6.3 ps, 0 slew and 0 capacitance misses
+   round 2: ECO patch: 2 new cells, 0 resized, 0 moved, 0 removed, 12 nets rewired, 12 nets to route again
+   round 3: ECO input 5_4_eco_round2: setup -10.6 ps, hold 4.0 ps, 0 slew and 0 capacitance misses
+   round 3: ECO patch: 2 new cells, 0 resized, 0 moved, 0 removed, 11 nets rewired, 11 nets to route again
+   finishing swaps: 227 made, 0 taken back for hold; setup -20.4 to -16.1 ps, hold 4.0 to 4.0 ps, slew misses 0 to 0
+
+Every layout that the stage wrote had no open net. The clock report on
+the probe's final top, and flat timing of it with the probe's final lane:
+
+.. code-block:: text
+
+   PASS ss skew_top_level: 19.1 ps over the top's flops, limit 30
+   PASS ss skew_top_lanes: top mean less lane mean -0.5 ps, limit 10
+   PASS ff skew_top_level: 19.2 ps over the top's flops, limit 30
+   PASS ff skew_top_lanes: top mean less lane mean -8.5 ps, limit 10
+   FAIL flat func ss setup: WNS -17.8 ps
+   PASS flat func ss hold: WNS 9.3 ps
+   PASS flat shift ss setup: WNS 3497.1 ps
+   PASS flat shift ss hold: WNS 9.3 ps
+   PASS flat func ff hold: WNS 0.7 ps
+   PASS flat shift ff hold: WNS 0.7 ps
+
+Flat hold at SS went from -0.4 to +9.3 ps. Flat setup at SS misses by
+17.8 ps on the input ``cfg_out_ready`` into
+``u_cfg_encoder.u_beat_buffer.entry[0][115]_reg``, and the top alone
+misses the same paths by 16.1 ps after the finishing swaps. Each round's
+session repaired them to +8.2 to +8.7 ps, and each routed round read them
+at -10.6 to -20.4 ps: the gap of the pending row ``lane_eco_setup``,
+which these commits do not mend. Round 1 started from -12.6 ps on these
+paths, against -4.6 ps in section 2.4 without the balance; why was not
+traced. So the probe does not close, and the mends of this section are
+judged on flat hold and on the clock report only.
 
 3 Runs
 ======
+
+3.1 A first attempt
+-------------------
 
 ``make signoff HANDOFF_LANE_RUN=lane-r24 HANDOFF_TOP_RUN=top-r20`` was
 started at 21:49:58 UTC on 2026-12-27 in a clean clone of commit 7263256
@@ -303,6 +439,52 @@ filled layout gave the ECO the same input as lane-r23's:
 
    round 1: ECO input 5_3_fill: setup 7.9 ps, hold 0.4 ps, 0 slew violations
 
-The names lane-r24 and top-r20 are left to the release run. No layout of
-either level has been built with commit ef6d273, and the release's
-``make signoff`` from an empty build folder is still to be made.
+3.2 The release run
+-------------------
+
+The same command was started at 03:20:49 UTC on 2026-12-28 in a clean
+clone of commit dc4508b with an empty build folder (15 cores, 47 GB, with
+the probes of section 2.6 beside it). At 04:42, during the lane's route,
+the clone was moved to commit 11d5f7c, which changes only
+``flow/top/eco_route.tcl``, a file of the top's ECO stage, which had not
+started. The lane's ECO stage wrote the same patches as the probe of
+section 1.3, and the lane's route step passed after 8,506 s:
+
+.. code-block:: text
+
+   round 1: ECO input 5_3_fill: setup 7.9 ps, hold 0.4 ps, 0 slew violations
+   round 1: ECO patch: 9 new cells, 0 resized, 0 moved, 0 removed, 18 nets rewired, 18 nets to route again
+   round 1: violations left at 1 loads, the round is repaired again without buffers on their nets
+   round 1: ECO blocked: 1 nets feed the loads of violations that did not route
+   round 1: ECO patch: 8 new cells, 0 resized, 0 moved, 0 removed, 16 nets rewired, 16 nets to route again
+   round 2: ECO input 5_4_eco_round1: setup 7.9 ps, hold 1.3 ps, 0 slew violations
+   register swaps: 0 made, 0 taken back for hold; setup 7.9 to 7.9 ps, hold 1.3 to 1.3 ps
+   final lane from 5_4_eco_finish
+
+The top's tree stage left its columns at +0.9, +0.3, +3.9 and +0.2 ps
+from their lanes on placement estimates (5, 5, 5 and 6 delay buffers, 5,
+4, 5 and 5 of them SLVT), the tree repair met setup by +2.7 ps and left
+hold at -3.1 ps at SS and -16.3 ps at FF, and the global route's repair
+met setup by +7.7 ps and hold by +11.6 ps at SS and +4.9 ps at FF.
+
+The lane's sign-off steps ran beside the top's route. The run that records
+the figures ended SIGNOFF PARTIAL as it must (27 checks passed, the deck
+check not run), and the run with the release bars ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS pcl_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.007182 hold_slack_ns=0.001308 ...
+
+in 3,845 s for both runs. The lane's scan shift simulation passed on the
+routed netlist (``SCAN PASS 24 chains, 7833 flops``, 106 s). Lane-r24 is
+lane-r23's layout with the 8 hold buffers of its ECO; it meets setup by
++7.2 ps at SS and hold by +1.3 ps at FF.
+
+The run was stopped at 07:15 UTC, in the top's detailed route (its first
+optimization pass, after 60 min, with the probe's ECO route beside it),
+so that the probe of section 2.6 had the machine's cores to finish.
+Every stage up to the top's global route is in
+the build folder with its stamp. The run is to be taken up again on the
+same build folder, where make redoes the top's detailed route and every
+step after it, and keeps each earlier stage whose inputs are unchanged.

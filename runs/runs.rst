@@ -39,6 +39,7 @@ lane-r20  pcl_lane  sign-off             -8.6        -          -7.2 FF     0   
 lane-r21  pcl_lane  SIGNOFF PASS         +2.7        0          +2.0 FF     0           0      12,263.3      lane_route.rst
 lane-r22  pcl_lane  SIGNOFF PASS         +2.7        0          +2.0 FF     0           0      12,263.3      release_1.0.rst
 lane-r23  pcl_lane  SIGNOFF PASS         +7.2        0          +0.4 FF     0           0      12,265.6      release_1.1.rst
+lane-r24  pcl_lane  SIGNOFF PASS         +7.2        0          +1.3 FF     0           0      12,266.2      release_1.2.rst
 top-r1    pcl       detailed placement   +0.6        0          -           -           -      -             top_place.rst
 top-r2    pcl       detailed placement   +43.8       0          -           -           -      -             top_place.rst
 top-r3    pcl       detailed placement   +42.0       0          -           -           -      -             top_place.rst
@@ -58,6 +59,7 @@ top-r16   pcl       SIGNOFF PASS         +9.3        0          +4.4 FF     0   
 top-r17   pcl       SIGNOFF PASS         +9.0        0          +3.9 FF     0           0      184,069.8     release_1.0.rst
 top-r18   pcl       sign-off (failed)    -25.3       -219.0     +2.4 FF     0           2      184,073.0     release_1.1.rst
 top-r19   pcl       SIGNOFF PASS         +2.0        0          +3.4 FF     0           0      184,061.2     release_1.1.rst
+top-r20   pcl       global route         +7.7        0          +4.9 FF     0           -      -             release_1.2.rst
 ========  ========  ===================  ==========  =========  ==========  ==========  =====  ============  ===========================
 
 Lane-r1 and lane-r2 used 31 port boundaries, and every later lane run uses
@@ -88,6 +90,13 @@ stopped before the deck check ended.
 Top-r16 is placed, routed and finished on the finished lane-r21's views,
 and its figures are sign-off's. Its area counts the top's cells without taps
 (2,404.4 um2) and the eight lanes.
+
+Lane-r24 and top-r20 are the release run of release 1.2, one ``make
+signoff`` from a clean checkout of commit dc4508b, moved to commit 11d5f7c
+during the lane's route and stopped in the top's detailed route
+(release_1.2.rst, section 3.2). Lane-r24 is lane-r23's layout with the 8
+hold buffers of its ECO, and its figures are sign-off's. Top-r20's are its
+global route's repaired estimate.
 
 Lane-r23 and top-r18 are the first run of release 1.1, one ``make
 signoff`` from a clean checkout of the repaired RTL (release_1.1.rst).

@@ -39,22 +39,30 @@ stage run again on the same build folder from commit aede4f2, after
 top-r18's ECO had left the H-tree's root net open.
 
 **Since release 1.1.** The flow now mends the causes of flat timing's
-hold miss and of the top's flop spread (runs/release_1.2.rst), but neither
-level has been laid out with it, so the figures below are still release
-1.1's. The
-lane's ECO repairs any lane with a hold endpoint under 1.0 ps, putting its
-buffers on two-pin nets first (commits 7263256 and ef6d273). The top's
-tree balances each column's leaves and keeps only the moves that narrow
-the column's spread, and its repair stages read the SDC once the wires
-are estimated (commit 7263256). In probes on copies of release 1.1's
-layouts, lane-r23's layout took 8 hold buffers, routed clean, and flat
-timing of that lane in top-r19 met hold at FF by +0.7 ps in both modes;
-top-r19's placement with the new tree, routed and filled before its ECO,
-spread the top's flops over 19.8 ps at SS and 19.2 ps at FF (top-r19:
-40.2 and 28.0 ps), and 19.2 and 18.2 ps after one ECO round; flat timing
-of the two probes together then missed hold at SS by 0.4 ps on a top
-input (see Open). Release 1.2 is to be one `make signoff` from an empty
-build folder, which this has not yet been.
+hold misses and of the top's flop spread (runs/release_1.2.rst), but no
+release layout has been finished with it, so the figures below are still
+release 1.1's. The lane's ECO repairs any lane with a hold endpoint under
+1.0 ps, putting its buffers on two-pin nets first (commits 7263256 and
+ef6d273). The top's tree balances each column's leaves and keeps only the
+moves that narrow the column's spread, and its repair stages read the SDC
+once the wires are estimated (commit 7263256). Flat timing counts the
+block's port budgets from the mean clock arrival over every register,
+which the lanes' flops set, and the top alone from the mean of its own
+flops; the top's flops were clocked 8.4 ps after the lanes' at SS, because
+the lane's clock report, to which the top's tree matches its delay lines,
+counted the lane SDC's driving cell, whose delay the top's tap arrival
+already holds. The report now counts from the lane's `clk` pin as the top
+drives it, and the top's ECO stage first balances its delay lines against
+the lanes' flops in flat timing at SS (commits dc4508b and 11d5f7c). In
+probes on copies of release 1.1's layouts, lane-r23's layout took 8 hold
+buffers and routed clean, and top-r19's placement with the top's mends,
+routed and taken through its ECO, spread the top's flops over 19.1 ps at
+SS and 19.2 ps at FF, put them 0.5 ps before the lanes' at SS, and flat
+timing met hold by +9.3 ps at SS and +0.7 ps at FF, but missed setup at SS
+by 17.8 ps on the input `cfg_out_ready`, which the top's ECO rounds left
+at -16.1 ps alone (see Open). Release 1.2's `make
+signoff` from an empty build folder was started at commit dc4508b and has
+not finished (see Open).
 
 **The lane.** Lane-r23 ends **SIGNOFF PASS** with the release bars (29
 checks, at commit aede4f2). It meets setup by +7.2 ps at SS and hold by
@@ -136,17 +144,35 @@ macro, and the power and IR figures, are estimates.
   `u_lane3`, on the scan link into `u_dst_port.bound[385]_reg/SI`, which
   the lane alone meets by 0.4 ps, because its ECO kept no hold margin for
   the 0.6 to 0.7 ps by which flat timing reads a lane's inner hold worse.
-  The ECO now keeps 1.0 ps; a probe on lane-r23's layout met flat hold by
-  +0.7 ps at FF, but no release layout has been built with it. An endpoint
-  whose SI hangs on its driver's QN net takes a buffer only under 1.0 ps,
-  since the router could not route such buffers at four of 15 places
-  (runs/release_1.2.rst, section 1.3). The probe top taken through its
-  ECO with the new tree met hold at SS by +8.7 ps alone, and flat timing
-  of both probes together missed it by 0.4 ps at SS on the input
-  `pbus_in[104]`: flat timing counts input budgets from a reference
-  register chosen among the lanes' registers too, and read the top's hold
-  at SS 9.1 ps worse, as in release 1.1 (+11.5 ps alone, +2.3 ps flat).
-  The top's repair keeps no margin for that difference (section 2.4).
+  The ECO now keeps 1.0 ps. An endpoint whose SI hangs on its driver's QN
+  net takes a buffer only under 1.0 ps, since the router could not route
+  such buffers at four of 15 places (runs/release_1.2.rst, section 1.3).
+  With the top's flops clocked 8.4 ps after the lanes' at SS, flat timing
+  of the probes missed hold at SS by 0.4 ps on the input `pbus_in[104]`
+  (section 2.4); the lane report and the balance of commit dc4508b took
+  the top to 1.3 ps before the lanes at SS on the probe (section 2.6),
+  and flat timing then met hold by +9.3 ps at SS and +0.7 ps at FF, but
+  missed setup at SS by 17.8 ps on `cfg_out_ready` into
+  `u_cfg_encoder.u_beat_buffer`, where the top's ECO left the top alone at
+  -16.1 ps: each round's session repaired those paths to +8.2 to +8.7 ps
+  and each routed round read them at -10.6 to -20.4 ps (see ECO sessions
+  below). No release layout has been finished with these mends.
+- Top against lanes at FF: the balance works at SS only. The top's delay
+  lines and the lanes' trees scale differently between corners, and on the
+  probe the top's flops sat 8.5 ps before the lanes' at FF, within the
+  10 ps budget, which flat timing turns into port slack: the top's inputs
+  read hold better at FF in flat timing, and its outputs worse (54.0 ps of
+  output hold at FF on the probe of runs/release_1.2.rst, section 2.5).
+- Release 1.2 run: `make signoff HANDOFF_LANE_RUN=lane-r24
+  HANDOFF_TOP_RUN=top-r20` was started at 03:20 UTC on 2026-12-28 in a
+  clean clone of commit dc4508b with an empty build folder, moved to commit
+  11d5f7c at 04:42 during the lane's route (which 11d5f7c does not touch),
+  and stopped at 07:15 UTC in the top's detailed route. Lane-r24 (lane-r23's
+  layout with 8 ECO hold buffers) ends **SIGNOFF PASS** with the release
+  bars (29 checks) and meets setup by +7.2 ps at SS and hold by +1.3 ps at
+  FF, and its scan shift passes; the top ran to its global route. The run is to be taken up
+  again on the same build folder, whose stamps keep every stage whose
+  inputs are unchanged (runs/release_1.2.rst, section 3).
 - Run steps: `make signoff` of commit aede4f2 was stopped after the top's
   ECO stage, whose finishing step then found no register to swap. The
   stage's tail of commit 31271d1 was run by hand on the layouts that the
@@ -168,8 +194,9 @@ macro, and the power and IR figures, are estimates.
   script's late-leaf step had moved one of its leaves to the earliest
   arrival (runs/release_1.2.rst, section 2). The leaf balance that
   replaces that step gave 19.8 ps at SS on top-r19's placement, routed
-  before its ECO; no release layout has been built with it. The lane's
-  spread is not mended.
+  before its ECO, and 19.1 ps at SS and 19.2 ps at FF with the mends of
+  commit dc4508b after its ECO (a probe); no release layout has been finished
+  with it. The lane's spread is not mended.
 - Port budget reference in the lane's stages: the lane's tree repair and
   global route read the SDC before the wires are estimated, so the
   register that its port budgets count from is chosen on arrivals without
@@ -181,7 +208,10 @@ macro, and the power and IR figures, are estimates.
   routed).
 - ECO sessions read better than their routed result: the lane's by 15 to
   20 ps in lane-r21, the top's rounds of top-r19 by 7.6 to 19.8 ps, because
-  a net whose pins change drops its extracted parasitics. Hold buffers added
+  a net whose pins change drops its extracted parasitics. On the probe of
+  runs/release_1.2.rst, section 2.6, the rounds repaired the paths from
+  `cfg_out_ready` to +8.2 to +8.7 ps and routed them at -10.6 to -20.4 ps,
+  and the stage ended at -16.1 ps; no mend of this gap is in the flow. Hold buffers added
   after routing routed clean in lane-r19 and lane-r21 but stopped on scan
   enable pins without access in lane-r18 and lane-r20.
 - Lane views: each holds one late arc an edge, so at FF the lanes' early
