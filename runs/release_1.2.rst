@@ -418,9 +418,16 @@ misses the same paths by 16.1 ps after the finishing swaps. Each round's
 session repaired them to +8.2 to +8.7 ps, and each routed round read them
 at -10.6 to -20.4 ps: the gap of the pending row ``lane_eco_setup``,
 which these commits do not mend. Round 1 started from -12.6 ps on these
-paths, against -4.6 ps in section 2.4 without the balance; why was not
-traced. So the probe does not close, and the mends of this section are
-judged on flat hold and on the clock report only.
+paths, against -4.6 ps in section 2.4. The filled layout before the
+balance read -13.0 ps on the same path (one session at SS and FF with
+its extraction), so the balance did not cause it: the input delay counts
+from ``u_pbus_stage0.out_data[58]_reg`` at 508.6 ps (late), the capture
+register is clocked at 446.0 ps (early), and the 280 ps from the port
+run through the fan-out of ``cfg_out_ready``. Why this tree puts the
+beat buffer's leaf nearer the early end of the top's flops than the tree
+of section 2.4 was not traced. So the probe does not close, and the
+mends of this section are judged on flat hold and on the clock report
+only.
 
 3 Runs
 ======
