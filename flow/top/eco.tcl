@@ -77,6 +77,35 @@ proc cell_state {inst} {
   list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
 
+# Outline, and pin shapes and obstructions on routing and cut layers, of a
+# master. Two masters that give the same list (a cell and its other
+# threshold flavour, whose obstructions differ only on the implant layer)
+# swap without touching a wire.
+proc layout_box {name box} {
+  set layer [$box getTechLayer]
+  if {$layer eq "NULL"} {
+    return [list $name via [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[$layer getType] ni {ROUTING CUT}} {
+    return {}
+  }
+  list [list $name [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc master_layout {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes {*}[layout_box [$mterm getName] $box]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    lappend shapes {*}[layout_box obstruction $box]
+  }
+  lsort $shapes
+}
+
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_state $inst]
@@ -100,9 +129,23 @@ if {$slew_misses || $cap_misses} {
   }
 }
 
-set setup_margin 5
+# The session times a net that the repair rewires on what is left of its
+# extracted wires, and a new net on no wires at all, so the routed round
+# reads it worse: on top-r19's placement with the tree of commit dc4508b
+# (a probe), every round repaired the paths from cfg_out_ready into
+# u_cfg_encoder.u_beat_buffer to +6.1 to +8.7 ps and routed them at -10.6
+# to -20.4 ps. A placement estimate of the same routed nets read 40 ps
+# better than their extraction, so it cannot stand in. The repair
+# therefore aims 15 ps above zero, and the finishing swaps take what is
+# left.
+#
+# A pin swap rewires both nets of the gate whole. Those rounds swapped
+# _10623_'s A1 and A2 back and forth, and each time the 50 loads of
+# net13271 were routed again (8.5 ps slower after round 1), so the ECO
+# swaps no pins.
+set setup_margin 15
 set hold_margin  4
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
 
 # The resizer leaves a net that a port drives as it is. Where such a net
 # runs far to its one load and its path misses setup, a repeater halfway
@@ -159,8 +202,10 @@ report_checks -path_delay min -scenes ff -group_path_count 20 -format end > $rep
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  set master_before [lindex [dict get $cells_before $name] 0]
+  if {$master_before eq [[$inst getMaster] getName]
+      || [master_layout [[ord::get_db] findMaster $master_before]] eq [master_layout [$inst getMaster]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -179,7 +224,7 @@ set patch [open $build/$eco_patch.partial w]
 puts $patch "# ECO patch of [file tail $build]/$eco_in.odb, applied by flow/top/eco_route.tcl"
 
 set unroute [dict create]
-set counts [dict create new 0 resized 0 moved 0 removed 0 nets 0]
+set counts [dict create new 0 resized 0 kept 0 moved 0 removed 0 nets 0]
 
 foreach net [$block getNets] {
   if {![$net isSpecial] && ![dict exists $nets_before [$net getName]]} {
@@ -198,13 +243,22 @@ foreach inst [$block getInsts] {
   if {$was eq $state} {
     continue
   }
+  set same_layout 1
   if {[lindex $was 0] ne [lindex $state 0]} {
     puts $patch [list eco_swap $name [lindex $state 0]]
     dict incr counts resized
+    set same_layout [expr {[master_layout [[ord::get_db] findMaster [lindex $was 0]]] eq [master_layout [$inst getMaster]]}]
   }
   if {[lrange $was 1 end] ne [lrange $state 1 end]} {
     puts $patch [list eco_move $name {*}[lrange $state 1 end]]
     dict incr counts moved
+    set same_layout 0
+  }
+  # A flavour swap in place keeps the wires of its nets, so that they keep
+  # the timing that the session read from their extraction
+  if {$same_layout} {
+    dict incr counts kept
+    continue
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
@@ -239,7 +293,8 @@ dict for {name kept} $unroute {
 close $patch
 file rename -force $build/$eco_patch.partial $build/$eco_patch
 
-puts "ECO patch: [dict get $counts new] new cells, [dict get $counts resized] resized,\
+puts "ECO patch: [dict get $counts new] new cells, [dict get $counts resized] resized\
+  ([dict get $counts kept] in place with their wires),\
   [dict get $counts moved] moved, [dict get $counts removed] removed, [dict get $counts nets] nets rewired,\
   [dict size $unroute] nets to route again"
 
