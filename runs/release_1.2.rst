@@ -429,6 +429,40 @@ of section 2.4 was not traced. So the probe does not close, and the
 mends of this section are judged on flat hold and on the clock report
 only.
 
+2.7 The ECO's setup on rewired nets
+-----------------------------------
+
+Probes on the layouts of section 2.6, each one ``openroad`` session with
+both corners and the layout's own extraction:
+
+- Round 1's patch applied to the balanced layout in a fresh session read
+  setup +6.1 ps at SS, as the round's session did. The routed round 1
+  read -19.8 ps on the same cells: from ``load_slew13271`` (BUFx24) over
+  ``net13271`` to ``_10623_`` (AO21x1), wire and gate took 141.6 ps,
+  against 133.1 ps before the round. ``net13271`` has 50 loads within
+  35 x 5 um, its driver at the east end, and reads 60.2 fF and 83.2 ps of
+  wire to the far loads, where the slew is 250 ps.
+- Each round's patch swapped the pins of ``_10623_`` (``net13271`` on
+  A1 in round 1, on A2 in round 2, on A1 in round 3), so each round
+  removed the wires of the 50-load net and routed it again. The session
+  times such a net on what is left of its extraction, and a new net on no
+  wires at all (EST-0027).
+- A placement estimate does not stand in: estimating the 258 nets of the
+  100 worst setup paths of the routed round 1 took setup at SS from
+  -19.8 to +21.2 ps and at FF from 61.0 to 133.1 ps. With the estimate
+  loaded before the extraction, so that the resizer estimates the nets
+  that it changes, a session of round 1 without pin swaps ended at
+  +18.5 ps at SS and 140.5 ps at FF, against +8.5 and 97.8 ps without
+  the estimate.
+
+Mend, commit 57260af, ``flow/top/eco.tcl``: the repair swaps no pins,
+aims 15 ps above zero in place of 5 ps, and a cell swapped to a master
+of the same outline, pins and routing obstructions (a threshold flavour)
+keeps its place and the wires of its nets. On the balanced layout of
+section 2.6 its session read setup +12.8 ps at SS and hold +4.0 ps at FF
+(188 new cells, 4 resized, 1 of them in place, 382 nets to route again).
+No probe routed it; the release run of section 3.2 is its first use.
+
 3 Runs
 ======
 
