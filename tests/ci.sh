@@ -55,6 +55,9 @@ step top_early bash -c 'make top-synth top-lane-views && signoff run signoff/pcl
 # Hand-off checks on good and broken inputs
 step handoff_checks bash tests/handoff/run.sh
 
+# The top's ECO stage taken up again after a stop, on stub tools
+step eco_resume bash tests/cases/eco_resume/run.sh
+
 # Four-state check on the synthesised netlists of both levels
 step xcheck_netlist bash tests/xcheck/run.sh netlist
 

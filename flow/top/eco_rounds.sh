@@ -11,9 +11,46 @@ rounds=${TOP_ECO_ROUNDS:-3}
 finish_margin=3
 openroad="openroad -no_init -no_splash -exit"
 input=5_3_fill
-rm -f "$build"/5_4_eco_round*.* "$build"/5_4_eco_finish*.* "$build"/5_4_eco_patch*.tcl \
-      "$build"/5_4_eco_*_reroute.tcl "$build"/5_3_fill_reroute.tcl "$build"/5_3_balance*.* \
-      "$build"/5_3_fill.v "$build"/5_3_fill_columns.tcl
+
+# The stage takes hours, and a run that stops in it takes up again after
+# the last step that it finished, if the stage's inputs are the same.
+# TOP_ECO_STAMP is the stage's stamp, the hash of every input that make
+# names for it; the progress file starts with it and lists each finished
+# step with the layout that it left as $input. Each step is a function of
+# the files before it at the pinned thread counts, so a run taken up again
+# writes what one run would. A step that stopped part way is run again from
+# its start, and every file that it writes is written again.
+stamp=$(cat "${TOP_ECO_STAMP:?the stage stamp TOP_ECO_STAMP is not set}")
+progress=$build/6_final_progress.txt
+if [ -f "$progress" ] && [ "$(head -n 1 "$progress")" = "stamp $stamp" ]; then
+  echo "taken up again after $(grep -c '^done ' "$progress") finished steps on the same inputs"
+else
+  rm -f "$build"/5_4_eco_round*.* "$build"/5_4_eco_finish*.* "$build"/5_4_eco_patch*.tcl \
+        "$build"/5_4_eco_*_reroute.tcl "$build"/5_3_fill_reroute.tcl "$build"/5_3_balance*.* \
+        "$build"/5_3_fill.v "$build"/5_3_fill_columns.tcl "$build"/5_3_fill_rerouted.* \
+        "$build"/6_final_step_*.out "$progress"
+  echo "stamp $stamp" > "$progress"
+fi
+
+# step NAME FUNCTION: runs FUNCTION unless the progress file lists NAME as
+# finished, and prints what it printed then or now; $input is the layout
+# that it left. A step that fails prints its output before the stage stops.
+step_out=
+trap '[ -z "$step_out" ] || cat "$step_out"' EXIT
+step() {
+  local name=$1 done_line
+  shift
+  done_line=$(grep -m 1 "^done $name " "$progress" || true)
+  if [ -n "$done_line" ]; then
+    input=${done_line##* }
+  else
+    step_out=$build/6_final_step_$name.out
+    "$@" > "$step_out"
+    step_out=
+    echo "done $name $input" >> "$progress"
+  fi
+  cat "$build/6_final_step_$name.out"
+}
 
 # The detailed router can write a net with a segment missing while its own
 # check passes (top-r18: htree_root_net after round 1), so every layout
@@ -45,20 +82,37 @@ connected() {
 }
 
 # The routed top itself must be connected
-connected 5_3_fill
+step check_5_3_fill connected 5_3_fill
 
 # The delay lines are balanced against the lanes' flops in flat timing at
 # SS before any repair, by flavour swaps that keep every wire
 # (flow/top/balance.tcl). The rounds then repair the top on that layout.
-TOP_BALANCE_IN=$input $openroad flow/top/balance_columns.tcl > "$build/logs/5_3_balance_columns.log" 2>&1
-TOP_BALANCE_IN=$input TOP_BALANCE_LANE=$TOP_BALANCE_LANE TOP_BALANCE_PATCH=5_3_balance_patch.tcl \
-  sta -no_init -no_splash -exit flow/top/balance.tcl > "$build/logs/5_3_balance.log" 2>&1
-grep -E '^balance' "$build/logs/5_3_balance.log"
-if grep -q '^eco_swap ' "$build/5_3_balance_patch.tcl"; then
+balance() {
+  TOP_BALANCE_IN=$input $openroad flow/top/balance_columns.tcl > "$build/logs/5_3_balance_columns.log" 2>&1
+  TOP_BALANCE_IN=$input TOP_BALANCE_LANE=$TOP_BALANCE_LANE TOP_BALANCE_PATCH=5_3_balance_patch.tcl \
+    sta -no_init -no_splash -exit flow/top/balance.tcl > "$build/logs/5_3_balance.log" 2>&1
+  grep -E '^balance' "$build/logs/5_3_balance.log"
+}
+balance_route() {
   TOP_ECO_IN=$input TOP_ECO_PATCH=5_3_balance_patch.tcl TOP_ECO_OUT=5_3_balance \
     $openroad flow/top/eco_route.tcl > "$build/logs/5_3_balance_route.log" 2>&1
   connected 5_3_balance
+}
+step balance balance
+if grep -q '^eco_swap ' "$build/5_3_balance_patch.tcl"; then
+  step balance_route balance_route
 fi
+
+eco_session() {
+  TOP_ECO_IN=$input TOP_ECO_PATCH=$2 \
+    $openroad flow/top/eco.tcl > "$build/logs/5_4_eco_$1.log" 2>&1
+  grep -E '^ECO (input|patch)' "$build/logs/5_4_eco_$1.log" | sed "s/^/round $1: /"
+}
+eco_round_route() {
+  TOP_ECO_IN=$input TOP_ECO_PATCH=$2 TOP_ECO_OUT=$3 \
+    $openroad flow/top/eco_route.tcl > "$build/logs/6_final_$1.log" 2>&1
+  connected "$3"
+}
 
 # Each round is timed afresh on the previous round's extraction. On top-r14
 # the patch's route took 15 ps of hold from pbus_in[235], whose unchanged
@@ -66,9 +120,7 @@ fi
 for round in $(seq 1 "$rounds"); do
   patch=5_4_eco_patch_$round.tcl
   output=5_4_eco_round$round
-  TOP_ECO_IN=$input TOP_ECO_PATCH=$patch \
-    $openroad flow/top/eco.tcl > "$build/logs/5_4_eco_$round.log" 2>&1
-  grep -E '^ECO (input|patch)' "$build/logs/5_4_eco_$round.log" | sed "s/^/round $round: /"
+  step "eco_$round" eco_session "$round" "$patch"
   if grep -q 'nothing to repair' "$build/$patch"; then
     break
   fi
@@ -94,19 +146,23 @@ for round in $(seq 1 "$rounds"); do
     echo "round $round: no ECO input line understood in $build/logs/5_4_eco_$round.log"
     exit 1
   fi
-  TOP_ECO_IN=$input TOP_ECO_PATCH=$patch TOP_ECO_OUT=$output \
-    $openroad flow/top/eco_route.tcl > "$build/logs/6_final_$round.log" 2>&1
-  connected "$output"
+  step "route_$round" eco_round_route "$round" "$patch" "$output"
 done
 
 # Flavour swaps for the last misses, timed exactly and applied without
 # routing
-TOP_ECO_IN=$input TOP_ECO_PATCH=5_4_eco_patch_finish.tcl \
-  $openroad flow/top/eco_finish.tcl > "$build/logs/5_4_eco_finish.log" 2>&1
-grep -E '^finishing swaps' "$build/logs/5_4_eco_finish.log"
-TOP_ECO_IN=$input TOP_ECO_PATCH=5_4_eco_patch_finish.tcl TOP_ECO_OUT=5_4_eco_finish \
-  $openroad flow/top/eco_route.tcl > "$build/logs/6_final_finish.log" 2>&1
-connected 5_4_eco_finish
+finish() {
+  TOP_ECO_IN=$input TOP_ECO_PATCH=5_4_eco_patch_finish.tcl \
+    $openroad flow/top/eco_finish.tcl > "$build/logs/5_4_eco_finish.log" 2>&1
+  grep -E '^finishing swaps' "$build/logs/5_4_eco_finish.log"
+}
+finish_route() {
+  TOP_ECO_IN=$input TOP_ECO_PATCH=5_4_eco_patch_finish.tcl TOP_ECO_OUT=5_4_eco_finish \
+    $openroad flow/top/eco_route.tcl > "$build/logs/6_final_finish.log" 2>&1
+  connected 5_4_eco_finish
+}
+step finish finish
+step finish_route finish_route
 
 # The finished layout is the final top
 for suffix in odb def spef; do

@@ -328,7 +328,9 @@ $(TOP_BUILD)/5_3_fill.odb: $(TOP_STAMPS)/5_3_fill.sha
 # written as a patch of the last round's layout, which is routed, filled
 # and extracted again before the next round times it. Two rounds left
 # three bus inputs up to 5.9 ps short of hold at FF after the second
-# round's route (top-r15, flat timing).
+# round's route (top-r15, flat timing). A run stopped within the stage
+# takes up again after its last finished step when the stamp is the same
+# (flow/top/eco_rounds.sh).
 TOP_ECO_ROUNDS ?= 3
 
 $(TOP_STAMPS)/6_final.sha: flow/top/eco_rounds.sh flow/top/eco.tcl flow/top/eco_route.tcl flow/top/eco_finish.tcl flow/top/grid_slivers.tcl \
@@ -344,8 +346,8 @@ $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/6_final.sha
 	@cmp -s $(TOP_LANE_LEF) $(TOP_FINAL_LEF) || \
 	  echo "note: the final lane's obstructions differ from those the top was routed against; the decks judge the merged layout"
 	$(call top_back_run,$(TOP_FINAL_ENV) TOP_ECO_ROUNDS=$(TOP_ECO_ROUNDS) TOP_BALANCE_LANE=$(TOP_FINAL_LANE_BUILD) \
-	  flow/top/eco_rounds.sh,6_final)
-	@grep -E '^(balance|round|finishing|final|open net|no open net|5_)' $(TOP_LOGS)/6_final.log
+	  TOP_ECO_STAMP=$(TOP_STAMPS)/6_final.sha flow/top/eco_rounds.sh,6_final)
+	@grep -E '^(taken up|balance|round|finishing|final|open net|no open net|5_)' $(TOP_LOGS)/6_final.log
 
 top-eco: $(TOP_BUILD)/6_final.odb
 

@@ -234,7 +234,7 @@ off.
 
 | Command | What it does |
 |---|---|
-| `bash tests/ci.sh` | the test command: function checks, the lane's own bench, mutants, coverage, latency and gate phase proofs, four-state check, lane flow through placement, early constraint checks |
+| `bash tests/ci.sh` | the test command: function checks, the lane's own bench, mutants, coverage, latency and gate phase proofs, four-state check, lane flow through placement, early constraint checks, the ECO stage's resume on stub tools |
 | `make lane-place`, `make lane-route` | lane synthesis to placement, and scan, clock tree, routing, fill and the post-route ECO |
 | `make lane-gds`, `make lane-views` | the lane's GDS and hand-off views (LEF, Liberty at SS, TT and FF, SDC; netlist and SPEF from routing) |
 | `signoff run signoff/pcl_lane.toml` | the sign-off of the lane partition |
@@ -245,6 +245,7 @@ off.
 | `bash tests/scan/run.sh lane` (or `top`) | scan shift simulation through every chain of the routed netlist, through its `scan_en` port |
 | `bash tests/cases/scan/run.sh` | the scan shift simulation on the routed lane and on copies with one SE pin, one SI link or one clock gate's test enable broken |
 | `bash tests/cases/open_nets/run.sh` | the top ECO stage's open-net check on the routed top and on copies with a load moved off its wire and a net unrouted (needs a routed top) |
+| `bash tests/cases/eco_resume/run.sh` | the top's ECO stage on stub tools: a run stopped in a round's route takes up again at that route and ends as one run does, and a new stamp starts it afresh; also on a copy that ignores the stamp, which must fail |
 | `bash tests/lane/run.sh` | the bench at the lane's own pins (write order, reset entry and exit) |
 | `signoff run signoff/pcl.toml`, `make top-signoff` | the sign-off of the top level (`-D top=` names another build folder) |
 | `make top-route TOP_FINAL_LANE_BUILD=...` | the top's ECO, layout and timing checks on another lane run's views than those it was placed with (the pins must agree) |
