@@ -529,3 +529,79 @@ Every stage up to the top's global route is in
 the build folder with its stamp. The run is to be taken up again on the
 same build folder, where make redoes the top's detailed route and every
 step after it, and keeps each earlier stage whose inputs are unchanged.
+
+3.3 The run taken up again
+--------------------------
+
+The build folder of section 3.2 was taken up again at commit b5b63ee,
+where make redid the top's detailed route and fill, and moved to commit
+57260af (the ECO mend of section 2.7) before the top's ECO stage. The
+stage balanced the delay lines (setup of the top alone -2.3 to +1.0 ps
+against every register, 3 swaps; no open net in the filled or the
+balanced layout), and its round 1 session ended:
+
+.. code-block:: text
+
+   round 1: ECO input 5_3_balance: setup -6.7 ps, hold -17.2 ps, 0 slew and 0 capacitance misses
+   round 1: ECO patch: 237 new cells, 20 resized (17 in place with their wires), 1 moved, 0 removed, 472 nets rewired, 480 nets to route again
+
+The machine was replaced before 10:22 UTC on 2026-12-28, during round
+1's route, and the build folder was lost with it.
+
+3.4 The release run from an empty build folder
+----------------------------------------------
+
+The same command was started at 10:33:33 UTC on 2026-12-28 on the new
+machine (15 cores, 47 GB) in a clean clone of commit 7b59373 with an
+empty build folder. The figures that its stages printed were those of
+sections 3.2 and 3.3:
+
+.. code-block:: text
+
+   lane route, ECO:  round 2: ECO input 5_4_eco_round1: setup 7.9 ps, hold 1.3 ps, 0 slew violations
+   top tree:         columns +0.9, +0.3, +3.9, +0.2 ps from their lanes (5, 5, 5, 6 delay buffers)
+   top tree repair:  setup +2.7 ps SS; hold -3.1 ps SS, -16.3 ps FF
+   top global route: setup +7.7 ps SS; hold +11.6 ps SS (repaired)
+   top detailed route: 0 violations (2,733 s)
+   top ECO balance:  top less every register -2.3 ps, then +1.0 ps (3 swaps)
+   round 1 session:  237 new cells, 20 resized (17 in place with their wires), 480 nets to route again
+
+The lane's route step took 9,401 s, the lane's sign-off beside the top
+2,786 s, the top from floorplan to fill about 1 h. At 14:37:15 UTC, ten
+minutes into round 1's route, the run was stopped and started again at
+commit c444365, whose ECO stage keeps a record of its finished steps and
+takes up a stopped run after the last of them when the stage's stamp is
+the same; every stage before the ECO kept its stamp, and the lane's
+sign-off ran again beside the top's ECO.
+
+The lane's sign-off ran again in 2,673 s and ended as in section 3.2
+(``SIGNOFF PASS pcl_lane: 29 passed``, setup +7.2 ps at SS, hold +1.3 ps
+at FF), and its scan shift passed again (52 s). The ECO stage took up
+the steps finished before the stop and went on:
+
+.. code-block:: text
+
+   round 1: ECO patch: 237 new cells, 20 resized (17 in place with their wires), 1 moved, 0 removed, 472 nets rewired, 480 nets to route again
+   no open net in 5_4_eco_round1
+   round 2: ECO input 5_4_eco_round1: setup -8.9 ps, hold -6.3 ps, 0 slew and 0 capacitance misses
+   round 2: ECO patch: 17 new cells, 3 resized (2 in place with their wires), 0 moved, 0 removed, 32 nets rewired, 34 nets to route again
+
+Round 1's session had repaired setup to +16.8 ps at SS, and its routed
+layout reads -8.9 ps (hold -0.2 ps at SS, -6.3 ps at FF), so the mend of
+section 2.7 did not close the gap between a session and its route: 25.7
+ps on round 1, against 25.9 ps on the probe of section 2.7. The worst
+paths are again those from ``cfg_out_ready`` into
+``u_cfg_encoder.u_beat_buffer``, and 31 endpoints fell short of the ECO's
+15 ps aim. Round 2's session read
+the path to ``entry[0][80]_reg/D`` after its repair as: the input at
+969.0 ps (450 ps of input budget after the reference register's clock at
+519.0 ps), then ``input67``, ``place13370``, ``_10599_`` (OR2x6),
+``place10532`` and ``wire14291`` (both BUFx24, 43.8 and 61.3 ps),
+``_10681_`` and ``_10682_``, arriving at 1,219.9 ps for +17.6 ps. Round 2
+cloned two cells on these paths, which rewires their nets. Why the
+routed nets of round 1 read 25.7 ps worse than the session's estimate
+was not traced in this run.
+
+At the time of this record round 2's route was running; the stage,
+the top's sign-off, the clock report, flat timing, the top's scan shift,
+the four-state check and the hand-off of release 1.2 had not run.

@@ -59,7 +59,7 @@ top-r16   pcl       SIGNOFF PASS         +9.3        0          +4.4 FF     0   
 top-r17   pcl       SIGNOFF PASS         +9.0        0          +3.9 FF     0           0      184,069.8     release_1.0.rst
 top-r18   pcl       sign-off (failed)    -25.3       -219.0     +2.4 FF     0           2      184,073.0     release_1.1.rst
 top-r19   pcl       SIGNOFF PASS         +2.0        0          +3.4 FF     0           0      184,061.2     release_1.1.rst
-top-r20   pcl       global route         +7.7        0          +4.9 FF     0           -      -             release_1.2.rst
+top-r20   pcl       ECO round 1 route    -8.9        -58.4      -6.3 FF     0           -      -             release_1.2.rst
 ========  ========  ===================  ==========  =========  ==========  ==========  =====  ============  ===========================
 
 Lane-r1 and lane-r2 used 31 port boundaries, and every later lane run uses
@@ -92,11 +92,13 @@ and its figures are sign-off's. Its area counts the top's cells without taps
 (2,404.4 um2) and the eight lanes.
 
 Lane-r24 and top-r20 are the release run of release 1.2, one ``make
-signoff`` from a clean checkout of commit dc4508b, moved to commit 11d5f7c
-during the lane's route and stopped in the top's detailed route
-(release_1.2.rst, section 3.2). Lane-r24 is lane-r23's layout with the 8
-hold buffers of its ECO, and its figures are sign-off's. Top-r20's are its
-global route's repaired estimate.
+signoff`` from an empty build folder at commit 7b59373, taken up again at
+commit c444365 in the top's ECO stage (release_1.2.rst, section 3.4),
+which had not finished when this was written. Lane-r24 is lane-r23's
+layout with the 8 hold buffers of its ECO, and its figures are
+sign-off's. Top-r20's are those of its ECO round 2 session on the routed
+round 1, before its repair; its detailed route before the ECO ended with
+no violation.
 
 Lane-r23 and top-r18 are the first run of release 1.1, one ``make
 signoff`` from a clean checkout of the repaired RTL (release_1.1.rst).

@@ -38,7 +38,7 @@ from a clean checkout of commit d091145, and top-r19, the top's ECO
 stage run again on the same build folder from commit aede4f2, after
 top-r18's ECO had left the H-tree's root net open.
 
-**Since release 1.1.** The flow now mends the causes of flat timing's
+**Since release 1.1.** The flow mends the causes of flat timing's
 hold misses and of the top's flop spread (runs/release_1.2.rst), but no
 release layout has been finished with it, so the figures below are still
 release 1.1's. The lane's ECO repairs any lane with a hold endpoint under
@@ -48,21 +48,20 @@ moves that narrow the column's spread, and its repair stages read the SDC
 once the wires are estimated (commit 7263256). Flat timing counts the
 block's port budgets from the mean clock arrival over every register,
 which the lanes' flops set, and the top alone from the mean of its own
-flops; the top's flops were clocked 8.4 ps after the lanes' at SS, because
-the lane's clock report, to which the top's tree matches its delay lines,
-counted the lane SDC's driving cell, whose delay the top's tap arrival
-already holds. The report now counts from the lane's `clk` pin as the top
+flops; the lane's clock report counts from the lane's `clk` pin as the top
 drives it, and the top's ECO stage first balances its delay lines against
-the lanes' flops in flat timing at SS (commits dc4508b and 11d5f7c). In
-probes on copies of release 1.1's layouts, lane-r23's layout took 8 hold
-buffers and routed clean, and top-r19's placement with the top's mends,
-routed and taken through its ECO, spread the top's flops over 19.1 ps at
-SS and 19.2 ps at FF, put them 0.5 ps before the lanes' at SS, and flat
-timing met hold by +9.3 ps at SS and +0.7 ps at FF, but missed setup at SS
-by 17.8 ps on the input `cfg_out_ready`, which the top's ECO rounds left
-at -16.1 ps alone (see Open). Release 1.2's `make
-signoff` from an empty build folder was started at commit dc4508b and has
-not finished (see Open).
+the lanes' flops in flat timing at SS (commits dc4508b and 11d5f7c). The
+top's ECO swaps no pins, repairs setup to 15 ps above zero, and keeps the
+wires of a cell swapped to another threshold flavour (commit 57260af),
+because a net whose pins change loses its extraction and each routed
+round read the paths from `cfg_out_ready` 19 to 29 ps worse than its
+session (runs/release_1.2.rst, section 2.7). A stopped ECO stage takes up again after its last
+finished step (commit c444365). In probes on copies of release 1.1's
+layouts, top-r19's placement with the top's mends, routed and taken
+through its ECO before commit 57260af, spread the top's flops over
+19.1 ps at SS and 19.2 ps at FF, and flat timing met hold by +9.3 ps at
+SS and +0.7 ps at FF but missed setup at SS by 17.8 ps on `cfg_out_ready`.
+Release 1.2's `make signoff` has not finished (see Open).
 
 **The lane.** Lane-r23 ends **SIGNOFF PASS** with the release bars (29
 checks, at commit aede4f2). It meets setup by +7.2 ps at SS and hold by
@@ -164,15 +163,18 @@ macro, and the power and IR figures, are estimates.
   read hold better at FF in flat timing, and its outputs worse (54.0 ps of
   output hold at FF on the probe of runs/release_1.2.rst, section 2.5).
 - Release 1.2 run: `make signoff HANDOFF_LANE_RUN=lane-r24
-  HANDOFF_TOP_RUN=top-r20` was started at 03:20 UTC on 2026-12-28 in a
-  clean clone of commit dc4508b with an empty build folder, moved to commit
-  11d5f7c at 04:42 during the lane's route (which 11d5f7c does not touch),
-  and stopped at 07:15 UTC in the top's detailed route. Lane-r24 (lane-r23's
-  layout with 8 ECO hold buffers) ends **SIGNOFF PASS** with the release
-  bars (29 checks) and meets setup by +7.2 ps at SS and hold by +1.3 ps at
-  FF, and its scan shift passes; the top ran to its global route. The run is to be taken up
-  again on the same build folder, whose stamps keep every stage whose
-  inputs are unchanged (runs/release_1.2.rst, section 3).
+  HANDOFF_TOP_RUN=top-r20` from an empty build folder was started at
+  10:33 UTC on 2026-12-28 at commit 7b59373 and taken up again at commit
+  c444365 in the top's ECO stage (runs/release_1.2.rst, section 3.4).
+  Lane-r24 (lane-r23's layout with 8 ECO hold buffers) ends **SIGNOFF
+  PASS** with the release bars (29 checks): setup +7.2 ps at SS, hold
+  +1.3 ps at FF, scan shift passed. Top-r20 routed with no violation;
+  its ECO round 1 session repaired setup to +16.8 ps at SS, and the routed
+  round 1 reads -8.9 ps at SS on `cfg_out_ready` into
+  `u_cfg_encoder.u_beat_buffer` and hold -6.3 ps at FF. The ECO stage,
+  the top's sign-off, the clock report, flat timing and the hand-off of
+  release 1.2 had not run when this was written; a run on the same build
+  folder takes the ECO stage up after its last finished step.
 - Run steps: `make signoff` of commit aede4f2 was stopped after the top's
   ECO stage, whose finishing step then found no register to swap. The
   stage's tail of commit 31271d1 was run by hand on the layouts that the
@@ -207,12 +209,16 @@ macro, and the power and IR figures, are estimates.
   from the ring ports' paths (lane-r23: +14.3 ps at global route, +7.9 ps
   routed).
 - ECO sessions read better than their routed result: the lane's by 15 to
-  20 ps in lane-r21, the top's rounds of top-r19 by 7.6 to 19.8 ps, because
-  a net whose pins change drops its extracted parasitics. On the probe of
-  runs/release_1.2.rst, section 2.6, the rounds repaired the paths from
-  `cfg_out_ready` to +8.2 to +8.7 ps and routed them at -10.6 to -20.4 ps,
-  and the stage ended at -16.1 ps; no mend of this gap is in the flow. Hold buffers added
-  after routing routed clean in lane-r19 and lane-r21 but stopped on scan
+  20 ps in lane-r21, the top's rounds of top-r19 by 7.6 to 19.8 ps, the
+  probe's rounds of runs/release_1.2.rst, section 2.6, by 19 to 29 ps on the paths from
+  `cfg_out_ready`. Commit 57260af stops the top's ECO from swapping pins
+  and keeps the wires of threshold swaps, but top-r20's round 1 still
+  routed 25.7 ps worse than its session (+16.8 to -8.9 ps, runs/release_1.2.rst, section 3.4);
+  the cause in the routed nets is not traced. Those paths take the input
+  at 450 ps after the reference register's clock and fan out through two
+  BUFx24 to the beat buffer's capture registers (31 endpoints fell short
+  of the ECO's 15 ps aim on round 1's routed layout). Hold buffers added after
+  routing routed clean in lane-r19 and lane-r21 but stopped on scan
   enable pins without access in lane-r18 and lane-r20.
 - Lane views: each holds one late arc an edge, so at FF the lanes' early
   output paths are shorter than the views say, and the views hold no arc
