@@ -598,9 +598,21 @@ the path to ``entry[0][80]_reg/D`` after its repair as: the input at
 519.0 ps), then ``input67``, ``place13370``, ``_10599_`` (OR2x6),
 ``place10532`` and ``wire14291`` (both BUFx24, 43.8 and 61.3 ps),
 ``_10681_`` and ``_10682_``, arriving at 1,219.9 ps for +17.6 ps. Round 2
-cloned two cells on these paths, which rewires their nets. Why the
-routed nets of round 1 read 25.7 ps worse than the session's estimate
-was not traced in this run.
+cloned two cells on these paths, which rewires their nets. How the
+25.7 ps divide among round 1's nets was not measured net by net in this
+run.
+
+Round 1's patch cloned three gates on ``net10532``, the output
+of ``place10532`` (19 loads after the patch), and moved loads of it onto
+the clones' new nets. The session times a rewired net on what is left of its extraction and a new
+net on wire load models (EST-0027), so a clone or a buffer on these
+paths reads faster in the session than it routes. A probe, one session
+of ``flow/top/eco.tcl`` on round 1's routed layout in a folder of its
+own with ``-skip_gate_cloning -skip_buffering -skip_buffer_removal``
+added to its setup repair, repaired setup to +6.3 ps at SS by sizing
+alone (11 cells: 6 sized up, 5 threshold swaps), against +17.6 ps in
+round 2's session with two clones. The probe's patch was not routed, and
+the flow was not changed.
 
 At the time of this record round 2's route was running; the stage,
 the top's sign-off, the clock report, flat timing, the top's scan shift,

@@ -214,7 +214,10 @@ macro, and the power and IR figures, are estimates.
   `cfg_out_ready`. Commit 57260af stops the top's ECO from swapping pins
   and keeps the wires of threshold swaps, but top-r20's round 1 still
   routed 25.7 ps worse than its session (+16.8 to -8.9 ps, runs/release_1.2.rst, section 3.4);
-  the cause in the routed nets is not traced. Those paths take the input
+  round 1 cloned three gates on the 19-load net of those paths, and a
+  session times new nets on wire load models; a session on round 1's
+  routed layout without clones or buffers repaired them to +6.3 ps at SS
+  by sizing (a probe, not routed; the flow is unchanged). Those paths take the input
   at 450 ps after the reference register's clock and fan out through two
   BUFx24 to the beat buffer's capture registers (31 endpoints fell short
   of the ECO's 15 ps aim on round 1's routed layout). Hold buffers added after
