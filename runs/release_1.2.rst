@@ -614,6 +614,13 @@ alone (11 cells: 6 sized up, 5 threshold swaps), against +17.6 ps in
 round 2's session with two clones. The probe's patch was not routed, and
 the flow was not changed.
 
-At the time of this record round 2's route was running; the stage,
+Round 2's route ended with no open net, and round 3's session read it:
+
+.. code-block:: text
+
+   round 3: ECO input 5_4_eco_round2: setup 9.4 ps, hold -9.9 ps, 0 slew and 0 capacitance misses
+   round 3: ECO patch: 14 new cells, 1 resized (0 in place with their wires), 1 moved, 0 removed, 28 nets rewired, 30 nets to route again
+
+At the time of this record round 3's route was running; the stage,
 the top's sign-off, the clock report, flat timing, the top's scan shift,
 the four-state check and the hand-off of release 1.2 had not run.

@@ -171,7 +171,8 @@ macro, and the power and IR figures, are estimates.
   +1.3 ps at FF, scan shift passed. Top-r20 routed with no violation;
   its ECO round 1 session repaired setup to +16.8 ps at SS, and the routed
   round 1 reads -8.9 ps at SS on `cfg_out_ready` into
-  `u_cfg_encoder.u_beat_buffer` and hold -6.3 ps at FF. The ECO stage,
+  `u_cfg_encoder.u_beat_buffer` and hold -6.3 ps at FF; the routed
+  round 2 reads setup +9.4 ps at SS and hold -9.9 ps at FF. The ECO stage,
   the top's sign-off, the clock report, flat timing and the hand-off of
   release 1.2 had not run when this was written; a run on the same build
   folder takes the ECO stage up after its last finished step.
